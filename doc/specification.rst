@@ -245,9 +245,12 @@ which leaves the record time to finish before the ring overwrites it. A record t
 from start to its last write.
 
 Each record adds one band of 16 lags. The channel's bands rotate 0 to 7, and band b holds lags ``16 b`` to
-``16 b + 15``::
+``16 b + 15``. The record's mean is taken out first, because the pole-removed samples keep a small resting
+level that would otherwise dominate every lag. The tracker sums the history words as the front end writes
+them, so the mean costs no memory reads::
 
-    S[L] = sum over i = 0..127 of h[256 r + i] * h[256 r + i + L]     exact
+    mean = (sum over i = 0..255 of h[256 r + i]) >>> 8
+    S[L] = sum over i = 0..127 of (h[256 r + i] - mean) * (h[256 r + i + L] - mean)     exact
     u[L] = sat32(S[L] >>> 7)
 
 Lag L of channel c lives at word ``128 c + L`` of the autocorrelation memory. If the band's record count is

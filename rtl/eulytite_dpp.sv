@@ -265,10 +265,13 @@ module eulytite_dpp #(
     );
   end
 
+  // Clock the noise tracker while any channel is enabled, so that it follows
+  // every channel's detections and settle time whatever NOISE_ENABLE says,
+  // and when the solver starts a channel, so that its new-record counts clear.
   dpp_clock_gate u_nt_gate (
     .clk     (clk),
     .rst     (rst),
-    .en      (noise_enable | nt_busy),
+    .en      (nt_busy | (|channel_enable) | (|sol_start)),
     .test_en (scan_en),
     .gclk    (nt_clk)
   );
@@ -388,6 +391,7 @@ module eulytite_dpp #(
     .trig          (fe_trig),
     .hist_wptr     (hist_wptr),
     .hist_we       (hist_we),
+    .hist_wdata    (hist_wdata),
     .hist_en       (nt_hist_en),
     .hist_addr     (nt_hist_addr),
     .hist_rdata    (hist_p0_rdata),
@@ -443,6 +447,7 @@ module eulytite_dpp #(
   dpp_event_out u_event_out (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_ready  (result_ready),
     .result_data   (result_data),
@@ -532,6 +537,7 @@ module eulytite_dpp #(
     .bank_loaded       (bank_loaded),
     .band_counts       (band_counts),
     .solver_busy       (sol_busy),
+    .noise_busy        (nt_busy),
     .solver_abandon    (sol_abandon),
     .solver_cycles     (sol_last_cycles),
     .mem_req           (mem_req),
