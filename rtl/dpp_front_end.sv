@@ -20,6 +20,7 @@ module dpp_front_end
   input  logic [15:0]                settle_length,
   input  logic [15:0]                freeze_limit,
   output logic                       trig,
+  output logic                       pulse_arm,
   output logic                       pulse_valid,
   output logic [TIME_BITS-1:0]       pulse_peak,
   output logic [TIME_BITS-1:0]       pulse_start,
@@ -305,6 +306,7 @@ module dpp_front_end
   logic                 active;
   logic                 peak;
   logic [1:0]           source_next;
+  logic                 arm_notice;
   logic                 pulse_found;
 
   assign merge_index = sample_index - TIME_BITS'(5);
@@ -318,9 +320,11 @@ module dpp_front_end
   always_ff @(posedge clk) begin
     if (clear) begin
       armed <= 1'b0;
+      arm_notice <= 1'b0;
       pulse_found <= 1'b0;
     end else begin
       armed <= active & ~peak;
+      arm_notice <= arm;
       pulse_found <= peak;
     end
   end
@@ -393,6 +397,7 @@ module dpp_front_end
   // The channel's clock stops as soon as it is disabled, which freezes the
   // output registers, so the gating follows them.
   assign trig = trig_merged & channel_run;
+  assign pulse_arm = arm_notice & channel_run;
   assign pulse_valid = pulse_found & channel_run;
   assign hist_we = history_write & channel_run;
 

@@ -4,15 +4,21 @@ module dpp_scheduler
 (
   input  logic                       clk,
   input  logic                       rst,
+  // Only the low nine bits of sample_index and pulse_start time the veto
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TIME_BITS-1:0]       sample_index,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                       channel_clear,
   input  logic                       channel_run,
   input  logic                       veto,
   input  logic [7:0]                 veto_low,
   input  logic [7:0]                 veto_high,
+  input  logic                       pulse_arm,
   input  logic                       pulse_valid,
   input  logic [TIME_BITS-1:0]       pulse_peak,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TIME_BITS-1:0]       pulse_start,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]                 pulse_source,
   input  logic                       pulse_overrange,
   input  logic [HIST_INDEX_BITS-1:0] hist_wptr,
@@ -28,12 +34,10 @@ module dpp_scheduler
   output logic                       lost
 );
 
-  // A pulse's veto flag is read at kt + VETO_DELAY from a delay line that
-  // gives, for sample kt + VETO_HIGH, whether a veto fell in the window
-  // ending there. The window can close before the pulse event arrives, so
-  // VETO_DELAY is one more than the latest arrival, kt + 264.
-  localparam int VETO_DELAY = 265;
-  localparam int FIXED_DELAY = VETO_DELAY - 255;
+  // A pulse's veto flag is read at kt + VETO_HIGH + ARM_DELAY, from the flag
+  // of the window ending at kt + VETO_HIGH delayed by ARM_DELAY samples. The
+  // delay lets a window that closes at kt be read at the arm notice, kt + 6.
+  localparam int ARM_DELAY = 6;
 
   // Queue of four pulses
   // Pointers carry one extra bit so that a full queue differs from an empty one.
@@ -41,7 +45,7 @@ module dpp_scheduler
   logic [1:0]           entry_source [4];
   logic [3:0]           entry_overrange;
   logic [3:0]           entry_veto;
-  logic [8:0]           entry_veto_due [4];
+  logic [8:0]           entry_start [4];
   logic [3:0]           entry_limit [4];
   logic [2:0]           head;
   logic [2:0]           tail;
@@ -130,7 +134,7 @@ module dpp_scheduler
       entry_time[tail[1:0]] <= pulse_peak;
       entry_source[tail[1:0]] <= pulse_source;
       entry_overrange[tail[1:0]] <= pulse_overrange;
-      entry_veto_due[tail[1:0]] <= pulse_start[8:0] + 9'(VETO_DELAY);
+      entry_start[tail[1:0]] <= pulse_start[8:0];
       entry_limit[tail[1:0]] <= limit_before;
     end
     if (event_valid && newest_open) begin
@@ -156,55 +160,81 @@ module dpp_scheduler
     end
   end
 
-  // Delay the window flags by VETO_DELAY - VETO_HIGH samples
-  // The line is a fixed part and eight sections of 1 to 128 stages, each
-  // taken or bypassed by one bit of the inverted VETO_HIGH. It needs no
-  // reset, because channels start at sample 1,024 at the earliest and no
-  // pulse reads it sooner after a reset.
-  logic [FIXED_DELAY-1:0] veto_fixed;
-  logic [8:0]             veto_section_in;
-  logic                   veto_tap;
+  // Delay the window flags to the arm notice
+  // The line needs no reset, because channels start at sample 1,024 at the
+  // earliest and no pulse reads it sooner after a reset.
+  logic [ARM_DELAY-1:0] veto_window_delay;
+  logic                 veto_tap;
 
   always_ff @(posedge clk) begin
-    veto_fixed <= {veto_fixed[FIXED_DELAY-2:0], veto_window_now};
+    veto_window_delay <= {veto_window_delay[ARM_DELAY-2:0], veto_window_now};
   end
 
-  assign veto_section_in[0] = veto_fixed[FIXED_DELAY-1];
+  assign veto_tap = veto_window_delay[ARM_DELAY-1];
 
-  for (genvar k = 0; k < 8; k++) begin : g_veto_section
-    logic [(1 << k)-1:0] stages;
+  // Name the trigger start whose flag the tap shows
+  // The register follows sample_index, which is held during reset, so it
+  // needs no reset of its own.
+  logic [8:0] due_start;
 
-    if (k == 0) begin : g_single
-      always_ff @(posedge clk) begin
-        stages <= veto_section_in[k];
-      end
-    end else begin : g_chain
-      always_ff @(posedge clk) begin
-        stages <= {stages[(1 << k)-2:0], veto_section_in[k]};
-      end
+  always_ff @(posedge clk) begin
+    due_start <= sample_index[8:0] - 9'(veto_high) - 9'(ARM_DELAY - 1);
+  end
+
+  // Read the armed pulse's flag when its window closes before its event
+  // A pulse that times out is left here and dropped at the next arm notice.
+  logic armed_due;
+  logic armed_veto_done;
+  logic armed_veto;
+
+  assign armed_due = due_start == pulse_start[8:0];
+
+  always_ff @(posedge clk) begin
+    if (rst | channel_clear) begin
+      armed_veto_done <= 1'b0;
+    end else if (armed_due) begin
+      armed_veto_done <= 1'b1;
+    end else if (pulse_arm) begin
+      armed_veto_done <= 1'b0;
     end
-
-    assign veto_section_in[k + 1] = veto_high[k] ? veto_section_in[k] : stages[(1 << k)-1];
   end
 
-  assign veto_tap = veto_section_in[8];
+  always_ff @(posedge clk) begin
+    if (armed_due) begin
+      armed_veto <= veto_tap;
+    end
+  end
 
-  // Flag each queued pulse in order once its window has passed
+  // Hand the flag to the queued event if it is known
+  // An event in its own arm notice cycle (kp = kt) would see the done bit of
+  // the pulse before, so the arm notice masks it.
+  logic event_veto_known;
+  logic event_veto;
+
+  assign event_veto_known = armed_due | (armed_veto_done & ~pulse_arm);
+  assign event_veto = armed_due ? veto_tap : armed_veto;
+
+  // Flag the other queued pulses in order as their windows close
+  // A queued event whose flag is known finds every older entry flagged
+  // already, so it moves the pointer on its own.
   logic veto_pending;
   logic veto_due;
 
   assign veto_pending = veto_pointer != tail;
-  assign veto_due = veto_pending & (sample_index[8:0] == entry_veto_due[veto_pointer[1:0]]);
+  assign veto_due = veto_pending & (due_start == entry_start[veto_pointer[1:0]]);
 
   always_ff @(posedge clk) begin
     if (rst | channel_clear) begin
       veto_pointer <= 3'd0;
-    end else if (veto_due) begin
+    end else if (veto_due | (event_valid & ~full & event_veto_known)) begin
       veto_pointer <= veto_pointer + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (event_valid && !full) begin
+      entry_veto[tail[1:0]] <= event_veto;
+    end
     if (veto_due) begin
       entry_veto[veto_pointer[1:0]] <= veto_tap;
     end

@@ -139,9 +139,12 @@ module eulytite_dpp #(
   // Front end outputs
   // With sample_index = k + 6, trig shows the merged detection of sample k.
   // History word m is written in the cycle in which sample_index = 8m + 13,
-  // and hist_wptr reads 2m + 2 from the next cycle. A pulse event is a
+  // and hist_wptr reads 2m + 2 from the next cycle. A trigger start that arms
+  // the peak finder gives a one-cycle pulse_arm at sample_index = kt + 6, and
+  // pulse_start shows kt from then until the next arm. A pulse event is a
   // one-cycle pulse_valid no later than sample_index = kp + 8.
   logic [3:0]                 fe_trig;
+  logic [3:0]                 pulse_arm;
   logic [3:0]                 pulse_valid;
   logic [TIME_BITS-1:0]       pulse_peak [4];
   logic [TIME_BITS-1:0]       pulse_start [4];
@@ -305,6 +308,7 @@ module eulytite_dpp #(
       .settle_length   (settle_length),
       .freeze_limit    (freeze_limit),
       .trig            (fe_trig[c]),
+      .pulse_arm       (pulse_arm[c]),
       .pulse_valid     (pulse_valid[c]),
       .pulse_peak      (pulse_peak[c]),
       .pulse_start     (pulse_start[c]),
@@ -325,6 +329,7 @@ module eulytite_dpp #(
       .veto            (veto_q),
       .veto_low        (veto_low),
       .veto_high       (veto_high),
+      .pulse_arm       (pulse_arm[c]),
       .pulse_valid     (pulse_valid[c]),
       .pulse_peak      (pulse_peak[c]),
       .pulse_start     (pulse_start[c]),
