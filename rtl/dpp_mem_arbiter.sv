@@ -117,8 +117,10 @@ module dpp_mem_arbiter
 
   // Find a free port for the host
   // History, weight and scratch ports take the host only when their own
-  // users leave them idle. An autocorrelation read takes port 0 first and
-  // port 1 when the noise tracker holds port 0.
+  // users leave them idle. The weight ports share one address and data
+  // multiplexer, so a host weight access also waits while the solver writes
+  // another channel. An autocorrelation read takes port 0 first and port 1
+  // when the noise tracker holds port 0.
   logic [3:0] history_grant;
   logic [3:0] weight_grant;
   logic       acor_port0_grant;
@@ -129,7 +131,7 @@ module dpp_mem_arbiter
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       history_grant[c] = host_read && select_history && (select_channel == 2'(c)) && !hist_we[c] && !nt_hist_en[c];
-      weight_grant[c] = mem_req && select_weights && (select_channel == 2'(c)) && !sol_wgt_we[c] && (!mem_we || weight_write_allowed);
+      weight_grant[c] = mem_req && select_weights && (select_channel == 2'(c)) && !(|sol_wgt_we) && (!mem_we || weight_write_allowed);
     end
   end
 
@@ -164,17 +166,18 @@ module dpp_mem_arbiter
   end
 
   // Drive the weight ports
+  logic [8:0]  weight_addr;
+  logic [31:0] weight_wdata;
+
+  assign weight_addr = (|sol_wgt_we) ? sol_wgt_addr : mem_addr;
+  assign weight_wdata = (|sol_wgt_we) ? sol_wgt_wdata : mem_wdata;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       wgt_p0_en[c] = sol_wgt_we[c] || weight_grant[c];
       wgt_p0_we[c] = sol_wgt_we[c] || (weight_grant[c] && mem_we);
-      if (sol_wgt_we[c]) begin
-        wgt_p0_addr[c] = sol_wgt_addr;
-        wgt_p0_wdata[c] = sol_wgt_wdata;
-      end else begin
-        wgt_p0_addr[c] = mem_addr;
-        wgt_p0_wdata[c] = mem_wdata;
-      end
+      wgt_p0_addr[c] = weight_addr;
+      wgt_p0_wdata[c] = weight_wdata;
     end
   end
 

@@ -76,14 +76,16 @@ module dpp_noise_tracker
   assign overlap_cycle = sample_index[9:0] == OVERLAP_PHASE;
   assign deadline_cycle = sample_index[9:0] == DEADLINE_PHASE;
 
-  // A record starts only in the cycle before a multiple of eight, so the
-  // front end's history write always falls on step 5 mod 8 of the record.
-  // Decisions and record ends both land on this slot.
+  // Start records only when sample_index is 7 mod 8
+  // The front end's history write then always falls on step 5 mod 8 of the
+  // record. Records become pending at phase 135, such a cycle, and a tracker
+  // busy then frees itself at phase 648, after the deadline.
   assign start_slot = sample_index[2:0] == 3'd7;
 
   // Settle time in decision periods
-  // The first clean window after k0 is decision SETTLE[15:10] + 2, one later
-  // when SETTLE[9:0] exceeds 896.
+  // Counting the first decision after k0 as decision 0, the first window
+  // that starts SETTLE samples after k0 is decision SETTLE[15:10] + 2, or
+  // one later when SETTLE[9:0] exceeds 896.
   logic       settle_tail;
   logic [6:0] settle_periods;
 
@@ -132,15 +134,24 @@ module dpp_noise_tracker
   localparam logic [9:0] FIRST_WORD_PHASE = 10'd13;
 
   logic        first_word;
+  logic [16:0] word_sum [4];
+  logic [23:0] sum_base [4];
   logic [23:0] record_sum [4];
   logic [15:0] channel_mean [4];
 
   assign first_word = sample_index[9:0] == FIRST_WORD_PHASE;
 
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      word_sum[c] = {hist_wdata[c][15], hist_wdata[c][15:0]} + {hist_wdata[c][31], hist_wdata[c][31:16]};
+      sum_base[c] = first_word ? 24'd0 : record_sum[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (hist_we[c]) begin
-        record_sum[c] <= (first_word ? 24'd0 : record_sum[c]) + {{8{hist_wdata[c][15]}}, hist_wdata[c][15:0]} + {{8{hist_wdata[c][31]}}, hist_wdata[c][31:16]};
+        record_sum[c] <= sum_base[c] + {{7{word_sum[c][16]}}, word_sum[c]};
       end
       if (first_word) begin
         channel_mean[c] <= record_sum[c][23:8];
@@ -149,9 +160,10 @@ module dpp_noise_tracker
   end
 
   // Record counters
-  // Bands fill in turn, so a channel's eight record counts are band_rounds
-  // or one more, and the band under band_pointer always holds the least.
-  // new_records counts records since the solver's last start the same way.
+  // Bands fill in turn, so each of a channel's eight record counts is
+  // band_rounds, or one more below band_pointer, up to 15. new_records counts
+  // records since the solver last started the channel, and the least of its
+  // eight new-record counts is new_records / 8 for the same reason.
   logic [2:0] band_pointer [4];
   logic [3:0] band_rounds [4];
   logic [6:0] new_records [4];
@@ -217,9 +229,9 @@ module dpp_noise_tracker
   logic [1:0]  channel;
   logic [1:0]  ring_quarter;
   logic [15:0] mean;
-  logic [2:0] pair;
-  logic [8:0] step;
-  logic       record_end;
+  logic [2:0]  pair;
+  logic [8:0]  step;
+  logic        record_end;
 
   assign record_end = busy && (pair == 3'd7) && (step == LAST_STEP);
 
@@ -236,6 +248,8 @@ module dpp_noise_tracker
       busy <= 1'b1;
       channel <= start_channel;
       last_channel <= start_channel;
+      // Record r sits at word 128 (r mod 4) of the ring, and sample_index
+      // lies between 1,024 (r + 1) + 135 and 1,024 (r + 1) + 390 here.
       ring_quarter <= sample_index[11:10] - 2'd1;
       mean <= channel_mean[start_channel];
       pair <= '0;
@@ -254,6 +268,8 @@ module dpp_noise_tracker
   end
 
   // Count records per band
+  // A record that ends as the solver starts its channel counts after the
+  // clear.
   logic [6:0] new_base [4];
 
   always_comb begin
@@ -304,6 +320,8 @@ module dpp_noise_tracker
   end
 
   // Hide the channel in progress from the solver
+  // band_ready is all the solver sees of the tracker, and it takes no channel
+  // whose record is in progress. The drop rule uses records_ready.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       band_ready[c] = records_ready[c] & ~(busy && (channel == 2'(c)));
@@ -491,26 +509,46 @@ module dpp_noise_tracker
   // Accumulate two lags in turn
   // The pair rotates every cycle, so the front register holds lag L on odd
   // steps and lag L + 1 on even steps. Zero rows leave both lags unchanged.
-  // With the mean taken out, |S| stays below 1.84e11, so 39 bits hold it
-  // and u = S >>> 7 never reaches the limits of sat32.
+  // With the mean taken out, |S| stays below 1.84e11 for any history, so 39
+  // bits hold it and u = S >>> 7 stays inside 32 bits, where sat32 changes
+  // nothing. The average lies between A and u and needs no saturation either.
   logic        first_add;
-  logic        scale_shift;
-  logic        average_shift_step;
+  logic        shift;
   logic        carry_in;
   logic [38:0] addend;
   logic [38:0] accumulator_sum;
   logic [38:0] accumulator_front;
   logic [38:0] accumulator_back;
 
-  assign first_add = (step == FIRST_ADD) || (step == FIRST_ADD + 9'd1);
-  assign scale_shift = (step >= FIRST_SCALE_SHIFT) && (step <= LAST_SCALE_SHIFT);
-  assign average_shift_step = (step >= FIRST_AVERAGE_SHIFT) && (step < FIRST_AVERAGE_SHIFT + {4'd0, shift_amount, 1'b0});
-  assign carry_in = (step == SUBTRACT_ADD) || (step == SUBTRACT_ADD + 9'd1);
+  // Decode the next step's adder controls a cycle early
+  // Steps advance by one inside a pair, so each control is decoded on the
+  // step before it acts and registered, off the path into the adder.
+  logic first_add_next;
+  logic scale_shift_next;
+  logic average_shift_next;
+  logic carry_in_next;
+
+  assign first_add_next = (step == FIRST_ADD - 9'd1) || (step == FIRST_ADD);
+  assign scale_shift_next = (step >= FIRST_SCALE_SHIFT - 9'd1) && (step < LAST_SCALE_SHIFT);
+  assign average_shift_next = (step >= FIRST_AVERAGE_SHIFT - 9'd1) && (step < FIRST_AVERAGE_SHIFT - 9'd1 + {4'd0, shift_amount, 1'b0});
+  assign carry_in_next = (step == SUBTRACT_ADD - 9'd1) || (step == SUBTRACT_ADD);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_add <= 1'b0;
+      shift <= 1'b0;
+      carry_in <= 1'b0;
+    end else begin
+      first_add <= first_add_next;
+      shift <= scale_shift_next || average_shift_next;
+      carry_in <= carry_in_next;
+    end
+  end
 
   always_comb begin
     if (first_add) begin
       addend = ACCUMULATOR_START;
-    end else if (scale_shift || average_shift_step) begin
+    end else if (shift) begin
       addend = {accumulator_front[38], accumulator_front[38:1]};
     end else begin
       addend = accumulator_front;
