@@ -67,15 +67,75 @@ The port is a four-phase handshake in ``cfg_clk``.
 3. You drop ``cfg_req``.
 4. The block drops ``cfg_ack``. Wait for it before the next request.
 
-An access takes about 12 ``cfg_clk`` cycles, because the request and the acknowledge each cross two
-synchronizers and the block holds ``cfg_ack`` for four ``cfg_clk`` cycles after the request falls. A
-memory-window access can take longer, because it waits for a free cycle on the memory's port.
+Inside, the ``cfg_clk`` side registers the pins, holds address and data, and raises an internal request
+only while the synchronized acknowledge is low. The ``clk`` side acts only on a rising synchronized
+request, finishes any access that it has started, and acknowledges only while the request is still high.
+After ``cfg_req`` falls, ``cfg_ack`` stays high until the internal request has been low for four
+``cfg_clk`` cycles, so that both synchronizers are flushed before the next access. If you drop ``cfg_req``
+before ``cfg_ack`` rises, no acknowledge comes, and a write may or may not land.
+
+A register access takes 13 ``cfg_clk`` cycles with ``clk`` at 75 MHz, because the request and the
+acknowledge each cross two synchronizers. A memory-window access can take longer, because it waits for a
+free cycle on the memory's port. A ``SOLVE`` write while an earlier command still waits for the solver
+is acknowledged only once the solver has taken the earlier one.
 
 Registers
 ---------
 
-The register map, field layout and reset values are given in the block specification's Registers
-section. Software writes the configuration before it enables a channel and leaves it alone while the
+All registers are 32 bits wide at word addresses. Unlisted addresses read 0 and ignore writes.
+
+======= ============= ==== ==========================================================================
+Address Name          Type Fields
+======= ============= ==== ==========================================================================
+0x00    ID            RO   0x4544_5050
+0x01    CTRL          RW   3:0 CHANNEL_ENABLE, 4 NOISE_ENABLE, 5 SOLVER_AUTO, 11:8 HOST_OWN
+0x02    FILTER        RW   3:0 S1, 7:4 S2, 11:8 BASE_SHIFT, 15:12 VAR_SHIFT, 18:16 DETECT_ENABLE
+0x03    MULT          RW   5:0 MULT_0, 13:8 MULT_1, 21:16 MULT_2
+0x04    SETTLE        RW   15:0 SETTLE
+0x05    FREEZE        RW   15:0 FREEZE
+0x06    VETO          RW   7:0 VETO_LOW, 15:8 VETO_HIGH
+0x07    NOISE         RW   3:0 AVERAGE_SHIFT, 7:4 MIN_RECORDS, 11:8 FLOOR_SHIFT
+0x08    SOLVE         WO   1:0 channel, 4:2 class: starts one solve, reads 0
+0x09    STATUS        RO   3:0 ABANDONED (write 1 to clear), 4 solver busy, 5 noise tracker busy
+0x0A    SWAP          WO   1:0 channel, 4:2 class: swaps a host-owned channel's class, reads 0
+0x0B    BANK_SELECT   RO   bit 8c + q: select bit of channel c, class q
+0x0C    BANK_LOADED   RO   bit 8c + q: loaded bit of channel c, class q
+0x0D    SOLVE_CYCLES  RO   cycles from solver start to swap of the last class solved
+0x0E    SAMPLE_INDEX  RO   27:0 current sample index
+0x10+c  LOST          RW   15:0 lost records of channel c, saturating; a write clears it (a record
+                           lost in the same cycle is counted after the clear)
+0x14+c  BAND_COUNT    RO   4 bits per band b at bits 4b+3:4b, record counts of channel c
+0x18    MEM_ADDR      RW   8:0 word address, 19:16 memory
+0x19    MEM_DATA      RW   reads or writes the addressed word, then increments MEM_ADDR
+======= ============= ==== ==========================================================================
+
+Reset values: ``FILTER`` 0x0007_6800 (BASE_SHIFT 8, VAR_SHIFT 6, all three filters on), ``MULT``
+0x0014_1414 (5.0 for each filter), ``SETTLE`` 4,096, ``FREEZE`` 2,048, ``VETO`` 0x2809 (9 to 40),
+``NOISE`` 0x0A23 (AVERAGE_SHIFT 3, MIN_RECORDS 2, FLOOR_SHIFT 10). All others reset to 0.
+
+The memory window reaches every memory. ``MEM_ADDR`` bits 19:16 select history of channel c (c), weights of
+channel c (4 + c), autocorrelation (8) or scratch (9). Each ``MEM_DATA`` access, refused ones included,
+increments bits 8:0 of ``MEM_ADDR`` and wraps from 511 to 0. The select never changes by itself.
+
+=============== ============================================ =================================================
+Memory          Reads                                        Writes
+=============== ============================================ =================================================
+history         any word, in a cycle left free by the        ignored
+                channel's front end and the noise tracker
+weights         any word, in a cycle in which the solver     only while the host owns the channel, and only to
+                writes no weights                            a word of the inactive bank of its class (words
+                                                             ``256 * bank + offset`` and up); others ignored
+autocorrelation any word                                     land at once (see below)
+scratch         any word, bit 8 ignored                      ignored
+selects 10 - 15 read 0                                       ignored
+=============== ============================================ =================================================
+
+A window access waits for a cycle in which the memory's own users leave the port free, then acknowledges.
+An ignored write is acknowledged at once. Write the autocorrelation memory only while ``NOISE_ENABLE`` is
+0 and the noise tracker is idle: a host write that falls between the tracker's read and write of the same
+word is lost, and a read in the cycle of the tracker's write returns undefined data.
+
+Software writes the configuration before it enables a channel and leaves it alone while the
 channel runs. A changed configuration takes effect at an unspecified cycle.
 
 To load weights by hand, set the channel's ``HOST_OWN`` bit, write the class's words into its inactive bank
@@ -98,8 +158,9 @@ Host weight write while the solver writes weights   Cannot happen: the solver do
                                                     the host owns, and the host cannot write one it
                                                     does not own (the write is ignored).
 Host weight write to the active bank                Ignored, so a set is never changed under use.
+Swap in the cycle a job of its class starts         The job uses the new bank.
 Swap request during an energy of the same class     Waits until that energy ends.
-Two swap requests of one class before it applies    Each flips the select bit once.
+Two swap requests of one class before it applies    The select bit flips once.
 ``SOLVE`` while the solver is busy                  Waits until the solver is idle. Ignored if the host
                                                     owns the channel.
 Window access to a busy memory port                 Waits until the port is free, then acknowledges.

@@ -86,7 +86,7 @@ For every sample k, in this order:
    ``B_i = B_i + (((v_i[k] << 8) - B_i) >>> BASE_SHIFT)``.
    If also ``k mod 4 == i``:
    ``e = clamp(v_i[k] - b_old, -2047, 2047)`` and
-   ``V_i = V_i + (((e * e) << 8) - V_i) >>> VAR_SHIFT``.
+   ``V_i = V_i + ((((e * e) << 8) - V_i) >>> VAR_SHIFT)``.
 6. If ``(k - k0) mod 64 == 16 i``, the rms engine takes a snapshot ``Bs_i = B_i`` and ``Vs_i = V_i``
    (after step 5 of this sample).
 7. If ``(k - k0) mod 64 == 16 i + 15``:
@@ -102,7 +102,8 @@ Trigger, priority merge and fast trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A trigger starts at sample ``kt`` when ``m[kt]`` is 1 and ``m[kt-1]`` is 0. Its source is the filter of
-highest priority among those detecting at ``kt``: ``v0`` first, then ``v1``, then ``v2``.
+highest priority among those detecting at ``kt``, judged against the same thresholds as the detection:
+``v0`` first, then ``v1``, then ``v2``.
 
 ``fast_trig[c]`` shows ``m[k]``. The path from pin to pin has nine registers: input register (1), pole
 removal (2, 3), boxcar and trapezoid (4, 5), compare (6), priority merge (7), transport register across
@@ -118,9 +119,10 @@ v1[k-4]``. Its state ``s[k]`` is +1 for ``g[k] > 0``, -1 for ``g[k] < 0``, and `
 ``s`` starts at -1 at ``k0``.
 
 A trigger start arms the peak finder. The peak is at the first sample ``kp >= kt`` at which the finder is
-armed, ``s[kp-1] = +1`` and ``s[kp] = -1``. The peak disarms the finder and produces a pulse event. A
-trigger start while the finder is armed changes nothing. A finder still armed 256 samples after its
-``kt`` (at ``k = kt + 256``) disarms without an event. The event's over-range flag is the OR of ``or[k]``
+armed, ``s[kp-1] = +1`` and ``s[kp] = -1``, so ``kp = kt`` is possible. The peak disarms the finder and
+produces a pulse event. A trigger start while the finder is armed changes nothing. The finder is armed for
+samples ``kt`` to ``kt + 255`` at most: at ``kt + 256`` it has disarmed without an event, and a trigger
+start in that sample arms it again. The event's over-range flag is the OR of ``or[k]``
 for ``kt <= k <= kp``.
 
 A pulse event carries ``kt``, ``kp``, the source and the over-range flag. Its history index is
@@ -133,7 +135,8 @@ Decimator and history writer
 samples share a word, ``h[2m]`` in bits 15:0 and ``h[2m+1]`` in bits 31:16, at word address ``m mod 512``
 of the channel's history memory. One word is written every eight cycles, so a history sample lives 4,096
 cycles. The write pointer ``W`` is the number of the next history sample to be written: it becomes
-``2m + 2`` in the cycle in which word m is written.
+``2m + 2`` once word m is written. At the channel's start the word just before ``j0`` is written with
+zeros, because samples before ``k0`` count as zero.
 
 Scheduler
 ---------
@@ -143,9 +146,11 @@ index of the channel's last pulse event; it is ``j0 - 1`` at the start, so the s
 a neighbouring pulse and no window reaches back before it.
 
 When a pulse event arrives, its ``gap_prev = P - Pprev`` is recorded and ``Pprev`` becomes P. If the
-queue holds a pulse still without a next neighbour, that pulse gets ``gap_next = P - Pnewer``, where
-``Pnewer`` is its own history index. Every event counts as a neighbour, whether or not it is queued. An
-event that finds four pulses waiting is dropped and counted in the channel's lost-record counter.
+queue holds an undecided pulse still without a next neighbour, that pulse gets ``gap_next = P - Pnewer``,
+where ``Pnewer`` is its own history index. Every event counts as a neighbour, whether or not it is queued.
+A pulse keeps its place in the queue until the energy engine takes its job, so decided pulses that wait
+for the engine count too. An event that finds four pulses waiting is dropped and counted in the channel's
+lost-record counter.
 
 The oldest waiting pulse is decided once ``W >= P + 66``, when all 64 history samples after it that a
 window can use have been written and any later neighbour within them has been seen. The eight window
@@ -156,8 +161,8 @@ pileup if none does.
 
 The veto pin marks pulses for the chip's coincidence logic. Veto sample v is the value of ``veto`` captured
 at the same edge as ADC sample v. A pulse is vetoed when ``veto`` is 1 in any sample v with
-``kt + VETO_LOW <= v <= kt + VETO_HIGH``. The window closes before the pulse is decided because
-``VETO_HIGH`` is at most 255. Veto only sets the record's veto flag. It masks neither detection nor
+``kt + VETO_LOW <= v <= kt + VETO_HIGH``, so with ``VETO_LOW`` above ``VETO_HIGH`` no pulse is vetoed.
+The window closes before the pulse is decided because ``VETO_HIGH`` is at most 255. Veto only sets the record's veto flag. It masks neither detection nor
 ``fast_trig``, and the pulse still counts as a neighbour.
 
 A decided pulse becomes an energy job.
@@ -167,10 +172,12 @@ Energy engine
 
 The engine takes one job at a time in order. At job start it checks that the window is still in the
 history ring. The job is stale if ``W - (P - half) > 960`` with W read at job start, and a stale job is
-dropped and counted in the lost-record counter. A job is otherwise never dropped.
+dropped and counted in the lost-record counter. A pileup job has no window and is never stale. A job is
+otherwise never dropped. ``W - (P - half)`` is taken modulo 2^16, so a job held up for more than about
+65,000 history samples (3.5 ms of continuous back-pressure) would be taken as fresh.
 
-An n-sample energy takes exactly ``n / LANES + 8`` cycles from job start to result. A pileup job takes 8
-cycles. The engine reads weights ``w[0..n-1]`` of the class from the bank given by the class's select bit
+An n-sample energy takes exactly ``n / LANES + 8`` cycles from job start to result, unweighted ones
+included. A pileup job takes 8 cycles. The engine reads weights ``w[0..n-1]`` of the class from the bank given by the class's select bit
 at job start, at word ``256 * bank + offset + i / 2`` (even weight in bits 15:0), and history samples
 ``h[P - half + i]`` from port 1 of the two memories. The class offsets are 0, 8, 20, 36, 60, 92, 132 and
 180 words, so a bank holds 244 words.
@@ -189,8 +196,13 @@ Bank select
 
 Each channel has one select bit and one loaded bit per class. A swap request for a class flips its select
 bit and sets its loaded bit. A swap that arrives while a job of the same class runs waits until that job
-has ended, so a set is never swapped under a running sum. Swaps come from the solver, or from the host
-through ``SWAP`` while the channel is owned by the host.
+has ended, so a set is never swapped under a running sum, and several requests that wait for the same job
+flip the bit once. A swap in the cycle in which a job of its class starts applies to that job. Swaps come
+from the solver, or from the host through ``SWAP`` while the channel is owned by the host.
+
+A channel that is stopped keeps its select and loaded bits, and its decided pulses still become records.
+Restarting a channel empties its queue and drops its running job and held result without counting them as
+lost.
 
 Records
 -------
@@ -212,12 +224,13 @@ Bits    Field        Meaning
 23:0    energy       signed energy
 ======= ============ ==========================================================
 
-A pileup record carries class 0 and bank 0.
+A pileup record carries class 0, bank 0 and unweighted 0.
 
 Event output
 ------------
 
-The four engines' results are merged round robin into a 16-deep FIFO, one record a cycle. The output
+The four engines' results are merged round robin into a 16-deep FIFO, one record a cycle, starting
+with channel 0 after reset. The output
 register pair ``evt_data`` and ``evt_valid`` loads from the FIFO whenever it is empty or ``evt_ready`` is
 1. ``evt_ready`` is not registered at the pin: it drives the load enable and the FIFO pop in the same
 cycle, so every record leaves exactly once and in order. An engine holds its result while the FIFO is
@@ -235,12 +248,14 @@ one record at a time.
 Record r of a channel covers history samples ``256 r`` to ``256 r + 254``. It is pulse-free when every
 sample k with ``4 (256 r - 32) <= k < 4 (256 r + 288)`` lies at or after ``k0 + SETTLE`` and has
 ``m[k] = 0``. It is decided at sample ``kd = 4 (256 r + 288)``. A pulse-free record becomes the channel's
-pending record then, replacing one that is still pending, unless ``CTRL.NOISE_ENABLE`` is 0. A record
+pending record then, replacing one that is still pending, unless ``CTRL.NOISE_ENABLE`` is 0 or the
+channel has stopped. Clearing ``NOISE_ENABLE`` or stopping the channel also drops its pending record,
+and a record already started is finished. A record
 is dropped, at ``kd`` or while it is pending, whenever its channel is held by the solver or waits for it
 (its band is ready, the solver is in automatic mode and the host does not own the channel).
 
 When idle, the tracker starts the pending record with the earliest ``kd``, and among equal ones the channel
-next after the one it served last. A pending record is dropped if it has not started by ``kd + 256``,
+next after the one it served last (channel 0 first after reset). A pending record is dropped if it has not started by ``kd + 256``,
 which leaves the record time to finish before the ring overwrites it. A record takes exactly 2,560 cycles
 from start to its last write.
 
@@ -255,20 +270,28 @@ them, so the mean costs no memory reads::
 
 Lag L of channel c lives at word ``128 c + L`` of the autocorrelation memory. If the band's record count is
 0, ``u[L]`` is written. Otherwise ``A = sat32(A + ((u[L] - A) >>> AVERAGE_SHIFT))``. The band's record
-count and its new-record count then go up by one, both saturating at 15. The new-record counts of a channel
-are cleared when the solver starts that channel. The channel's band is ready when each of its eight
-new-record counts is at least ``MIN_RECORDS``.
+count and its new-record count then go up by one, both saturating at 15, when the record's last word is
+written. The band of a record is the channel's count of started records modulo 8, so a dropped record
+does not move it. The new-record counts of a channel are cleared when the solver starts that channel, and
+a record that ends in that same cycle counts after the clear. The channel's band is ready when each of its
+eight new-record counts is at least ``MIN_RECORDS``, and it reads as not ready while the tracker works on
+that channel.
 
 Solver
 ------
 
-The solver computes the weights of one channel and class at a time. In automatic mode it takes a channel
+The solver computes the weights of one channel and class at a time. A pending ``SOLVE`` command goes
+before an automatic round. In automatic mode it takes a channel
 whose bands are ready, that the host does not own and whose record the noise tracker is not working on,
 lowest channel first. It clears the channel's new-record counts,
 holds its autocorrelation and solves its classes 0 to 7 in order. A ``SOLVE`` command runs one class of
 one channel; it waits while the solver is busy and is ignored if the host owns the channel. Each class ends with a swap request for its class unless it is
-abandoned. A 128-sample class must finish within 50,000 cycles from solver start to swap, and the design
-aims at 40,000.
+abandoned. A round ends after its current class when ``SOLVER_AUTO`` is cleared or the host takes the
+channel, and a class whose weight pass starts while the host owns the channel writes nothing and requests
+no swap. ``FLOOR_SHIFT`` is sampled when a class starts and the inactive bank when its weight pass
+starts. A 128-sample class must finish within 50,000 cycles from solver start to swap, and the design
+aims at 40,000. ``SOLVE_CYCLES`` counts from the class's start (the accepted command, the round's start,
+or the end of the previous class of the round) to its swap, and an abandoned class leaves it alone.
 
 The recursion is Levinson's for the symmetric Toeplitz system ``R x = e_c``, where ``R`` holds the
 channel's lags 0 to n - 1 and ``e_c`` is the unit vector at the window centre ``c = n / 2``. The result
@@ -310,69 +333,9 @@ every lag, so ``E`` drops to 0 at order 1 and the class is abandoned.
 The solver writes ``w`` into the inactive bank of the class, two weights a word, and then requests the
 swap. The prediction and solution vectors live in the scratch memory at words 0 to 127 and 128 to 255.
 
-Register port
--------------
+Registers and resets
+--------------------
 
-The register port is four-phase in ``cfg_clk``: the host raises ``cfg_req`` with address, data and
-``cfg_we`` stable, the block raises ``cfg_ack`` (with ``cfg_rdata`` valid on a read), the host drops
-``cfg_req``, and the block drops ``cfg_ack``. The access itself is made in the ``clk`` domain. The
-``cfg_clk`` side holds address and data and raises an internal request only while the synchronized
-acknowledge is low. The ``clk`` side acts only on a rising synchronized request, finishes any access that it
-has started, and raises its acknowledge only while the request is still high. The ``cfg_clk`` side keeps
-``cfg_ack`` high until ``cfg_req`` has fallen and its internal request has then been low for four
-``cfg_clk`` cycles, so that both synchronizers are flushed before the next access.
-
-Registers
----------
-
-All registers are 32 bits wide at word addresses. Unlisted addresses read 0 and ignore writes.
-
-======= ============= ==== ==========================================================================
-Address Name          Type Fields
-======= ============= ==== ==========================================================================
-0x00    ID            RO   0x4544_5050
-0x01    CTRL          RW   3:0 CHANNEL_ENABLE, 4 NOISE_ENABLE, 5 SOLVER_AUTO, 11:8 HOST_OWN
-0x02    FILTER        RW   3:0 S1, 7:4 S2, 11:8 BASE_SHIFT, 15:12 VAR_SHIFT, 18:16 DETECT_ENABLE
-0x03    MULT          RW   5:0 MULT_0, 13:8 MULT_1, 21:16 MULT_2
-0x04    SETTLE        RW   15:0 SETTLE
-0x05    FREEZE        RW   15:0 FREEZE
-0x06    VETO          RW   7:0 VETO_LOW, 15:8 VETO_HIGH
-0x07    NOISE         RW   3:0 AVERAGE_SHIFT, 7:4 MIN_RECORDS, 11:8 FLOOR_SHIFT
-0x08    SOLVE         WO   1:0 channel, 4:2 class: starts one solve
-0x09    STATUS        RO   3:0 ABANDONED (write 1 to clear), 4 solver busy, 5 noise tracker busy
-0x0A    SWAP          WO   1:0 channel, 4:2 class: swaps a host-owned channel's class
-0x0B    BANK_SELECT   RO   bit 8c + q: select bit of channel c, class q
-0x0C    BANK_LOADED   RO   bit 8c + q: loaded bit of channel c, class q
-0x0D    SOLVE_CYCLES  RO   cycles from solver start to swap of the last class solved
-0x0E    SAMPLE_INDEX  RO   27:0 current sample index
-0x10+c  LOST          RW   15:0 lost records of channel c, saturating; a write clears it (a record
-                           lost in the same cycle is counted after the clear)
-0x14+c  BAND_COUNT    RO   4 bits per band b at bits 4b+3:4b, record counts of channel c
-0x18    MEM_ADDR      RW   8:0 word address, 19:16 memory
-0x19    MEM_DATA      RW   reads or writes the addressed word, then increments MEM_ADDR
-======= ============= ==== ==========================================================================
-
-Reset values: ``FILTER`` 0x0007_6800 (BASE_SHIFT 8, VAR_SHIFT 6, all three filters on), ``MULT``
-0x0014_1414 (5.0 for each filter), ``SETTLE`` 4,096, ``FREEZE`` 2,048, ``VETO`` 0x2809 (9 to 40),
-``NOISE`` 0x0A23 (AVERAGE_SHIFT 3, MIN_RECORDS 2, FLOOR_SHIFT 10). All others reset to 0.
-
-The memory window reaches every memory. ``MEM_ADDR`` bits 19:16 select history of channel c (c), weights of
-channel c (4 + c), autocorrelation (8) or scratch (9). A weight write is accepted only while the host owns
-the channel and the word lies in the inactive bank of its class (word address ``256 * bank + offset + i``).
-Reads return any word. Autocorrelation writes land at once. Writes to history and scratch are ignored. A window access waits for a cycle in which the memory's
-own users leave the port free, then acknowledges.
-
-Resets
-------
-
-Both resets are active low at the pin, pass a two-flop synchronizer in their own domain and act
-synchronously for at least two edges. Every clock gate's enable is forced on while its domain's
-synchronized reset is active. A reset of one domain alone leaves the other running. Neither reset clears a
-memory.
-
-A ``clk`` domain reset clears every register, counter and queue of the ``clk`` domain and disables the
-channels. While it lasts, the register port gives no acknowledge, ``evt_valid`` is 0 and ``evt_ready`` is
-ignored. A request that the host still holds high when it ends is carried out then, once. A
-``cfg_clk`` domain reset drops ``cfg_ack`` and the internal request. An access already begun in the
-``clk`` domain is finished there but not acknowledged. A write cut by a reset of either domain may or may
-not land. The read-data hold register has no reset.
+The register map, the register port's handshake and the effect of each reset are given in the interface
+description. In short, a reset of one domain alone leaves the other running, every clock gate runs while
+its domain's synchronized reset is active, and neither reset clears a memory.
