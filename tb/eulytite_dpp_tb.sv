@@ -19,8 +19,8 @@ module eulytite_dpp_tb;
   localparam int OP_PROBE = 12;
   localparam int OP_HISTORY = 13;
   localparam int OP_DRAIN = 14;
-  localparam int OP_DEADLINE = 16;
-  localparam int OP_MARK = 17;
+  localparam int OP_DEADLINE = 15;
+  localparam int OP_MARK = 16;
 
   // Record compare modes
   localparam int EXACT = 0;

@@ -58,8 +58,8 @@ OP_LOST = 11
 OP_PROBE = 12
 OP_HISTORY = 13
 OP_DRAIN = 14
-OP_DEADLINE = 16
-OP_MARK = 17
+OP_DEADLINE = 15
+OP_MARK = 16
 
 FIGURES = {"solve_cycles": 1, "busy_from_ns": 2, "busy_to_ns": 3}
 
@@ -381,7 +381,7 @@ def pulse_train(channel, rng, first, last, mean_gap, amplitudes, rises, min_gap=
     t = first + rng.below(mean_gap)
     while t < last:
         channel.pulse(t, rng.between(*amplitudes), rises[rng.below(len(rises))])
-        # Draw a roughly exponential gap from the sum of two uniform draws
+        # Draw the next gap from three uniform draws
         gap = rng.below(mean_gap) + rng.below(mean_gap) // 2 + rng.below(mean_gap // 2 + 1)
         t += max(gap, min_gap)
 
@@ -564,7 +564,8 @@ def run_classes(model):
         gaps.extend([half - 1, half, half + 1])
     seg = Segment(1)
     run = Run("classes", seg)
-    regs = {FILTER: filter_word(s1=9, detect=3), MULT: mult_word(24, 24, 24), SETTLE: 256, FREEZE: 64}
+    regs = {FILTER: filter_word(s1=9, base_shift=7, var_shift=5, detect=3), MULT: mult_word(24, 24, 24), SETTLE: 256,
+            FREEZE: 64}
     end = 0
 
     # Pulses start on a multiple of four samples, so that a peak one sample either way keeps its P
@@ -627,10 +628,11 @@ def cover_classes(seg, halves):
         raise ValueError(f"classes: edges not reached: {sorted(map(str, missing))}")
 
 
-def traffic(seg, rng, k0, mean_gap=300, amplitudes=(400, 3000)):
+def traffic(seg, rng, k0, mean_gap=300, amplitudes=(400, 3000), decay1=10, decay2=0):
     for c, channel in enumerate(seg.channels):
         channel.base = 2500 + 500 * c
-        channel.decay1 = 10
+        channel.decay1 = decay1
+        channel.decay2 = decay2
         channel.white_gain = 3
         channel.lp_gain = 30
         pulse_train(channel, rng, k0 + 700, seg.length - 2500, mean_gap, amplitudes, (0, 1, 2, 3, 4))
@@ -641,10 +643,10 @@ def run_ready(model):
     seg = Segment(length)
     run = Run("ready", seg)
     k0 = 5 * BLOCK
-    traffic(seg, Random(23), k0, mean_gap=320)
+    traffic(seg, Random(23), k0, mean_gap=320, decay1=10, decay2=14)
     seg.ready_threshold = 90
     seg.ready_seed = 0x7F4A_7C15
-    regs = {FILTER: filter_word(), SETTLE: 400, FREEZE: 300}
+    regs = {FILTER: filter_word(s1=10, s2=14), SETTLE: 400, FREEZE: 300}
     run.configure(0, regs)
     banks = empty_banks()
     run.write(CTRL, ctrl_word(own=0x5))
@@ -664,10 +666,10 @@ def run_holdoff(model):
     seg = Segment(length)
     run = Run("holdoff", seg)
     k0 = 7 * BLOCK
-    traffic(seg, Random(31), k0, mean_gap=260)
+    traffic(seg, Random(31), k0, mean_gap=260, decay1=10, decay2=12)
     seg.mode = SUBSEQUENCE
     seg.holdoffs = [(k0 + 2000, k0 + 12500)]
-    regs = {FILTER: filter_word(), SETTLE: 400, FREEZE: 300}
+    regs = {FILTER: filter_word(s1=10, s2=12, base_shift=9, var_shift=7), SETTLE: 400, FREEZE: 300}
     run.configure(0, regs)
     banks = empty_banks()
     run.write(CTRL, ctrl_word(own=0x2))
@@ -765,7 +767,7 @@ def run_cfg_reset(model):
     run = Run("cfg_reset", seg)
     k0 = 2 * BLOCK
     traffic(seg, Random(53), k0, mean_gap=200)
-    regs = {FILTER: filter_word(), SETTLE: 300, FREEZE: 300, MULT: mult_word(21, 21, 21)}
+    regs = {FILTER: filter_word(s1=10, s2=15), SETTLE: 300, FREEZE: 300, MULT: mult_word(21, 21, 21)}
     run.configure(0, regs)
     run.start(0, ctrl_word(enable=0xF), k0)
 
@@ -826,7 +828,8 @@ def run_abandon(model):
 
 def run_flags(model):
     length = 18 * BLOCK
-    regs = {FILTER: filter_word(), SETTLE: 256, FREEZE: 300, VETO: (60 << 8) | 12}
+    regs = {FILTER: filter_word(s1=9, s2=14, base_shift=6, var_shift=5, detect=6), SETTLE: 256, FREEZE: 300,
+            VETO: (60 << 8) | 12}
     k0 = 2 * BLOCK
 
     # Find the pulses' trigger and peak samples without flags first
@@ -834,7 +837,8 @@ def run_flags(model):
     rng = Random(71)
     for c, channel in enumerate(seg.channels):
         channel.base = 3000 + 400 * c
-        channel.decay1 = 10
+        channel.decay1 = 9
+        channel.decay2 = 14
         channel.white_gain = 2
         channel.lp_gain = 0
         t = k0 + 800 + 211 * c
@@ -874,7 +878,7 @@ def run_flags(model):
 
 
 def run_registers(model):
-    length = 22 * BLOCK
+    length = 36 * BLOCK
     seg = Segment(length)
     run = Run("registers", seg)
     for channel in seg.channels:
@@ -963,6 +967,8 @@ def run_registers(model):
     k0 = 12 * BLOCK
     run.start(0, ctrl_word(enable=0x4, own=0x2), k0)
     seg.compute(model)
+    if seg.result.detect[2]:
+        raise ValueError("registers: the channel detects before its restart")
     j0, history = seg.result.history[2]
     words = [(history[i] & 0xFFFF) | ((history[i + 1] & 0xFFFF) << 16) for i in range(0, len(history) - 1, 2)]
     run.wait(0, k0 + 5000)
@@ -970,7 +976,17 @@ def run_registers(model):
     run.write(CTRL, ctrl_word(own=0x2))
     run.op(OP_HISTORY, 2, 0, j0 // 2, len(words), *words)
     run.op(OP_INDEX)
+
+    # Restart the channel with a short settle time: it must start again from zero state
+    restart = 28 * BLOCK
+    for t in range(restart + 60, seg.length - 2500, 311):
+        seg.channels[2].pulse(t, 2500, 2)
+    run.write(SETTLE, 32)
+    seg.registers[SETTLE] = 32
+    run.start(0, ctrl_word(enable=0x4, own=0x2), restart)
+    run.wait(0, seg.length - 300)
     run.op(OP_DRAIN)
+    seg.compute(model)
     return run
 
 
@@ -1031,13 +1047,13 @@ def run_noise(model):
 
 
 def run_solver(model):
-    length = 60 * BLOCK
+    length = 86 * BLOCK
     seg = Segment(length)
     run = Run("solver", seg)
-    k0 = 54 * BLOCK
+    k0 = 78 * BLOCK
     floor_shift = 9
     regs = {FILTER: filter_word(s1=10), SETTLE: 300, FREEZE: 300, NOISE: noise_word(3, 2, floor_shift)}
-    traffic(seg, Random(83), k0, mean_gap=260)
+    traffic(seg, Random(83), k0, mean_gap=150)
     run.configure(0, regs)
     banks = empty_banks()
 
@@ -1063,9 +1079,34 @@ def run_solver(model):
         busy += 3 * n * n + 300
     solve_finish(run, model, *running)
 
+    # Nearly singular lags under a low error floor take the prediction error down to its floor
+    run.write(NOISE, noise_word(3, 2, 15))
+    running = None
+    for i, j in enumerate(range(9, 16)):
+        channel = i % 3
+        lags = noise_lags(1, 1 << 24, (1 << j) - 1, 1 << j, n=16)
+        run.mem_write(AUTOCORR, 128 * channel, lags)
+        if running:
+            solve_finish(run, model, *running)
+        target, weights = solve_start(run, model, channel, 0, lags, 15, banks)
+        running = (channel, 0, target, weights)
+        busy += 1100
+    solve_finish(run, model, *running)
+    run.write(NOISE, regs[NOISE])
+
+    # A second SOLVE while the solver is busy waits for it
+    pair = [(1, 0, noise_lags(500, 20000, 13, 16)), (2, 1, noise_lags(800, 30000, 11, 16))]
+    for channel, q, lags in pair:
+        run.mem_write(AUTOCORR, 128 * channel, lags[:model.class_length(q)])
+    started = [solve_start(run, model, channel, q, lags, floor_shift, banks) for channel, q, lags in pair]
+    for (channel, q, _), (target, weights) in zip(pair, started):
+        solve_finish(run, model, channel, q, target, weights)
+        busy += 2000
+
     # Abandoned classes keep their banks and set the channel's status bit
     rejects = [(2, 0, [1000, 1500] + [0] * 14, "negative reflection"), (1, 0, [1000, -1500] + [0] * 14, "reflection"),
-               (3, 1, [10**6 - k for k in range(24)], "error floor"), (0, 0, [0] * 16, "no power")]
+               (3, 1, [10**6 - k for k in range(24)], "error floor"), (0, 0, [0] * 16, "no power"),
+               (2, 0, [1000, 3000, -3000] + [0] * 13, "saturated lags"), (1, 0, [-5, 3] + [0] * 14, "negative power")]
     for channel, q, lags, reason in rejects:
         n = model.class_length(q)
         verdict, order = model.solve(lags, n, floor_shift)
@@ -1086,6 +1127,8 @@ def run_solver(model):
     run.start(0, ctrl_word(enable=0xF), k0, busy=busy // 2 + 3000)
     run.wait(0, length - 300)
     run.op(OP_DRAIN)
+    for c in range(4):
+        run.op(OP_LOST, c)
     seg.compute(model)
     return run
 
@@ -1095,7 +1138,8 @@ def run_baseline(model):
     seg = Segment(length)
     run = Run("baseline", seg)
     k0 = 1 * BLOCK
-    regs = {FILTER: filter_word(s1=8), SETTLE: 300, FREEZE: 400, MULT: mult_word(20, 20, 20)}
+    regs = {FILTER: filter_word(s1=8, base_shift=10, var_shift=8, detect=5), SETTLE: 300, FREEZE: 400,
+            MULT: mult_word(20, 20, 20)}
     rng = Random(97)
     for c, channel in enumerate(seg.channels):
         channel.base = 11000 + 500 * c if c < 2 else 300 + 100 * c
