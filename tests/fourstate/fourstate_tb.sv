@@ -72,7 +72,6 @@ module fourstate_tb;
   );
 
   // Start both clocks from unknown
-  // cfg_clk starts 3.1 ns after clk so that the two never share an edge.
   initial begin
     #5.0;
     clk = 1'b0;
@@ -86,10 +85,10 @@ module fourstate_tb;
   end
 
   // Unknown outputs
-  int  error_count = 0;
-  bit  clk_checking = 0;
-  bit  cfg_checking = 0;
-  int  clk_cycle = 0;
+  int error_count = 0;
+  bit clk_checking = 0;
+  bit cfg_checking = 0;
+  int clk_cycle = 0;
 
   task automatic report_error(input string text);
     error_count++;
@@ -127,8 +126,8 @@ module fourstate_tb;
   end
 
   // Count records and trigger starts
-  int       records = 0;
-  int       triggers = 0;
+  int         records = 0;
+  int         triggers = 0;
   logic [3:0] last_trig = 4'h0;
 
   always @(posedge clk) begin
@@ -149,6 +148,7 @@ module fourstate_tb;
   // Drive ADC samples, veto and evt_ready
   // Each channel sees small noise and a rectangular pulse of its own period.
   bit          stimulus_on = 0;
+  bit          hold_off = 0;
   logic [31:0] noise_state [4] = '{32'h1234_5678, 32'h9abc_def1, 32'h0f1e_2d3c, 32'h4b5a_6978};
   int          pulse_phase [4] = '{0, 50, 100, 150};
 
@@ -168,7 +168,7 @@ module fourstate_tb;
         pulse_phase[c] = (pulse_phase[c] + 1) % (PULSE_PERIOD + PULSE_PERIOD_STEP * c);
         adc_data[14*c +: 14] = 14'(BASELINE + noise_state[c][2:0] + (pulse_phase[c] < PULSE_WIDTH ? PULSE_HEIGHT : 0));
       end
-      evt_ready = noise_state[0][9:8] != 2'b00;
+      evt_ready = ~hold_off & (noise_state[0][9:8] != 2'b00);
       veto = noise_state[1][15:10] == 6'd0;
     end
   end
@@ -230,7 +230,7 @@ module fourstate_tb;
     register_access(1'b1, CTRL, 32'h0000_000f, unused);
   endtask
 
-  // Reset one domain alone in mid-run
+  // Reset the clk domain alone
   task automatic pulse_clk_reset();
     @(posedge clk);
     #1;
@@ -239,6 +239,20 @@ module fourstate_tb;
     #1;
     rst_n = 1'b1;
     $display("fourstate: %0.3f us clk reset alone, %0d edges", $realtime / 1000.0, RESET_EDGES);
+  endtask
+
+  task automatic wait_for_record();
+    int waited;
+
+    waited = 0;
+    while (evt_valid !== 1'b1 && waited < PHASE_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (evt_valid !== 1'b1) begin
+      report_error("no record waited on the stream before the clk reset");
+    end
+    $display("fourstate: %0.3f us a record waits with evt_ready held low", $realtime / 1000.0);
   endtask
 
   task automatic run_phase(input string name);
@@ -264,8 +278,6 @@ module fourstate_tb;
   end
 
   initial begin
-    logic [31:0] unused;
-
     // Keep every input unknown for two cfg_clk edges with the clocks running
     repeat (2) @(posedge cfg_clk);
     #1;
@@ -304,7 +316,9 @@ module fourstate_tb;
     start_channels();
     run_phase("after power-up");
 
-    // Reset clk alone with a read held across it
+    // Reset clk alone with a record waiting and a read held across the reset
+    hold_off = 1;
+    wait_for_record();
     @(posedge cfg_clk);
     #1;
     fork
@@ -314,6 +328,7 @@ module fourstate_tb;
         pulse_clk_reset();
       end
     join
+    hold_off = 0;
 
     // Reset clk alone, then read in the first cfg_clk cycle after it
     pulse_clk_reset();
@@ -323,7 +338,7 @@ module fourstate_tb;
     start_channels();
     run_phase("after the clk reset");
 
-    // Reset cfg_clk alone, cutting a write, then read in the first cycle after it
+    // Reset cfg_clk alone, cutting a write, then read as soon as cfg_ack is low
     @(posedge cfg_clk);
     #1;
     cfg_we = 1'b1;
@@ -338,7 +353,7 @@ module fourstate_tb;
     #1;
     cfg_rst_n = 1'b1;
     $display("fourstate: %0.3f us cfg_clk reset alone, %0d edges, during a write", $realtime / 1000.0, RESET_EDGES);
-    read_id("in the first cycle after a cfg_clk reset");
+    read_id("at once after a cfg_clk reset");
     run_phase("after the cfg_clk reset");
 
     // Report

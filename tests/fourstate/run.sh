@@ -29,10 +29,11 @@ done
 # Copy the SRAM models for Icarus
 # Icarus rejects the models' use of mem in a $display ahead of its declaration,
 # so the copies declare it first. They also print no access messages.
-mkdir -p "$out_dir/models"
+mkdir -p "$out_dir/models" || fail "cannot create $out_dir"
 sim_macros=""
 for name in $macro_names; do
-  sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+  sed -e "1i // Copied from $sram_models/$name.v by tests/fourstate/run.sh" \
+      -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
       -e '/^  parameter T_HOLD/a reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
       -e 's/^\(  parameter VERBOSE = \)1 ;/\10 ;/' \
       "$sram_models/$name.v" > "$out_dir/models/$name.v"
@@ -45,13 +46,12 @@ rtl_files=$(jq -r '.files[]' design.json | sed "s|^rtl/|$rtl_dir/|" | tr '\n' ' 
 for file in $rtl_files; do
   [ -f "$file" ] || fail "$file not found"
 done
-mkdir -p "$out_dir"
 
 # Write the RTL as a plain Verilog netlist
 # Icarus 13 cannot read the RTL itself: it rejects the named struct assignment
 # patterns in dpp_solver and misreads genvar indices in the energy engines' port
-# connections. Yosys elaborates it instead, and only proc runs, so resets stay
-# multiplexers that pass an unknown on.
+# connections. Yosys elaborates it instead. Only proc and clean-up run, so each
+# reset stays a multiplexer that passes an unknown on, as gates would.
 echo "fourstate: elaborating $rtl_dir with yosys read_slang"
 yosys -q -l "$out_dir/yosys.log" -p "
   read_liberty -lib $cell_lib
