@@ -18,9 +18,9 @@ model-test:
 cases:
 	python3 tests/gen_cases.py
 
-# Lock, design, bench and mutants through the sign-off command
+# Lock, design, bench, coverage and mutants through the sign-off command
 bench-check:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Constraints and taps on the placed database
 early: ci-flow

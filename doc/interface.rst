@@ -133,7 +133,7 @@ selects 10 - 15 read 0                                       ignored
 A window access waits for a cycle in which the memory's own users leave the port free, then acknowledges.
 An ignored write is acknowledged at once. Write the autocorrelation memory only while ``NOISE_ENABLE`` is
 0 and the noise tracker is idle: a host write that falls between the tracker's read and write of the same
-word is lost, and a read in the cycle of the tracker's write returns undefined data.
+word is lost, and a read of the word that the tracker writes in that same cycle returns undefined data.
 
 Software writes the configuration before it enables a channel and leaves it alone while the
 channel runs. A changed configuration takes effect at an unspecified cycle.

@@ -21,6 +21,7 @@ module eulytite_dpp_tb;
   localparam int OP_DRAIN = 14;
   localparam int OP_DEADLINE = 15;
   localparam int OP_MARK = 16;
+  localparam int OP_MEM_WATCH = 17;
 
   // Record compare modes
   localparam int EXACT = 0;
@@ -28,6 +29,7 @@ module eulytite_dpp_tb;
   localparam int SUBSEQUENCE = 2;
 
   // Registers that the host uses itself
+  localparam logic [7:0] STATUS = 8'h09;
   localparam logic [7:0] SAMPLE_INDEX = 8'h0E;
   localparam logic [7:0] LOST = 8'h10;
   localparam logic [7:0] MEM_ADDR = 8'h18;
@@ -729,6 +731,52 @@ module eulytite_dpp_tb;
     end
   endtask
 
+  // Known words read over and over until the solver is idle, with STATUS read after every 16 words
+  task automatic mem_watch(input int select, input int address, input int count, input int limit,
+                           input int words_at);
+    int reads;
+    int polls;
+    int both_busy;
+    int i;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    reads = 0;
+    polls = 0;
+    both_busy = 0;
+    i = 0;
+    status = 32'h10;
+    set_window(select, address);
+    while (status[4] && reads < limit) begin
+      read_register(MEM_DATA, data);
+      if (data !== script_mem[words_at + i]) begin
+        fail($sformatf("memory %0d word %0d reads %08h while the solver runs, expected %08h", select,
+                       (address + i) & 511, data, script_mem[words_at + i]));
+      end
+      reads++;
+      i++;
+      if (i == count) begin
+        i = 0;
+        set_window(select, address);
+      end
+      if (reads % 16 == 0) begin
+        read_register(STATUS, status);
+        polls++;
+        if (status[5:4] == 2'b11) begin
+          both_busy++;
+        end
+      end
+    end
+    $display("bench: %0d window reads while the solver ran, noise tracker busy at %0d of %0d STATUS reads", reads,
+             both_busy, polls);
+    if (status[4]) begin
+      fail($sformatf("solver still busy after %0d window reads", reads));
+    end
+    if (both_busy == 0) begin
+      fail("the noise tracker was never seen busy while the solver ran");
+    end
+  endtask
+
   // History words around the write pointer, judged by when each read was made (live) or by the write that
   // stopped the channel
   task automatic history_check(input int channel, input bit live, input int first_word, input int count,
@@ -890,6 +938,11 @@ module eulytite_dpp_tb;
           history_check(int'(script_mem[pc + 1]), script_mem[pc + 2][0], int'(script_mem[pc + 3]),
                         int'(script_mem[pc + 4]), pc + 5);
           pc += 5 + int'(script_mem[pc + 4]);
+        end
+        OP_MEM_WATCH: begin
+          mem_watch(int'(script_mem[pc + 1]), int'(script_mem[pc + 2]), int'(script_mem[pc + 3]),
+                    int'(script_mem[pc + 4]), pc + 5);
+          pc += 5 + int'(script_mem[pc + 3]);
         end
         OP_DRAIN: begin
           drain();

@@ -60,6 +60,7 @@ OP_HISTORY = 13
 OP_DRAIN = 14
 OP_DEADLINE = 15
 OP_MARK = 16
+OP_MEM_WATCH = 17
 
 FIGURES = {"solve_cycles": 1, "busy_from_ns": 2, "busy_to_ns": 3}
 
@@ -259,6 +260,10 @@ class Run:
     def mem_check(self, select, address, words):
         self.op(OP_MEM_CHECK, select, address, len(words), *words)
 
+    def mem_watch(self, select, address, words, limit=4000):
+        """Read the words over and over until the solver is idle."""
+        self.op(OP_MEM_WATCH, select, address, len(words), limit, *words)
+
     def figure(self, address, name):
         self.op(OP_FIGURE, address, FIGURES[name])
 
@@ -283,9 +288,9 @@ class Run:
                 count += 6
         return count
 
-    def start(self, segment, ctrl, k0, busy=0):
+    def start(self, segment, ctrl, k0, busy=0, since=0):
         """Enable channels so that they start at k0; the write must land in the block before."""
-        ready = 12 * 50 * self.accesses() // 13 + busy
+        ready = since + 12 * 50 * self.accesses() // 13 + busy
         if ready > k0 - 800:
             raise ValueError(f"{self.name}: the host needs about {ready} samples before the start at {k0}")
         self.wait(segment, k0 - 700)
@@ -1047,10 +1052,11 @@ def run_noise(model):
 
 
 def run_solver(model):
-    length = 86 * BLOCK
+    length = 165 * BLOCK
     seg = Segment(length)
     run = Run("solver", seg)
-    k0 = 78 * BLOCK
+    k1 = 82 * BLOCK
+    k0 = 157 * BLOCK
     floor_shift = 9
     regs = {FILTER: filter_word(s1=10), SETTLE: 300, FREEZE: 300, NOISE: noise_word(3, 2, floor_shift)}
     traffic(seg, Random(83), k0, mean_gap=150)
@@ -1064,7 +1070,7 @@ def run_solver(model):
              (3, 1, noise_lags(2000, 9_000_000, 127, 128)), (2, 0, noise_lags(0, 700, 1, 8)),
              (1, 1, noise_lags(40, 1_000_000, 1023, 1024)), (0, 0, noise_lags(100, 800_000, 9, 10)),
              (1, 0, noise_lags(100, 800_000, 19, 20)), (0, 0, noise_lags(100, 800_000, 49, 50)),
-             (3, 0, noise_lags(100, 800_000, 24, 25))]
+             (3, 0, noise_lags(100, 800_000, 24, 25)), (2, 2, noise_lags(300, 1500, 7, 8))]
 
     # Write the next lags while the solver works on the previous class
     busy = 0
@@ -1106,7 +1112,8 @@ def run_solver(model):
     # Abandoned classes keep their banks and set the channel's status bit
     rejects = [(2, 0, [1000, 1500] + [0] * 14, "negative reflection"), (1, 0, [1000, -1500] + [0] * 14, "reflection"),
                (3, 1, [10**6 - k for k in range(24)], "error floor"), (0, 0, [0] * 16, "no power"),
-               (2, 0, [1000, 3000, -3000] + [0] * 13, "saturated lags"), (1, 0, [-5, 3] + [0] * 14, "negative power")]
+               (2, 0, [1000, 3000, -3000] + [0] * 13, "saturated lags"), (1, 0, [-5, 3] + [0] * 14, "negative power"),
+               (0, 0, [1 << 29] + [0] * 14 + [-(1 << 31)], "positive reflection over one")]
     for channel, q, lags, reason in rejects:
         n = model.class_length(q)
         verdict, order = model.solve(lags, n, floor_shift)
@@ -1123,13 +1130,40 @@ def run_solver(model):
         run.write(STATUS, 1 << channel)
         run.read(STATUS, 0, 0xF)
 
+    # Start channel 3 alone, so that the noise tracker works on its pulse-free records
+    run.start(0, ctrl_word(enable=0x8, noise=1), k1, busy=busy // 2 + 3000)
+
+    # Read lags through the window while the solver and the noise tracker both use the memory
+    # The tracker writes only channel 3's words, so every word read here has a known value. The lags
+    # are written with the tracker stopped and idle.
+    watched = [(0, 7, noise_lags(2000, 9_000_000, 127, 128)), (1, 6, noise_lags(5000, 3_000_000, 63, 64))]
+    busy = 0
+    for channel, q, lags in watched:
+        n = model.class_length(q)
+        words = [v & MASK32 for v in lags[:n]]
+        if len(set(words)) != n:
+            raise ValueError(f"solver: the watched lags of class {q} repeat a value")
+        run.write(CTRL, ctrl_word(enable=0x8))
+        run.poll(STATUS, 0x20, 0, limit=100)
+        run.mem_write(AUTOCORR, 128 * channel, words)
+        run.write(CTRL, ctrl_word(enable=0x8, noise=1))
+        target, weights = solve_start(run, model, channel, q, lags, floor_shift, banks)
+        run.mem_watch(AUTOCORR, 128 * channel, words)
+        solve_finish(run, model, channel, q, target, weights)
+        busy += 2 * n * n + 4100
+    run.write(CTRL, ctrl_word(enable=0x8))
+
     seg.banks = banks
-    run.start(0, ctrl_word(enable=0xF), k0, busy=busy // 2 + 3000)
+    run.start(0, ctrl_word(enable=0xF), k0, busy=busy, since=k1 - 700)
+    seg.starts[3] = k1
     run.wait(0, length - 300)
     run.op(OP_DRAIN)
     for c in range(4):
         run.op(OP_LOST, c)
     seg.compute(model)
+    early = [event for event in seg.result.events[3] if event["kt"] < k0]
+    if early:
+        raise ValueError(f"solver: channel 3 finds {len(early)} pulses before the traffic starts")
     return run
 
 
