@@ -1,6 +1,6 @@
 // Eulytite-DPP top level
 module eulytite_dpp #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
