@@ -5,10 +5,10 @@ export TMPDIR := /tmp
 CONFIG := signoff/eulytite_dpp.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test model-test cases bench-check ci-flow early signoff clean
+.PHONY: test model-test cases bench-check clean
 
 # Run the checks that every landing must pass
-test: model-test bench-check fourstate ci-flow early
+test: model-test bench-check fourstate ci-flow
 
 # Self-test of the reference model
 model-test:
@@ -22,11 +22,8 @@ cases:
 bench-check:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Constraints and taps on the placed database
-early: ci-flow
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/ci/3_place_global.odb --out build/signoff/early
-
 include flow/flow.mk
+include flow/backend.mk
 include tests/fourstate/fourstate.mk
 
 clean:

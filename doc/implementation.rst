@@ -1,0 +1,105 @@
+Eulytite-DPP implementation plan
+================================
+
+This page derives the sizes, the floorplan and the clocking of ``eulytite_dpp`` from the block
+specification. Figures that come from a run name it. The flow scripts under ``flow/`` implement what is
+described here, and the records under ``runs/`` keep the results.
+
+Pipeline and latency
+--------------------
+
+The fast trigger is nine registers from pin to pin. A sample captured in the input register at edge k + 1
+passes pole removal (registers 2 and 3), the boxcar and trapezoid (4 and 5), the compare against registered
+thresholds (6), the priority merge (7), a transport register across the die (8) and the output register
+(9). The testbench measures 9 cycles (``FIGURE trigger_latency``). The thresholds are computed off this
+path by the rms engine, so the compare stage holds one 22-bit comparison and nothing else.
+
+An n-sample energy takes ``n / LANES + 8`` cycles. With ``LANES`` = 1 the longest class takes 136 cycles,
+which is short against the 256 samples that a pulse waits for its decision, so one engine per channel
+keeps up with any pulse rate at which windows still fit.
+
+Memory lifetimes and margins
+----------------------------
+
+============================================ ======================= ==========================================
+Quantity                                     Value                   Derivation
+============================================ ======================= ==========================================
+History lifetime                             4,096 cycles            1,024 samples at one every 4 cycles
+Pulse decision delay                         about 264 cycles        ``W >= P + 66`` history samples
+Stale limit of an energy window              960 history samples     leaves 64 samples (256 cycles) for the
+                                                                     longest job to read its window
+Hold-off before records are lost             16 + 4 + 16 records     FIFO, held results, four queues of four
+Noise record deadline                        ``kd + 256``            ends at ``kd + 2,816``, 128 cycles before
+                                                                     the ring reaches the record's first word
+Noise records a channel needs for one solve  16                      8 bands at ``MIN_RECORDS`` = 2
+Solver, 128-sample class                     33,306 cycles           testbench ``FIGURE solve_cycles``,
+                                                                     against the 50,000-cycle budget
+Solver, one channel's eight classes          about 89,750 cycles     unit simulation of the solver
+Register access                              13 ``cfg_clk`` cycles   two synchronizers each way and the
+                                                                     four-cycle flush
+============================================ ======================= ==========================================
+
+Floorplan
+---------
+
+The outline is an L whose bounding box has a width of 1.5 times its height. The northeast quarter of the
+width and third of the height is cut out for the pulser DAC and bias monitor. The core is sized so that
+standard cells with scan flops, taps and macros cover 46% of the L's core area before the clock tree and
+repair. ``flow/floorplan.tcl`` computes the size from the synthesized netlist, with each flop counted as
+its scan twin.
+
+The ten macros take 2.75 mm². Data flows from west to east, and the macros fill the long leg:
+
+- Four memory columns, one per channel from west to east. The weights RAM sits at the bottom (R0, port 1
+  up), a 240 um channel above it holds the channel's scheduler and energy engine, and the history RAM sits
+  above that (mirrored in y, port 1 down). Each energy engine therefore reads both of its port-1 edges
+  across the channel between them.
+- A 120 um channel along the south edge carries the register port, reset synchronizers, clock entry and the
+  solver's write bus to the weight RAMs.
+- The east end of the long leg, 450 um wide, holds the record merge, FIFO and stream output next to the
+  east pins.
+- The north band west of the notch holds the four front ends, next to the ADC pins on the western edge's
+  northern part, together with the noise tracker, the solver and the register file. The autocorrelation
+  and scratch RAMs sit side by side at its top.
+- A corridor 130 um wide east of the scratch RAM, along the notch's west edge from the long leg to the
+  north edge, has a soft placement blockage, so that the late change can reach new stream pins on the north
+  edge with buffers alone.
+
+The macros block met1 to met4, so every signal that crosses the die runs in the channels between them. The
+gaps between memory columns are about 114 um. Each macro's top edge lies 0.8 um above a multiple of
+6.9 um, where the global router handles the pins along it.
+
+Pins: the ADC bus on the west edge above the history RAMs; the register port, clocks, resets and scan on
+the south edge; the event stream, ``fast_trig`` and ``veto`` on the east edge; none on the north edge or the
+notch edges.
+
+Power grid
+----------
+
+Standard cells have met1 rails. Straps run on met4 (vertical, 27.14 um pitch) and met5 (horizontal,
+27.2 um pitch), and a met4 and met5 ring in the die margin closes the grid. The SRAMs are joined on met5
+over their met4 rings. The ring's shapes are the block's supply pins, so the static drop is judged from the
+outline. Signals route on met1 to met4 only.
+
+Clocking
+--------
+
+``clk`` drives all but the register port's ``cfg_clk`` side. Clock gates (``dpp_clock_gate``, the kit's
+``sdlclkp`` with ``scan_en`` on its test enable) stop each channel's front end and energy engine, the noise
+tracker and the solver, and one gate per FIFO row stops the event output's storage. Each gate's enable is
+forced on while the ``clk`` domain's synchronized reset is active.
+
+The macros capture their address on the rising edge and drive read data after the falling edge, so every
+read has half a cycle to its capture register. The capture registers sit in the memory wrappers next to the
+data pins, and the clock tree balances the macros' clock pins against the registers.
+
+Port budgets count from the mean clock arrival at the block's registers, because the chip balances the
+block's insertion delay of at most 3.5 ns. The skew limit is 0.6 ns.
+
+Cell count and ``LANES``
+------------------------
+
+The plan estimated 38,000 cells. The first synthesis of the full RTL counts far more, because the delay
+mapping at the slow corner builds adders and multipliers from small cells. Their area is close to the
+plan: the synthesized cells with scan flops take 0.65 mm². ``LANES`` is set to 1, the value whose count
+lies nearer 38,000, as recorded in the trial-synthesis run record.

@@ -1,0 +1,66 @@
+# Eulytite-DPP back end
+
+BACKEND_SETUP = flow/setup.tcl flow/corners.tcl flow/timing_report.tcl scripts/clock_report.tcl
+KLAYOUT_TEMPLATE = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+FLOW_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+PYTHON_EXE ?= python3
+
+.PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route flow-final flow-gds flow-pictures flow-signoff
+
+flow-backend: $(FLOW_BUILD)/final.gds flow-pictures
+
+# Clock trees
+flow-cts: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/cts.odb: flow/cts.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/place.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+
+# Timing repair with the trees built
+flow-repair: $(FLOW_BUILD)/repair.odb
+$(FLOW_BUILD)/repair.odb: flow/repair.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/cts.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/repair.log flow/repair.tcl
+
+# Global routing, repair and antennas
+flow-route-global: $(FLOW_BUILD)/route_global.odb
+$(FLOW_BUILD)/route_global.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/repair.odb
+	ROUTE_STAGE=global $(OPENROAD) -log $(FLOW_BUILD)/route_global.log flow/route.tcl
+
+# Detailed routing
+flow-route: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_global.odb
+	ROUTE_STAGE=detailed $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
+
+# Fill, final database, DEF and netlist
+flow-final: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/final.log flow/finish.tcl
+
+# KLayout technology, with LEF paths from the DEF's folder and fill on each metal's own layer
+$(FLOW_BUILD)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(FLOW_VIEWS) flow/backend.mk
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
+	  --reference-dir $(FLOW_BUILD) \
+	  --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(FLOW_VIEWS))
+	sed -i "s|')</layer-map>|';'met1.FILL : 68/28';'met2.FILL : 69/28';'met3.FILL : 70/28';'met4.FILL : 71/28';'met5.FILL : 72/28')</layer-map>|" $@
+	grep -q "met5.FILL : 72/28" $@
+
+# GDS, streamed from the DEF with the cells' and SRAMs' layouts
+flow-gds: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=eulytite_dpp -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/gds.log
+	test -s $@
+
+# Layout pictures
+flow-pictures: $(FLOW_BUILD)/pictures/place.png $(FLOW_BUILD)/pictures/final.png
+$(FLOW_BUILD)/pictures/place.png: $(FLOW_BUILD)/place.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+$(FLOW_BUILD)/pictures/final.png: $(FLOW_BUILD)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+# Full sign-off of the routed database and GDS
+flow-signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full

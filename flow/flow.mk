@@ -1,0 +1,80 @@
+# Eulytite-DPP physical flow
+
+# Settings by stage
+LANES ?= 1
+CORE_UTILIZATION ?= 46
+CORE_HEIGHT ?=
+PLACE_DENSITY ?= 0.55
+# Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
+# placed timing met the target after repair_design; set 1 to use it.
+PLACE_TIMING_DRIVEN ?= 0
+
+# Tools and views
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD = openroad -no_init -no_splash -exit
+SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
+
+export LANES CORE_UTILIZATION CORE_HEIGHT PLACE_DENSITY PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export FLOW_SCRIPTS = flow
+export SDC_DIR = constraints
+export VIEWS_DIR = $(FLOW_BUILD)/views
+export SYNTH_DIR = $(FLOW_BUILD)/synth
+export SYNTH_NETLIST = $(SYNTH_DIR)/eulytite_dpp.synth.v
+export TMPDIR = /tmp
+
+FLOW_VIEWS = $(addprefix $(VIEWS_DIR)/sky130_sram_,2kbyte_1rw1r_32x512_8.lib 2kbyte_1rw1r_32x512_8.lef 1kbyte_1rw1r_32x256_8.lib 1kbyte_1rw1r_32x256_8.lef)
+FLOW_SETUP = flow/flow.mk flow/setup.tcl $(FLOW_VIEWS) constraints/eulytite_dpp.func.sdc
+
+.PHONY: flow flow-synth flow-floorplan flow-pdn flow-global-place flow-scan flow-place ci-flow flow-clean
+
+flow: $(FLOW_BUILD)/place.odb
+
+# Run-time views of the SRAMs
+$(FLOW_VIEWS) &: scripts/flow_views.py
+	python3 scripts/flow_views.py $(VIEWS_DIR)
+
+# Synthesis
+flow-synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): flow/synth.tcl $(RTL_FILES) $(FLOW_VIEWS)
+	mkdir -p $(SYNTH_DIR)
+	yosys -q -c flow/synth.tcl -l $(SYNTH_DIR)/synth.log
+
+# Physical stages, each from the previous stage's database
+flow-floorplan: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(SYNTH_NETLIST) $(FLOW_SETUP)
+	mkdir -p $(FLOW_BUILD)
+	$(OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
+
+flow-pdn: $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/floorplan.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/pdn.log flow/pdn.tcl
+
+flow-global-place: $(FLOW_BUILD)/global_place.odb
+$(FLOW_BUILD)/global_place.odb: flow/global_place.tcl $(FLOW_BUILD)/pdn.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/global_place.log flow/global_place.tcl
+
+flow-scan: $(FLOW_BUILD)/scan.odb
+$(FLOW_BUILD)/scan.odb: flow/scan.tcl $(FLOW_BUILD)/global_place.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/scan.log flow/scan.tcl
+
+flow-place: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/place.odb: flow/place.tcl flow/timing_report.tcl $(FLOW_BUILD)/scan.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/place.log flow/place.tcl
+
+# CI: the flow through global placement and scan, held to its constraints, floorplan and scan targets
+# Global placement runs without timing-driven iterations here to keep CI short.
+ci-flow: PLACE_TIMING_DRIVEN = 0
+ci-flow: $(FLOW_BUILD)/scan.odb
+	CHECK_DB=$(FLOW_BUILD)/scan.odb CHECK_SDC=constraints/eulytite_dpp.func.sdc \
+	  $(OPENROAD) -log $(FLOW_BUILD)/checks_func.log scripts/flow_checks.tcl
+	CHECK_DB=$(FLOW_BUILD)/scan.odb CHECK_SDC=constraints/eulytite_dpp.scan_shift.sdc \
+	  $(OPENROAD) -log $(FLOW_BUILD)/checks_scan_shift.log scripts/flow_checks.tcl
+	CHECK_DB=$(FLOW_BUILD)/scan.odb CHECK_UTILIZATION=$(CORE_UTILIZATION) \
+	  $(OPENROAD) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan.odb
+
+flow-clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log $(FLOW_BUILD)/reports

@@ -1,0 +1,33 @@
+# Eulytite-DPP timing repair after the clock trees
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+read_stage cts
+
+# Read the constraints again with the tree built
+# Port delays now count from the registers' mean arrival, through reference pins.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+estimate_parasitics -placement
+
+# Repair setup at the slow corner, then hold at both
+# The hold margin covers the step from estimated to extracted parasitics.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Legalize the repair buffers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_connect
+detailed_placement
+check_placement -verbose
+report_design_area
+
+write_stage repair
+
+# Report the repaired timing
+estimate_parasitics -placement
+set report_stage repair
+source scripts/clock_report.tcl
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+report_corners $report_stage
