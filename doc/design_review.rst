@@ -20,16 +20,18 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
        ``fast_trig`` after edge k + 10. The late change freezes the latency.
      - high
      - Nine registers with one transport register. The count is pin to pin.
-     - ``+test=workload`` prints ``FIGURE trigger_latency``, held to 9 by the sign-off goal. Placed timing
-       reports of the two cross-die hops.
+     - ``+test=workload`` prints ``FIGURE trigger_latency`` (9), held to 9 by the sign-off goal. The
+       placed timing report names both cross-die hops (``runs/place.rst``, over 10 ns of slack each).
+       Routed timing of the hops: not run yet.
    * - R2
      - With ``evt_ready`` registered at the pin in front of flopped outputs, each record is presented
        again after it is taken, or one is lost when ready drops.
      - high
      - ``evt_ready`` drives the output load enable and the FIFO pop in the same cycle and is timed to
        4.7 ns, and to 6.7 ns for the late change.
-     - ``+test=ready`` (random ready, every record once and in order). Timing reports of the
-       ``evt_ready`` paths.
+     - ``+test=ready`` (random ready, every record once and in order). The ``evt_ready`` paths are
+       constrained at 4.7 ns in the functional SDC. A report of them at the late change's 6.7 ns: not
+       run yet.
    * - R3
      - One multiplier needs about 9,400 cycles for 128 lags of a record, but the ring overwrites the
        record 3,584 cycles after it ends, so newer samples, possibly pulses, enter the noise estimate.
@@ -45,22 +47,24 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
      - Record counts per band in flip-flops, the first record of a band written rather than averaged, a
        minimum count before a solve, the error-floor and reflection checks with abandon, and energy 0
        for unweighted records.
-     - ``+test=constant`` (constant-code channel, abandoned solve). Gate simulation from random and
-       all-ones starts: none run yet.
+     - ``+test=abandon`` (constant-code channel, abandoned solve) and ``+test=solver`` (each abandon
+       check). Gate simulation from random and all-ones starts: not run yet.
    * - R5
      - A clock gate whose enable resets to off keeps the flops behind it from seeing the synchronous
        reset, so ``evt_valid`` and ``fast_trig`` can stay unknown.
      - high
      - Every gate's enable is forced on while its domain's synchronized reset is active, and the reset
        lasts at least two edges.
-     - The four-state simulation of the project: not written yet. Gate simulation: not run yet.
+     - The four-state simulation (``make fourstate``) passes from unknown state and through each reset
+       alone. It cannot see an unknown gate enable, because the simulator treats a change from 0 to
+       unknown on a clock as an edge. Gate simulation from random and all-ones starts: not run yet.
    * - R6
      - A ``cfg_rst_n`` pulse in mid-write followed by a read lets the old acknowledge answer the new read.
        A ``clk`` reset just after an acknowledge leaves a runt that the ``cfg_clk`` side may catch.
      - medium
      - The ``clk`` side acts on a rising request only, finishes what it started and acknowledges only while
        the request is high. The ``cfg_clk`` side raises a new request only with the acknowledge low.
-     - ``+test=reset_clk`` and ``+test=reset_cfg``.
+     - ``+test=clk_reset`` and ``+test=cfg_reset``.
    * - R7
      - After a long ``evt_ready`` hold-off, queued jobs compute energies over overwritten history without
        a flag.
@@ -74,20 +78,22 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
      - medium
      - Memories at about 1,250 and 1,993 um from the core's west edge, front ends further west, and a
        corridor of about 130 um.
-     - The floorplan script and the floorplan check in CI.
+     - ``flow/floorplan.tcl`` places the memories at 1,273 and 2,016 um with a soft blockage over the
+       corridor, and ``scripts/check_floorplan.tcl`` holds positions, keep-outs and the corridor in CI.
+       The late change's run: not done yet.
    * - R9
      - The unit estimates summed to 40,900 cells with two lanes and 35,700 with one, and the outline was
        sized for neither.
      - medium
      - ``LANES`` is set at the first synthesis to the value nearest 38,000 cells, and the outline is sized
        for it at 46%.
-     - The trial-synthesis run record.
+     - ``runs/trial_synthesis.rst``: 77,803 logic cells at one lane and 83,755 at two, so ``LANES`` = 1.
    * - R10
      - A pulse shortly after reset makes the scheduler choose a window that reaches back into history from
        before the reset.
      - medium
      - The start of a channel counts as a neighbouring pulse.
-     - ``+test=reset_clk`` (pulse right after the restart).
+     - ``+test=clk_reset`` (pulse right after the restart).
    * - R11
      - A leakage step moves the resting level above the threshold faster than the baseline follows. The
        channel then detects forever, the baseline stays frozen, and no further pulse or pulse-free record
@@ -102,18 +108,18 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
      - high
      - The edge detector resets to 0, and ``cfg_ack`` stays high until ``cfg_req`` has fallen and the
        internal request has been low for four ``cfg_clk`` cycles.
-     - ``+test=reset_clk``.
+     - ``+test=clk_reset``.
    * - R13
      - The host and the solver can both write the inactive weight bank of one class, so a mixed set goes
        live.
      - high
      - A host-ownership bit per channel. While it is set the solver neither writes nor swaps that
        channel, and host weight writes land only in the inactive bank. Without it, host writes are refused.
-     - ``+test=regs`` (ownership rules).
+     - ``+test=registers`` (ownership rules).
    * - R14
      - The veto pin had a budget but no defined effect, so front end, scheduler, model and chip logic could
        each read it differently.
      - medium
      - The scheduler takes veto. A pulse whose trigger start lies ``VETO_LOW`` to ``VETO_HIGH`` samples
        before a veto sample is flagged. Veto masks neither detection nor ``fast_trig`` and drops no record.
-     - ``+test=overrange_veto``.
+     - ``+test=flags``.

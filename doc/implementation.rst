@@ -28,7 +28,8 @@ History lifetime                             4,096 cycles            1,024 sampl
 Pulse decision delay                         about 264 cycles        ``W >= P + 66`` history samples
 Stale limit of an energy window              960 history samples     leaves 64 samples (256 cycles) for the
                                                                      longest job to read its window
-Hold-off before records are lost             16 + 4 + 16 records     FIFO, held results, four queues of four
+Hold-off before records are lost             about 37 records        output register, 16-deep FIFO, one held
+                                                                     result per engine, four queues of four
 Noise record deadline                        ``kd + 256``            ends at ``kd + 2,816``, 128 cycles before
                                                                      the ring reaches the record's first word
 Noise records a channel needs for one solve  16                      8 bands at ``MIN_RECORDS`` = 2
@@ -66,7 +67,8 @@ The ten macros take 2.75 mm². Data flows from west to east, and the macros fill
   edge with buffers alone.
 
 The macros block met1 to met4, so every signal that crosses the die runs in the channels between them. The
-gaps between memory columns are about 114 um. Each macro's top edge lies 0.8 um above a multiple of
+gaps between memory columns are about 106 um at one lane. The autocorrelation and scratch RAMs'
+west edges lie 1,273 and 2,016 um from the core's west edge (``build/flow*/floorplan.log``). Each macro's top edge lies 0.8 um above a multiple of
 6.9 um, where the global router handles the pins along it.
 
 Pins: the ADC bus on the west edge above the history RAMs; the register port, clocks, resets and scan on
@@ -101,5 +103,5 @@ Cell count and ``LANES``
 
 The plan estimated 38,000 cells. The first synthesis of the full RTL counts far more, because the delay
 mapping at the slow corner builds adders and multipliers from small cells. Their area is close to the
-plan: the synthesized cells with scan flops take 0.65 mm². ``LANES`` is set to 1, the value whose count
+plan: the synthesized cells with scan flops take 0.61 mm² at one lane. ``LANES`` is set to 1, the value whose count
 lies nearer 38,000, as recorded in the trial-synthesis run record.

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at ss_100C_1v60 unless the column says otherwise.
+Area is the standard cells and macros as OpenROAD reports it (``Design area``), taps included. A dash means
+that the stage was not reached.
+
+=========================== ========= ========== ======== ========== ======== ===== ============ =======================
+Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Over- DRC          Area (um²)
+                                                                     (ns)     flow
+=========================== ========= ========== ======== ========== ======== ===== ============ =======================
+``trial_synthesis``         1         synthesis  \-       \-         \-       \-    \-           3,295,020 (cells 543,461)
+``trial_synthesis``         2         synthesis  \-       \-         \-       \-    \-           3,337,114 (cells 585,555)
+``place``                   1         placement  +0.473   0.00       \-       \-    \-           3,670,170
+=========================== ========= ========== ======== ========== ======== ===== ============ =======================
+
+Records:
+
+- ``trial_synthesis.rst``: cell counts at both lane counts and the choice of ``LANES``.
+- ``place.rst``: placement of the one-lane trial netlist on the designed floorplan, with the named
+  trigger-hop and SRAM read paths.
+- ``place.png``: the placed layout of that run.

@@ -1,0 +1,86 @@
+# Eulytite-DPP
+
+Eulytite-DPP (`eulytite_dpp`) is the four-channel adaptive pulse processor of a germanium clover
+spectrometer chip. It takes four ADC channels of 14-bit samples at 75 MS/s, finds pulses with three
+trigger filters, measures each pulse's energy with a finite-cusp optimum filter whose weights a Levinson
+solver recomputes from the measured noise, and sends one 64-bit record per pulse on a valid/ready stream.
+It is built flat in sky130A (sky130_fd_sc_hd and ten sky130_sram_macros) at 75 MHz on an L-shaped outline.
+
+![Placed layout at one lane: macros hatched, cell density in orange, the notch at the northeast](runs/place.png)
+
+The block is **not signed off**. The RTL, reference model and testbench are complete and pass, and the
+trial netlist is placed on the designed floorplan with setup met at the slow corner. Clock trees,
+routing, GDS and the full sign-off run are the next work.
+
+## Targets and results
+
+Figures come from the runs named, on the RTL of commit `c3589d5` (`LANES` = 1) unless the row says
+otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
+
+| Target (specification) | Limit | Result | Run |
+|---|---|---|---|
+| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | `make bench-check` |
+| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | `FIGURE trigger_latency`, `+test=workload` |
+| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | `FIGURE solve_cycles`, `+test=workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make bench-check` (commit `7929526`) |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | `make bench-check` (commit `7929526`) |
+| No control output unknown after reset (four-state) | pass | pass | `make fourstate` |
+| Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | `runs/trial_synthesis.rst` |
+| Starting utilization over the L | 46% | see below | `make ci-flow`, `scripts/check_floorplan.tcl` |
+| Placed setup at ss_100C_1v60, scan, OCV and uncertainty in | WNS at least -0.67 ns for this stage | +0.473 ns | `runs/place.rst` |
+| Constraints and taps (`signoff --early`) | pass | pass | `make ci-flow` |
+| Setup at ss, hold at ss and ff, routed with parasitics | no negative slack | not run on this netlist | open |
+| Clock insertion delay / skew | 3.5 ns / 0.6 ns | not run on this netlist | open |
+| Static IR drop per rail | 3% | not run | open |
+| DRC, LVS, antennas | clean | not run | open |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the
+implementation plan (`doc/implementation.rst`), the design review table (`doc/design_review.rst`), the
+full-size RTL, the bit-exact reference model, the self-checking testbench with its generated cases,
+mutants and coverage in CI, the four-state reset check, the SDC of both modes, and the flow from synthesis
+through scan stitching and placement with its CI checks.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Clock trees, timing repair at both corners, routing, antenna repair, fill and GDS for the one-lane
+  netlist. The back-end scripts (`flow/cts.tcl`, `repair.tcl`, `route.tcl`, `finish.tcl`) are drafts,
+  tried on a two-lane placement and not yet run to a clean result.
+- The full `signoff run signoff/eulytite_dpp.toml`: gate simulation, equivalence, crossings, timing in
+  both modes at every corner, layout, power and IR drop, DRC and LVS.
+- The scan shift simulation through every chain, the clock insertion and skew measurement at each corner
+  (`scripts/clock_report.tcl` exists but has not run on this netlist), and the late change's what-if.
+- The cell count is about twice the plan's 38,000, while the area is close to the plan (see
+  `runs/trial_synthesis.rst`).
+
+## Using the repository
+
+The tools the project needs are on the `chip` machine image: Yosys with read_slang, OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3, and the installed sign-off command `signoff`, which is the
+project's sign-off. The kit is sky130A under `$PDK_ROOT`.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI checks: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make flow-place` | synthesis through detailed placement in `build/flow/` |
+| `make flow-backend` | clock trees, repair, routing and GDS (draft) |
+
+`make test` is the test command that CI runs. It takes about 20 minutes on 8 cores.
+
+`build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
+survive a fresh checkout.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | the bit-exact reference model and its self-test |
+| `tb/`, `tests/` | the testbench, the case generator, generated cases and the four-state check |
+| `constraints/` | one SDC per mode |
+| `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, implementation plan and design review |
+| `runs/` | the run table, run records and the layout picture |
