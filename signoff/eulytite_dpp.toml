@@ -16,11 +16,27 @@ sdc = ["constraints/eulytite_dpp.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/eulytite_dpp.scan_shift.sdc"]
 
+# Run-time copies of the SRAM LEFs, with an antenna gate area on every input so that antenna repair
+# protects the pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# Scan pins in functional mode, at the tester's budgets
+# scan_en is held at 0 there, so these budgets bound only the pins' own wires and buffers.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit input slew to 0.04 ns, which no cell meets; the SDC's limit of 0.5 ns holds these pins"
 
 # Scan chains are stitched after placement
 [[inserted]]

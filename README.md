@@ -26,7 +26,7 @@ otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | `make bench-check` (commit `7929526`) |
 | No control output unknown after reset (four-state) | pass | pass | `make fourstate` |
 | Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | `runs/trial_synthesis.rst` |
-| Starting utilization over the L | 46% | see below | `make ci-flow`, `scripts/check_floorplan.tcl` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% | `make ci-flow`, `scripts/check_floorplan.tcl` |
 | Placed setup at ss_100C_1v60, scan, OCV and uncertainty in | WNS at least -0.67 ns for this stage | +0.473 ns | `runs/place.rst` |
 | Constraints and taps (`signoff --early`) | pass | pass | `make ci-flow` |
 | Setup at ss, hold at ss and ff, routed with parasitics | no negative slack | not run on this netlist | open |
@@ -67,7 +67,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
 | `make flow-backend` | clock trees, repair, routing and GDS (draft) |
 
-`make test` is the test command that CI runs. It takes about 20 minutes on 8 cores.
+`make test` is the test command that CI runs. It took 10 minutes on this machine's 15 cores from an empty build folder.
 
 `build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
 survive a fresh checkout.
