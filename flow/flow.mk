@@ -37,9 +37,15 @@ $(FLOW_VIEWS) &: scripts/flow_views.py
 	python3 scripts/flow_views.py $(VIEWS_DIR)
 
 # Synthesis
-flow-synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): flow/synth.tcl $(RTL_FILES) $(FLOW_VIEWS)
+# The stamp names the lane count, so that a new LANES synthesizes again.
+SYNTH_STAMP = $(SYNTH_DIR)/lanes_$(LANES).stamp
+$(SYNTH_STAMP):
 	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/lanes_*.stamp
+	touch $@
+
+flow-synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): flow/synth.tcl $(RTL_FILES) $(FLOW_VIEWS) $(SYNTH_STAMP)
 	yosys -q -c flow/synth.tcl -l $(SYNTH_DIR)/synth.log
 
 # Physical stages, each from the previous stage's database

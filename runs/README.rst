@@ -11,7 +11,10 @@ Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Ov
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 ``trial_synthesis``         1         synthesis  \-       \-         \-       \-    \-           3,295,020 (cells 543,461)
 ``trial_synthesis``         2         synthesis  \-       \-         \-       \-    \-           3,337,114 (cells 585,555)
-``place``                   1         placement  +0.473   0.00       \-       \-    \-           3,670,170
+``place`` (timing-driven)    1         placement  +0.473   0.00       \-       \-    \-           3,670,170
+``place`` (plain, default)  1         placement  +0.145   0.00       \-       \-    \-           \-
+``route probe``             2         global     \-       \-         \-       4,808 \-           \-
+                                      route
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:

@@ -26,7 +26,19 @@ Worst SRAM half-cycle read (weights RAM port 0) 4.57 ns
 =============================================== ===========
 
 The target for this stage was a setup WNS no worse than -0.67 ns (5% of the period). It is met with
-0.47 ns to spare, so no RTL change was needed for timing. The two cross-die trigger hops have over 10 ns
+0.47 ns to spare, so no RTL change was needed for timing.
+
+The flow's default since then is plain global placement (``PLACE_TIMING_DRIVEN`` = 0), because the
+timing-driven run took 32 minutes or more against about 3. ``make flow-place`` at one lane with that
+default gives a setup WNS of +0.145 ns, worst at ``g_channel[0].u_front_end.pulse_peak[27]_reg``, with
+the SRAM reads at +4.58 ns or better and the trigger hops at +9.9 to +11.2 ns
+(``build/flow/reports/place_timing.rpt``). Utilization over the L is 45.90% before repair and 48.99%
+after ``repair_design``, which inserted 12,477 buffers.
+
+A global-route probe on the two-lane placed database of the same flow, outside the flow's stages, found 4,808 overflowing gcell edges,
+mostly on met2 and two thirds of them in zero-capacity gcells along the SRAM edges above the history RAMs
+of columns 1 and 2. Soft blockages over the column gaps made it worse (5,112), so they were not kept.
+Routing is therefore not yet judged ready. The two cross-die trigger hops have over 10 ns
 each, because each is a register, one gate and a buffer chain. The picture ``runs/place.png`` shows the
 front ends, noise tracker, solver and register file in the north band, the engines in the channels
 between the memory rows and the record output at the east end.

@@ -44,3 +44,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; functional mode holds scan_en low"
+
+# Crossings between clk and cfg_clk, and the asynchronous reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_req", "port_ack"]
+reason = "the register port's request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["port_we", "port_addr", "port_wdata", "port_rdata"]
+reason = "address, write data and read data held still while the synchronized request or acknowledge that qualifies them is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer"

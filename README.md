@@ -27,7 +27,7 @@ otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
 | No control output unknown after reset (four-state) | pass | pass | `make fourstate` |
 | Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | `runs/trial_synthesis.rst` |
 | Starting utilization over the L, scan flops and taps in | 46% | 45.90% | `make ci-flow`, `scripts/check_floorplan.tcl` |
-| Placed setup at ss_100C_1v60, scan, OCV and uncertainty in | WNS at least -0.67 ns for this stage | +0.473 ns | `runs/place.rst` |
+| Placed setup at ss_100C_1v60, scan, OCV and uncertainty in | WNS at least -0.67 ns for this stage | +0.473 ns timing-driven, +0.145 ns with the default plain placement | `runs/place.rst` |
 | Constraints and taps (`signoff --early`) | pass | pass | `make ci-flow` |
 | Setup at ss, hold at ss and ff, routed with parasitics | no negative slack | not run on this netlist | open |
 | Clock insertion delay / skew | 3.5 ns / 0.6 ns | not run on this netlist | open |
