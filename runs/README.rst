@@ -22,4 +22,5 @@ Records:
 - ``trial_synthesis.rst``: cell counts at both lane counts and the choice of ``LANES``.
 - ``place.rst``: placement of the one-lane trial netlist on the designed floorplan, with the named
   trigger-hop and SRAM read paths.
-- ``place.png``: the placed layout of that run.
+- ``place.png``: the placed layout of the timing-driven run, drawn by ``scripts/layout_picture.py``
+  from ``build/flow_l1/place.odb``.
