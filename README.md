@@ -22,8 +22,8 @@ otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
 | Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | `make bench-check` |
 | Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | `FIGURE trigger_latency`, `+test=workload` |
 | Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make bench-check` (commit `7929526`) |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | `make bench-check` (commit `7929526`) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | `make bench-check` (commit `71544f7`) |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | `make bench-check` (commit `71544f7`) |
 | No control output unknown after reset (four-state) | pass | pass | `make fourstate` |
 | Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | `runs/trial_synthesis.rst` |
 | Starting utilization over the L, scan flops and taps in | 46% | 45.90% | `make ci-flow`, `scripts/check_floorplan.tcl` |
@@ -53,6 +53,10 @@ Open, each listed in `signoff/pending` with its figure:
   (`scripts/clock_report.tcl` exists but has not run on this netlist), and the late change's what-if.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan (see
   `runs/trial_synthesis.rst`).
+- One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
+  (`rtl/dpp_energy.sv`, `marker_phase`). The stage is overwritten from `fetch_phase` two cycles after a
+  reset, before any operand it selects is marked valid, so no test can see it; the proof did not decide
+  it in its time.
 
 ## Using the repository
 
@@ -67,7 +71,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
 | `make flow-backend` | clock trees, repair, routing and GDS (draft) |
 
-`make test` is the test command that CI runs. It took 10 minutes on this machine's 15 cores from an empty build folder.
+`make test` is the test command that CI runs. At commit `71544f7` it took 9.5 minutes on this machine's 15 cores from a fresh clone.
 
 `build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
 survive a fresh checkout.
