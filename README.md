@@ -9,8 +9,9 @@ It is built flat in sky130A (sky130_fd_sc_hd and ten sky130_sram_macros) at 75 M
 ![Placed layout at one lane: macros hatched, cell density in orange, the notch at the northeast](runs/place.png)
 
 The block is **not signed off**. The RTL, reference model and testbench are complete and pass, and the
-trial netlist is placed on the designed floorplan with setup met at the slow corner. Clock trees,
-routing, GDS and the full sign-off run are the next work.
+trial netlist is placed on the designed floorplan with setup met at the slow corner. A first clock tree
+and repair meet setup and hold before routing but miss the insertion-delay limit. Routing, GDS and the
+full sign-off run are the next work.
 
 ## Targets and results
 
@@ -29,8 +30,9 @@ otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
 | Starting utilization over the L, scan flops and taps in | 46% | 45.90% | `make ci-flow`, `scripts/check_floorplan.tcl` |
 | Placed setup at ss_100C_1v60, scan, OCV and uncertainty in | WNS at least -0.67 ns for this stage | +0.473 ns timing-driven, +0.145 ns with the default plain placement | `runs/place.rst` |
 | Constraints and taps (`signoff --early`) | pass | pass | `make ci-flow` |
-| Setup at ss, hold at ss and ff, routed with parasitics | no negative slack | not run on this netlist | open |
-| Clock insertion delay / skew | 3.5 ns / 0.6 ns | not run on this netlist | open |
+| Setup at ss, hold at ss and ff, after the trees and repair, before routing | no negative slack | +0.082 ns setup, +0.143 / +0.030 ns hold | `runs/cts.rst` |
+| Setup and hold, routed with parasitics | no negative slack | not run | open |
+| Clock insertion delay / skew, `clk` at ss | 3.5 ns / 0.6 ns | **5.73 ns** / 0.51 ns (ff: 2.27 / 0.23 ns) | `runs/cts.rst`, `scripts/clock_report.tcl` |
 | Static IR drop per rail | 3% | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -44,13 +46,13 @@ through scan stitching and placement with its CI checks.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Clock trees, timing repair at both corners, routing, antenna repair, fill and GDS for the one-lane
-  netlist. The back-end scripts (`flow/cts.tcl`, `repair.tcl`, `route.tcl`, `finish.tcl`) are drafts,
-  tried on a two-lane placement and not yet run to a clean result.
+- The clock tree's insertion delay at the slow corner is 5.73 ns against 3.5 ns (`runs/cts.rst`).
+- Routing, antenna repair, fill and GDS for the one-lane netlist. The back-end scripts (`flow/cts.tcl`,
+  `repair.tcl`, `route.tcl`, `finish.tcl`) are drafts; the tree and repair stages have run, routing has
+  not finished.
 - The full `signoff run signoff/eulytite_dpp.toml`: gate simulation, equivalence, crossings, timing in
   both modes at every corner, layout, power and IR drop, DRC and LVS.
-- The scan shift simulation through every chain, the clock insertion and skew measurement at each corner
-  (`scripts/clock_report.tcl` exists but has not run on this netlist), and the late change's what-if.
+- The scan shift simulation through every chain, and the late change's what-if.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan (see
   `runs/trial_synthesis.rst`).
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
