@@ -122,15 +122,21 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# Measure the late arrival of each clk sink at the slow corner, by leaf net
+# Measure the late arrival of each clk sink's active edge at the slow corner, by leaf net
+# The SRAMs launch read data on the falling edge, so their clock pins count that edge.
 proc leaf_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach pin [sta::all_registers -clock clk -clock_pins] {
-    set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-    if {[dict exists $times {clk slow rise}]} {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      set edge rise
+    }
+    set times [::clock_arrival::edges $vertex $edge max]
+    if {[dict exists $times [list clk slow $edge]]} {
       set iterm [sta::sta_to_db_pin $pin]
-      dict lappend arrivals [[$iterm getNet] getName] [list $iterm [dict get $times {clk slow rise}]]
+      dict lappend arrivals [[$iterm getNet] getName] [list $iterm [dict get $times [list clk slow $edge]]]
     }
   }
   return $arrivals

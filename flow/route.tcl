@@ -16,14 +16,43 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # Route signals on met1 to met4, clocks on met3 and met4
-# The adjustments reserve more of the lower layers, which the cells' pins and the SRAMs' edges
-# crowd; with the stock 0.2 everywhere, detailed routing of such blocks took twice as long.
+# The adjustments reserve more of the lower layers, which the cells' pins crowd. Those of 0.45 and
+# 0.35 on met1 and met2 left 6,500 overflow at the mouths of the channels between the SRAMs, which
+# carry all traffic between the north band and the long leg, so met1 and met2 keep 0.3 and 0.2.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Open the channels between side-by-side SRAMs to vertical wires
+# Few cells sit in them, so they need little room for pin access, and the SRAMs block met1 to met4
+# on either side. The region reaches 20 um past both ends of the channel, into its mouths.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    set width [expr {[$right xMin] - [$left xMax]}]
+    if {$width <= 0 || $width > 200 * $dbu || [$right yMin] >= [$left yMax] || [$left yMin] >= [$right yMax]} {
+      continue
+    }
+    set channel [list [expr {[$left xMax] / double($dbu)}] \
+      [expr {max([$left yMin], [$right yMin]) / double($dbu) - 20.0}] \
+      [expr {[$right xMin] / double($dbu)}] \
+      [expr {min([$left yMax], [$right yMax]) / double($dbu) + 20.0}]]
+    foreach layer {met2 met4} {
+      set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.05
+    }
+    puts [format "route: channel %.1f %.1f %.1f %.1f opened on met2 and met4" {*}$channel]
+  }
+}
 
 # Count global-route overflow from the congestion report
 proc overflow_count {file} {
@@ -31,17 +60,22 @@ proc overflow_count {file} {
     return 0
   }
   set handle [open $file]
-  set count [llength [regexp -all -inline {<item>} [read $handle]]]
+  set count 0
+  foreach {match overflow} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr count $overflow
+  }
   close $handle
   return $count
 }
 
 if {$stage eq "global"} {
   # Route globally
-  global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_global_congestion.rpt \
+  file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_design.rpt \
+    $report_dir/route_global_timing.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_congestion.rpt \
     -allow_congestion -verbose
   set overflow [overflow_count $report_dir/route_global_congestion.rpt]
-  puts "route: global route congestion report has $overflow overflow items"
+  puts "route: global route overflow $overflow"
 
   # Repair slew and timing with global-route parasitics
   estimate_parasitics -global_routing
@@ -64,7 +98,7 @@ if {$stage eq "global"} {
 
   # Report congestion after the repairs
   set overflow [overflow_count $report_dir/route_global_timing.rpt]
-  puts "route: $overflow overflow items after repair"
+  puts "route: global route overflow $overflow after repair"
   global_connect
   write_guides $flow_dir/route.guide
   write_stage route_global
