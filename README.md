@@ -55,6 +55,12 @@ Open, each listed in `signoff/pending` with its figure:
 - The scan shift simulation through every chain, and the late change's what-if.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan (see
   `runs/trial_synthesis.rst`).
+- The reference model does not count queue slots held by decided pulses that wait for the energy
+  engine, which the specification and RTL do, so a run with five or more pulses of one channel inside the
+  decision window could differ in which pulse is dropped. No committed run does this except the hold-off
+  run, which compares records as an in-order subsequence with the `LOST` counter.
+- Gate simulation from random and all-ones starts has not run. The four-state check cannot see an unknown
+  clock-gate enable.
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
   (`rtl/dpp_energy.sv`, `marker_phase`). The stage is overwritten from `fetch_phase` two cycles after a
   reset, before any operand it selects is marked valid, so no test can see it; the proof did not decide
