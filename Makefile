@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/eulytite_dpp.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test model-test cases bench-check clean
+.PHONY: test model-test cases bench-check signoff project-checks clean
 
 # Run the checks that every landing must pass
 test: model-test bench-check fourstate ci-flow
@@ -24,7 +24,30 @@ bench-check:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/whatif.mk
 include tests/fourstate/fourstate.mk
+include tests/scanflush/scanflush.mk
+
+# Sign off the routed level: the signoff command, then the project's own checks
+# Every step runs even after a failure, and the target fails if any step did. The times go to
+# build/signoff/times.txt.
+signoff:
+	mkdir -p build/signoff
+	rm -f build/signoff/times.txt build/signoff/failed.txt
+	for step in flow-backend flow-signoff fourstate scan-flush project-checks whatif; do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> build/signoff/failed.txt; \
+	  echo "$$step $$(( $$(date +%s) - start )) s" >> build/signoff/times.txt; \
+	done
+	cat build/signoff/times.txt
+	if [ -s build/signoff/failed.txt ]; then echo "signoff: failed steps: $$(cat build/signoff/failed.txt)"; exit 1; fi
+
+# Utilization over the L, and clock insertion delay and skew on the extracted final database
+project-checks: $(FLOW_BUILD)/final.odb
+	UTILIZATION_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) -log $(FLOW_BUILD)/utilization_final.log scripts/utilization.tcl
+	CLOCK_REPORT_DB=$(FLOW_BUILD)/final.odb CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final.spef \
+	  $(OPENROAD) -log $(FLOW_BUILD)/clock_report_final.log scripts/clock_report.tcl
+	! grep -q "^clock_report: FAIL" $(FLOW_BUILD)/clock_report_final.log
 
 clean:
 	rm -rf build/*

@@ -27,13 +27,133 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the trees of clk and cfg_clk
-# The trees get no non-default rule, since timing repair stops with ODB-0445 on one.
+# Add a clock driver between a net and some of its loads
+# A buffer's input is A and output X; an inverter's output is Y.
+proc add_driver {name master from_net loads x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $from_net
+  set output [expr {[string match *clkinv* $master] ? "Y" : "X"}]
+  [$inst findITerm $output] connect $net
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Sort the clk loads into the channels' and engines' clock gates, the event rows' gates and registers
+set clk_net [$block findNet clk]
+set gate_pins {}
+set row_gate_pins {}
+set register_pins {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend register_pins $iterm
+  } elseif {[string match u_event_out.* [$inst getName]]} {
+    lappend row_gate_pins $iterm
+  } else {
+    lappend gate_pins $iterm
+  }
+}
+
+# Centre of a group of pins in microns, each weighted by the sinks that it clocks
+proc pin_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_weight 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set weight 1
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+      set weight [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $weight * $x}]
+    set sum_y [expr {$sum_y + $weight * $y}]
+    incr sum_weight $weight
+  }
+  return [list [expr {$sum_x / $sum_weight / $::dbu}] [expr {$sum_y / $sum_weight / $::dbu}]]
+}
+
+# Run the clock from its pin to the die's centre through an inverter that drives the long wire
+# An inverter is twice as fast as a clock buffer of its size at the slow corner. The trunk feeds a
+# hub inverter among the clock gates and the root inverter of the register tree, each at the centre
+# of its loads.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMax] / double($dbu) + 40.0}]
+set trunk_net [add_driver clk_trunk sky130_fd_sc_hd__clkinv_16 $clk_net {} $pin_x $pin_y]
+
+# Gather the channels' and engines' clock gates at a hub, so that their own trees start early
+# Placement spreads the gates over 1.4 mm, between their enables and their registers, and a hub net
+# that long took 0.7 ns. Gathered on a ring of 20 um around the hub, each gate then drives its tree
+# from the centre. The event rows' gates clock 64 registers each, so they stay beside their rows
+# and wait behind a buffer.
+lassign [pin_centre $gate_pins] hub_x hub_y
+set count [llength $gate_pins]
+for {set i 0} {$i < $count} {incr i} {
+  set angle [expr {2.0 * acos(-1) * $i / $count}]
+  set gate [[lindex $gate_pins $i] getInst]
+  $gate setLocation [expr {round(($hub_x + 20.0 * cos($angle)) * $dbu)}] \
+    [expr {round(($hub_y + 20.0 * sin($angle)) * $dbu)}]
+}
+set hub_net [add_driver clk_hub sky130_fd_sc_hd__clkinv_16 $trunk_net $gate_pins $hub_x $hub_y]
+lassign [pin_centre $row_gate_pins] rows_x rows_y
+add_driver clk_rows sky130_fd_sc_hd__clkbuf_16 $hub_net $row_gate_pins $rows_x $rows_y
+puts [format "cts: clk trunk from %.0f %.0f, hub at %.0f %.0f with %d gates, %d row gates at %.0f %.0f" \
+  $pin_x $pin_y $hub_x $hub_y [llength $gate_pins] [llength $row_gate_pins] $rows_x $rows_y]
+
+# Drive the ungated registers from two root inverters on the trunk, one for the long leg and one
+# for the north band
+# A single register tree over the whole die had six levels, some of them on 0.5 pF branches.
+set leg_top 0.0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock] && [string match *hist_ram* [$macro getName]]} {
+    set leg_top [expr {[[$macro getBBox] yMax] / double($dbu)}]
+  }
+}
+set leg_pins {}
+set north_pins {}
+foreach iterm $register_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$y / double($dbu) < $leg_top} {
+    lappend leg_pins $iterm
+  } else {
+    lappend north_pins $iterm
+  }
+}
+set register_nets {}
+foreach {name pins} [list clk_registers_leg $leg_pins clk_registers_north $north_pins] {
+  lassign [pin_centre $pins] x y
+  lappend register_nets [add_driver $name sky130_fd_sc_hd__clkinv_16 $trunk_net $pins $x $y]
+  puts [format "cts: %d ungated registers below %s at %.0f %.0f" [llength $pins] $name $x $y]
+}
+
+# Build a tree below each gate, below the register root, and for cfg_clk
+# Only the listed nets get trees, so the trunk stays as built. Clusters of up to 30 sinks within
+# 100 um, and buffers up to 600 um apart, cut the register tree from nine levels to six. The trees
+# get no non-default rule, since timing repair stops with ODB-0445 on one.
+set tree_names [list cfg_clk]
+foreach net $register_nets {
+  lappend tree_names [$net getName]
+}
+foreach iterm [concat $gate_pins $row_gate_pins] {
+  lappend tree_names [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis \
+  -clk_nets [join $tree_names " "] \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 600 \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -62,15 +182,30 @@ foreach inst [$block getInsts] {
 }
 puts "cts: removed $removed delay buffers"
 
-# Drive the clock from a buffer beside its pin
-# The port's driver would otherwise charge the whole wire to the root, which cost 1 ns at the slow corner.
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {[$pin_box yMax] / double($dbu) + 40.0}]
-insert_buffer -net clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_port_buffer \
-  -net_name clk_port_net -location [list $pin_x $pin_y]
-set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
-puts "cts: clk drives [$port_buffer getName]"
+# Upsize the tree's weaker buffers on long or heavy nets
+# The tree builder sized some 600 um branches with clkbuf_4, which took 1.8 ns at the slow corner.
+set upsized 0
+set strong_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} || ![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > 150.0 || [llength $xs] > 17} {
+    $inst swapMaster $strong_buffer
+    incr upsized
+  }
+}
+puts "cts: $upsized tree buffers upsized to clkbuf_16"
 
 # Find the leaf nets of the ungated tree, below the port buffer and no clock gate
 proc ungated_leaves {net} {
@@ -99,7 +234,10 @@ proc ungated_leaves {net} {
 }
 
 # Hang each SRAM clock pin on the nearest ungated leaf
-set leaves [ungated_leaves [[$port_buffer findITerm X] getNet]]
+set leaves {}
+foreach net $register_nets {
+  lappend leaves {*}[ungated_leaves $net]
+}
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
@@ -117,10 +255,20 @@ foreach iterm $sram_pins {
     [$nearest getName] [expr {$nearest_distance / $dbu}]]
 }
 
-# Time the tree
+# Legalize the tree's buffers
+detailed_placement
+
+# Time the tree on global routes
+# The SRAMs block met1 to met4, so the trunks detour around them; balanced on placement estimates,
+# the tree showed 1 ns of skew at the slow corner once routed. The adjustments are the routing stage's.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 set ::clock_tree_built 1
 read_sdc $func_sdc
-estimate_parasitics -placement
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
 
 # Measure the late arrival of each clk sink's active edge at the slow corner, by leaf net
 # The SRAMs launch read data on the falling edge, so their clock pins count that edge.
@@ -143,11 +291,15 @@ proc leaf_arrivals {} {
 }
 
 # Put one delay buffer in front of a group of pins on one net
+# The buffer grows with the group, so that its delay stays near 0.35 ns at the slow corner; a
+# clkbuf_4 in front of 30 registers took 0.7 ns and overshot the window.
 set delay_count 0
 proc insert_delay {iterms} {
   set name clkdelay_$::delay_count
   incr ::delay_count
-  set buffer [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__clkbuf_4] $name]
+  set count [llength $iterms]
+  set master [expr {$count > 16 ? "sky130_fd_sc_hd__clkbuf_16" : $count > 4 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
@@ -170,6 +322,9 @@ proc tree_output {inst} {
   set master [[$inst getMaster] getName]
   if {[string match *clkbuf* $master]} {
     return [[$inst findITerm X] getNet]
+  }
+  if {[string match *clkinv* $master]} {
+    return [[$inst findITerm Y] getNet]
   }
   if {[string match *sdlclkp* $master]} {
     return [[$inst findITerm GCLK] getNet]
@@ -248,12 +403,17 @@ proc balance {net} {
   return $inserted
 }
 
+# Save the tree before balancing, for its report
+write_db $flow_dir/cts_tree.odb
+
 # Balance the tree into a window below the latest sink
-# Each round adds at most one buffer in front of a tree cell, legalizes and retimes. The window is
+# Each round adds at most one buffer in front of a tree cell, legalizes, routes again and retimes.
+# Incremental global routing took over six minutes a round here, so each round routes afresh with
+# the routing stage's five congestion rounds, in about two minutes. The window is
 # 0.45 ns wide, to leave room for routing under the 0.6 ns skew target, and its top stays where the
-# latest sink was before balancing. A delay buffer adds about 0.25 ns at the slow corner.
+# latest sink was before balancing. A delay buffer adds about 0.35 ns at the slow corner.
 set window 0.45e-9
-set buffer_delay 0.25e-9
+set buffer_delay 0.35e-9
 set tolerance 0.05e-9
 set arrivals [leaf_arrivals]
 proc all_times {} {
@@ -267,7 +427,7 @@ proc all_times {} {
 }
 lassign [summary [all_times]] earliest top
 puts [format "cts: sinks from %.3f to %.3f ns before balancing" [sta::time_sta_ui $earliest] [sta::time_sta_ui $top]]
-set trunk [[$port_buffer findITerm X] getNet]
+set trunk $trunk_net
 for {set round 1} {$round <= 20} {incr round} {
   set subtree {}
   set inserted [balance $trunk]
@@ -275,7 +435,8 @@ for {set round 1} {$round <= 20} {incr round} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  global_route -congestion_iterations 5 -allow_congestion
+  estimate_parasitics -global_routing
   set arrivals [leaf_arrivals]
   lassign [summary [all_times]] earliest latest
   puts [format "cts: round %d, %d delay buffers added, sinks from %.3f to %.3f ns" $round $inserted \
@@ -283,15 +444,14 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 puts "cts: $delay_count delay buffers in all"
 
-# Legalize the clock buffers
+# Check the legal placement
 global_connect
-detailed_placement
 check_placement -verbose
 
 write_stage cts
 
-# Report the tree with propagated clocks
-estimate_parasitics -placement
+# Report the tree with propagated clocks, on its global routes
+estimate_parasitics -global_routing
 set report_stage cts
 source scripts/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/timing_report.tcl

@@ -132,7 +132,11 @@ set ram_width [expr {[[[macro {g_memory\[0\].u_wgt_ram.u_macro}] getMaster] getW
 set ram_height [expr {[[[macro {g_memory\[0\].u_wgt_ram.u_macro}] getMaster] getHeight] / double($dbu)}]
 set south_channel 120.0
 set mac_channel 240.0
-set east_region 450.0
+# The east strip is narrow, since the record builder sits in the north band; the columns then stand
+# 206 um apart, since every signal between the north band, the MAC channels and the south channel
+# crosses there. With a 450 um strip and 106 um gaps, global routing overflowed at the mouths of the
+# middle channels and through the history RAMs beside them.
+set east_region 150.0
 set column_gap [expr {($core_width - $east_region - 4 * $ram_width) / 3.0}]
 if {$column_gap < 60.0} {
   error "floorplan: columns $column_gap um apart, less than 60 um"
@@ -164,6 +168,29 @@ set corridor_x [expr {[$scratch_box xMax] / double($dbu) + 10.0}]
 odb::dbBlockage_create $block \
   [expr {round($corridor_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
   [expr {round($notch_x * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
+
+# Keep cells out of the channels between side-by-side memories, for the wires that cross the leg
+# The placer filled the middle channel with logic, and global routing then overflowed there and
+# pushed 3,700 wire segments through the history RAMs beside it. The blockages are softened once the
+# placement is legal, so that buffers can still go there.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {$gap <= 0 || $gap > 300 * $dbu || [$left yMin] != [$right yMin]} {
+      continue
+    }
+    odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]
+    puts [format "floorplan: channel %.1f %.1f to %.1f %.1f kept free of cells" \
+      [expr {[$left xMax] / double($dbu)}] [expr {[$left yMin] / double($dbu)}] \
+      [expr {[$right xMin] / double($dbu)}] [expr {[$left yMax] / double($dbu)}]]
+  }
+}
 
 # Cut rows around the macros and insert taps
 tapcell -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -distance 14 -halo_width_x 10 -halo_width_y 10 -row_min_width 14
@@ -219,23 +246,35 @@ place_side east [list evt_ready evt_valid {*}[bus evt_data 64]] [expr {$notch_y 
 
 # South: a scan pair under each of chains 0 to 6, and the register port, clocks, resets,
 # chain 7 and scan enable in the middle under the gap between columns 1 and 2
-set stripe [expr {$core_width / 7.0}]
-for {set chain 0} {$chain < 7} {incr chain} {
-  set x [expr {$margin_x + ($chain + 0.5) * $stripe}]
-  place_side south [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {$x - 10.0}] [expr {$x + 10.0}]
-}
+# A scan pair that would fall among the middle pins goes just east of them.
 set middle [expr {$margin_x + 2 * $ram_width + 1.5 * $column_gap}]
 place_side south [list clk] $middle $middle
 place_side south [list rst_n scan_en] [expr {$middle - 40.0}] [expr {$middle - 20.0}]
 set register_pins [list cfg_clk cfg_rst_n cfg_req cfg_we cfg_ack {*}[bus cfg_addr 8] {*}[bus cfg_wdata 32] {*}[bus cfg_rdata 32] "scan_in\[7\]" "scan_out\[7\]"]
-place_side south $register_pins [expr {$middle + 20.0}] [expr {$middle + 20.0 + 2.0 * [llength $register_pins]}]
+set register_end [expr {$middle + 20.0 + 2.0 * [llength $register_pins]}]
+place_side south $register_pins [expr {$middle + 20.0}] $register_end
+set stripe [expr {$core_width / 7.0}]
+for {set chain 0} {$chain < 7} {incr chain} {
+  set x [expr {$margin_x + ($chain + 0.5) * $stripe}]
+  if {$x > $middle - 70.0 && $x < $register_end + 20.0} {
+    set x [expr {$register_end + 30.0}]
+  }
+  place_side south [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {$x - 10.0}] [expr {$x + 10.0}]
+}
 
-# Check that every pin is placed
+# Check that every pin is placed, each on a place of its own
+set pin_places {}
 foreach bterm [$block getBTerms] {
   set bpins [$bterm getBPins]
   if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
     error "floorplan: pin [$bterm getName] has no place"
   }
+  set box [[lindex $bpins 0] getBBox]
+  set place [list [$box xMin] [$box yMin]]
+  if {[dict exists $pin_places $place]} {
+    error "floorplan: pins [$bterm getName] and [dict get $pin_places $place] share a place"
+  }
+  dict set pin_places $place [$bterm getName]
 }
 
 write_stage floorplan

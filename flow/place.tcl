@@ -14,6 +14,13 @@ insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name scan
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair the scan enable's nets with its case analysis lifted
+# Both modes hold scan_en constant, and repair_design then passes over its nets, whose slew still
+# counts. They reach every scan flop and clock gate.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 report_design_area
 
@@ -22,8 +29,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
 
-# Soften the corridor's blockage once the cells are legal
-# check_placement counts the corridor's taps as off their rows under a hard blockage.
+# Soften the corridor's and channels' blockages once the cells are legal
+# check_placement counts the taps under a hard blockage as off their rows.
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [[$blockage getBBox] xMax] < [[$block getCoreArea] xMax]} {
     $blockage setSoft

@@ -9,7 +9,15 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
-estimate_parasitics -placement
+
+# Time on global routes, as the tree was balanced
+# Five congestion rounds, as in the tree and routing stages.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
 
 # Repair setup at the slow corner, then hold at both
 # The hold margin covers the step from estimated to extracted parasitics.
@@ -25,8 +33,9 @@ report_design_area
 
 write_stage repair
 
-# Report the repaired timing
-estimate_parasitics -placement
+# Report the repaired timing on fresh global routes
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
 set report_stage repair
 source scripts/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/timing_report.tcl

@@ -16,43 +16,15 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # Route signals on met1 to met4, clocks on met3 and met4
-# The adjustments reserve more of the lower layers, which the cells' pins crowd. Those of 0.45 and
-# 0.35 on met1 and met2 left 6,500 overflow at the mouths of the channels between the SRAMs, which
-# carry all traffic between the north band and the long leg, so met1 and met2 keep 0.3 and 0.2.
+# The adjustments are lower than usual on sky130: with 0.45 and 0.35 on met1 and met2, global routing
+# left 6,500 overflow at the mouths of the channel between the middle SRAM columns, and still 230
+# after 30 rounds with 0.3 and 0.2.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Open the channels between side-by-side SRAMs to vertical wires
-# Few cells sit in them, so they need little room for pin access, and the SRAMs block met1 to met4
-# on either side. The region reaches 20 um past both ends of the channel, into its mouths.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
-foreach left $macro_boxes {
-  foreach right $macro_boxes {
-    set width [expr {[$right xMin] - [$left xMax]}]
-    if {$width <= 0 || $width > 200 * $dbu || [$right yMin] >= [$left yMax] || [$left yMin] >= [$right yMax]} {
-      continue
-    }
-    set channel [list [expr {[$left xMax] / double($dbu)}] \
-      [expr {max([$left yMin], [$right yMin]) / double($dbu) - 20.0}] \
-      [expr {[$right xMin] / double($dbu)}] \
-      [expr {min([$left yMax], [$right yMax]) / double($dbu) + 20.0}]]
-    foreach layer {met2 met4} {
-      set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.05
-    }
-    puts [format "route: channel %.1f %.1f %.1f %.1f opened on met2 and met4" {*}$channel]
-  }
-}
 
 # Count global-route overflow from the congestion report
 proc overflow_count {file} {
@@ -69,55 +41,60 @@ proc overflow_count {file} {
 }
 
 if {$stage eq "global"} {
-  # Route globally
-  file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_design.rpt \
-    $report_dir/route_global_timing.rpt
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_congestion.rpt \
+  # Route globally with five congestion rounds, as the clock tree was balanced
+  # Thirty rounds pushed the clock trunks out of the crowded channel between the middle SRAM
+  # columns, three times their length around the macros, and spread the clock by 2.6 ns at the slow
+  # corner. None left 42,000 overflow. The detailed router resolves the rest on real tracks.
+  file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_timing.rpt
+  global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_congestion.rpt \
     -allow_congestion -verbose
-  set overflow [overflow_count $report_dir/route_global_congestion.rpt]
-  puts "route: global route overflow $overflow"
+  puts "route: global route overflow [overflow_count $report_dir/route_global_congestion.rpt] in the report"
 
-  # Repair slew and timing with global-route parasitics
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/route_global_design.rpt
+  # Repair timing with global-route parasitics
+  # repair_design is left out here: with global-route parasitics it ran 40 minutes at this size
+  # without finishing a pass, and the placement stage has already repaired slew and capacitance.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
-  global_route -start_incremental
+
+  # Legalize the repair buffers and route again
+  # Incremental routing took over six minutes; a fresh route of five rounds takes two.
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/route_global_timing.rpt
+  global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_timing.rpt \
+    -allow_congestion -verbose
+  puts "route: global route overflow [overflow_count $report_dir/route_global_timing.rpt] in the report after repair"
 
   # Protect gate inputs from long wires
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $report_dir/route_global_antennas.rpt
-
-  # Report congestion after the repairs
-  set overflow [overflow_count $report_dir/route_global_timing.rpt]
-  puts "route: global route overflow $overflow after repair"
   global_connect
   write_guides $flow_dir/route.guide
   write_stage route_global
   estimate_parasitics -global_routing
 } else {
   # Route in detail
-  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
+  detailed_route -output_drc $report_dir/route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: detailed route ended with $violations violations"
 
   # Repair antennas the router left, and route the diodes
   if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30]} {
-    detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log -verbose 1
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
   }
   check_antennas -report_file $report_dir/route_antennas.rpt
   global_connect
   write_stage route
+
+  # Extract the routed parasitics for the report
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $flow_dir/route.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $flow_dir/route.spef
+  }
 }
 
 # Report timing at this stage

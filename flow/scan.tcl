@@ -182,7 +182,7 @@ proc buffer_pins {name master iterms input} {
   }
   set count [llength $iterms]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net

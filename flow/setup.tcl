@@ -1,6 +1,7 @@
 # Eulytite-DPP flow setup
 
-set_thread_count 8
+# Pin the thread count, since the placer's and router's results depend on it
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Views
 set platform $::env(FLOW_HOME)/platforms/sky130hd

@@ -10,7 +10,16 @@ if {$clock_report_alone} {
   set ::clock_tree_built 1
   read_sdc $func_sdc
   source $platform/setRC.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+    if {![file exists $::env(CLOCK_REPORT_SPEF)]} {
+      error "clock_report: no parasitics file $::env(CLOCK_REPORT_SPEF)"
+    }
+    foreach scene {slow fast} {
+      read_spef -corner $scene $::env(CLOCK_REPORT_SPEF)
+    }
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 set insertion_limit 3.5
