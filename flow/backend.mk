@@ -6,6 +6,8 @@ FLOW_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 PYTHON_EXE ?= python3
+# Pass SIGNOFF_RECORD=--record to write runs/signoff.csv from the run
+SIGNOFF_RECORD ?=
 
 .PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route flow-final flow-gds flow-pictures flow-signoff
 
@@ -63,4 +65,4 @@ $(FLOW_BUILD)/pictures/final.png: $(FLOW_BUILD)/final.def scripts/layout_picture
 
 # Full sign-off of the routed database and GDS
 flow-signoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j 8 --out build/signoff/full $(SIGNOFF_RECORD)

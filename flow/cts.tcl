@@ -89,19 +89,10 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMax] / double($dbu) + 40.0}]
 set trunk_net [add_driver clk_trunk sky130_fd_sc_hd__clkinv_16 $clk_net {} $pin_x $pin_y]
 
-# Gather the channels' and engines' clock gates at a hub, so that their own trees start early
-# Placement spreads the gates over 1.4 mm, between their enables and their registers, and a hub net
-# that long took 0.7 ns. Gathered on a ring of 20 um around the hub, each gate then drives its tree
-# from the centre. The event rows' gates clock 64 registers each, so they stay beside their rows
-# and wait behind a buffer.
+# Hang the channels' and engines' clock gates on a hub inverter, so that their own trees start early
+# The event rows' gates clock 64 registers each, so they stay beside their rows and wait behind a
+# buffer.
 lassign [pin_centre $gate_pins] hub_x hub_y
-set count [llength $gate_pins]
-for {set i 0} {$i < $count} {incr i} {
-  set angle [expr {2.0 * acos(-1) * $i / $count}]
-  set gate [[lindex $gate_pins $i] getInst]
-  $gate setLocation [expr {round(($hub_x + 20.0 * cos($angle)) * $dbu)}] \
-    [expr {round(($hub_y + 20.0 * sin($angle)) * $dbu)}]
-}
 set hub_net [add_driver clk_hub sky130_fd_sc_hd__clkinv_16 $trunk_net $gate_pins $hub_x $hub_y]
 lassign [pin_centre $row_gate_pins] rows_x rows_y
 add_driver clk_rows sky130_fd_sc_hd__clkbuf_16 $hub_net $row_gate_pins $rows_x $rows_y
@@ -206,6 +197,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $upsized tree buffers upsized to clkbuf_16"
+
+# Split the hub between two inverters on the trunk, each among its half of the gates
+# The tree builder moves each gate toward its registers, which spread the hub net over 1.6 mm, and
+# one inverter took 0.8 ns on it. Halves by the gates' final places take less than half that.
+set hub_loads {}
+foreach iterm [$hub_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend hub_loads [list $x $iterm]
+  }
+}
+set hub_loads [lsort -integer -index 0 $hub_loads]
+set half [expr {[llength $hub_loads] / 2}]
+set west_pins [lmap pair [lrange $hub_loads 0 [expr {$half - 1}]] {lindex $pair 1}]
+set east_pins [lmap pair [lrange $hub_loads $half end] {lindex $pair 1}]
+lassign [pin_centre $west_pins] west_x west_y
+[$block findInst clk_hub] setLocation [expr {round($west_x * $dbu)}] [expr {round($west_y * $dbu)}]
+lassign [pin_centre $east_pins] east_x east_y
+set east_net [add_driver clk_hub_east sky130_fd_sc_hd__clkinv_16 $trunk_net $east_pins $east_x $east_y]
+puts [format "cts: hub split, %d loads at %.0f %.0f and %d at %.0f %.0f" [llength $west_pins] $west_x $west_y \
+  [llength $east_pins] $east_x $east_y]
 
 # Find the leaf nets of the ungated tree, below the port buffer and no clock gate
 proc ungated_leaves {net} {
@@ -361,7 +373,9 @@ proc summary {times} {
 }
 
 # Delay the highest tree cells whose sinks all end early, descending where a subtree spans the window
-# Sinks that hang on the net itself, beside tree cells or later ones, get a delay buffer as a group.
+# Sinks that hang on the net itself, beside tree cells or later ones, get a delay buffer as a group
+# when they lie within 60 um, and one each otherwise: a clkbuf_4 that drove three registers spread
+# over a branch's length added 1.2 ns in place of 0.35.
 proc balance {net} {
   set inserted 0
   set early {}
@@ -374,8 +388,24 @@ proc balance {net} {
     }
   }
   if {[llength $early]} {
-    insert_delay $early
-    incr inserted
+    set xs {}
+    set ys {}
+    foreach iterm $early {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 60 * $::dbu} {
+      insert_delay $early
+      incr inserted
+    } else {
+      foreach iterm $early {
+        insert_delay [list $iterm]
+        incr inserted
+      }
+    }
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -42,9 +42,9 @@ proc overflow_count {file} {
 
 if {$stage eq "global"} {
   # Route globally with five congestion rounds, as the clock tree was balanced
-  # Thirty rounds pushed the clock trunks out of the crowded channel between the middle SRAM
-  # columns, three times their length around the macros, and spread the clock by 2.6 ns at the slow
-  # corner. None left 42,000 overflow. The detailed router resolves the rest on real tracks.
+  # On the first floorplan, thirty rounds pushed the clock trunks out of the crowded middle channel
+  # and spread the clock by 2.6 ns at the slow corner. With the channels widened and free of cells,
+  # five rounds leave under 200 overflow, which the detailed router resolves on real tracks.
   file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_timing.rpt
   global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_congestion.rpt \
     -allow_congestion -verbose
@@ -64,9 +64,9 @@ if {$stage eq "global"} {
     -allow_congestion -verbose
   puts "route: global route overflow [overflow_count $report_dir/route_global_timing.rpt] in the report after repair"
 
-  # Protect gate inputs from long wires
-  # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  # Count antenna violations on the global routes
+  # They are repaired after detailed routing instead: here, 3,253 diodes at the SRAM edges left the
+  # incremental route too congested to finish (GRT-0232), on both floorplans.
   check_placement -verbose
   check_antennas -report_file $report_dir/route_global_antennas.rpt
   global_connect
@@ -80,7 +80,8 @@ if {$stage eq "global"} {
   set violations [detailed_route_num_drvs]
   puts "route: detailed route ended with $violations violations"
 
-  # Repair antennas the router left, and route the diodes
+  # Repair antennas on the routed wires, and route the diodes
+  # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
   if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30]} {
     detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
   }

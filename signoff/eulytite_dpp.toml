@@ -3,10 +3,14 @@ include = "signoff/eulytite_dpp.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; make passes its own with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/eulytite_dpp.synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/eulytite_dpp.synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,11 +24,11 @@ sdc = ["constraints/eulytite_dpp.scan_shift.sdc"]
 # protects the pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Scan pins in functional mode, at the tester's budgets
 # scan_en is held at 0 there, so these budgets bound only the pins' own wires and buffers.

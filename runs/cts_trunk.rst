@@ -1,0 +1,47 @@
+Clock trunk and hub, five attempts at the insertion-delay limit
+===============================================================
+
+The specification allows the `clk` tree 3.5 ns of insertion delay and 0.6 ns of skew. Each attempt
+below ran ``flow/cts.tcl`` on a one-lane placed database and was timed at ss_100C_1v60 on global
+routes of five congestion rounds, with the 5% OCV of the functional SDC; the figures are the late
+arrival of each sink's active edge, as ``scripts/clock_report.tcl`` measures it. SRAM clock pins
+count their falling edge. At the fast corner every attempt stays under 2.5 ns.
+
+==== ================================================ ============== ============== ==========
+#    Structure                                        Sinks before   After          Skew after
+                                                      balancing (ns) balancing (ns) (ns)
+==== ================================================ ============== ============== ==========
+1    tree builder alone, gates as leaves of the       \-             5.73 (6.11 on  0.51
+     register tree (``runs/cts.rst``)                                global routes)
+2    inverter trunk to one hub among all 26 gates,    2.90 to 5.93   stopped        \-
+     registers behind a buffer on the hub
+3    trunk to a hub of 10 gates and one register      2.91 to 4.74   4.33 to 5.24   0.91
+     root inverter; clusters of 30 within 100 um,
+     buffers up to 600 um apart, weak buffers
+     upsized; channels 206 um wide
+4    as 3, with two register roots (long leg and      2.55 to 4.14   3.71 to 4.54   0.83
+     north band) and the channels free of cells
+5    as 4, with the hub split between two inverters   2.83 to 4.14   3.69 to 4.14   0.45
+     by the gates' final places, and delay buffers
+     sized by load and spread by distance
+==== ================================================ ============== ============== ==========
+
+What limits the tree. A sky130 clkbuf_16 takes 0.4 to 0.55 ns a level at the slow corner, and
+clkinv_16 about 0.25 to 0.45 ns. The front ends' gated domains hold 1,019 registers each spread over
+up to 2.2 mm of the north band, and the ungated registers reach every SRAM edge of the long leg, so
+the tree builder needs five or six levels below each gate or root, and loads of 0.4 to 0.55 pF on
+some branches that detour round the SRAMs take 0.7 to 0.9 ns a level. The pin-to-gate path costs
+about 1.1 ns (port 0.18 ns, trunk inverter 0.45 ns, hub inverter 0.4 ns) and each gate 0.45 ns.
+
+Findings on the way.
+
+- Attempt 2: the one hub inverter drove 1.0 pF, 0.9 to 1.0 ns, and the single register tree had
+  seven levels.
+- Attempt 3: the tree builder sized some 600 um branches with clkbuf_4 (1.8 ns); these are now
+  upsized to clkbuf_16 when their net spans more than 150 um or 17 sinks.
+- Attempts 3 and 4: balancing raised the latest sink by 0.4 ns in its first round. A clkbuf_4 in
+  front of 30 registers took 0.7 ns, and one in front of three registers spread along a branch
+  took 1.2 ns, where 0.25 ns was assumed. Delay buffers are now sized by the group, and sinks more
+  than 60 um apart get one each.
+- The tree builder moves each clock gate toward its registers, whatever place it is given, so the
+  hub is split after the tree is built, between the gates' final places.
