@@ -57,8 +57,8 @@ The ten macros take 2.75 mm². Data flows from west to east, and the macros fill
   across the channel between them.
 - A 120 um channel along the south edge carries the register port, reset synchronizers, clock entry and the
   solver's write bus to the weight RAMs.
-- The east end of the long leg, 450 um wide, holds the record merge, FIFO and stream output next to the
-  east pins.
+- A strip 150 um wide east of the fourth column carries the wires from the east pins. The record merge,
+  FIFO and stream output sit in the north band's east part, below the notch.
 - The north band west of the notch holds the four front ends, next to the ADC pins on the western edge's
   northern part, together with the noise tracker, the solver and the register file. The autocorrelation
   and scratch RAMs sit side by side at its top.
@@ -67,7 +67,10 @@ The ten macros take 2.75 mm². Data flows from west to east, and the macros fill
   edge with buffers alone.
 
 The macros block met1 to met4, so every signal that crosses the die runs in the channels between them. The
-gaps between memory columns are about 106 um at one lane. The autocorrelation and scratch RAMs'
+memory columns stand 206 um apart, and placement blockages keep cells out of the channels between
+side-by-side memories, which are left to the wires that cross the leg; the blockages are softened once the
+placement is legal, so that repair buffers may still go there. With 106 um gaps filled with logic, global
+routing overflowed in the middle channel (``runs/route_global_first.rst``). The autocorrelation and scratch RAMs'
 west edges lie 1,273 and 2,016 um from the core's west edge (``build/flow*/floorplan.log``). Each macro's top edge lies 0.8 um above a multiple of
 6.9 um, where the global router handles the pins along it.
 
@@ -95,8 +98,18 @@ The macros capture their address on the rising edge and drive read data after th
 read has half a cycle to its capture register. The capture registers sit in the memory wrappers next to the
 data pins, and the clock tree balances the macros' clock pins against the registers.
 
+The tree is built in two parts. ``flow/cts.tcl`` draws the trunk by hand: a clkinv_16 beside the clock pin
+drives the wire up the middle channel, and on it sit two hub inverters among the clock gates and two
+root inverters, one for the ungated registers of the long leg and one for those of the north band.
+The tree builder then builds a tree below each gate and each root, and the script balances the
+branches on their global routes by inserting delay buffers in front of early subtrees, within a window
+of 0.45 ns below the latest sink. The SRAMs' clock pins are taken off the clock net before the tree is
+built and hung on the nearest register leaves afterwards. ``runs/cts_trunk.rst`` records the five
+structures that were tried.
+
 Port budgets count from the mean clock arrival at the block's registers, because the chip balances the
-block's insertion delay of at most 3.5 ns. The skew limit is 0.6 ns.
+block's insertion delay of at most 3.5 ns. The skew limit is 0.6 ns. The tree meets the skew limit and
+misses the insertion delay at the slow corner; the figures stand in the README.
 
 Cell count and ``LANES``
 ------------------------

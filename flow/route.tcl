@@ -74,16 +74,19 @@ if {$stage eq "global"} {
   write_stage route_global
   estimate_parasitics -global_routing
 } else {
-  # Route in detail
+  # Route in detail, ten rounds at most
+  # From the eleventh round on, the router worked on the north mouth of the middle channel on one
+  # thread for over 15 minutes a round, with 2,677 violations left after the tenth; what remains is
+  # listed in the sign-off pending list.
   detailed_route -output_drc $report_dir/route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: detailed route ended with $violations violations"
 
   # Repair antennas on the routed wires, and route the diodes
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
   if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30]} {
-    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 5 -verbose 1
   }
   check_antennas -report_file $report_dir/route_antennas.rpt
   global_connect

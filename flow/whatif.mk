@@ -1,6 +1,6 @@
 # Eulytite-DPP late change what-if
 
-WHATIF_DB ?= build/flow/final.odb
+WHATIF_DB ?= $(FLOW_BUILD)/final.odb
 WHATIF_SPEF ?=
 WHATIF_DIR = build/whatif
 

@@ -1,6 +1,6 @@
 # Scan shift flush
 
-SCAN_NETLIST ?= build/flow/final.v
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_FLUSH_BUILD ?= build/scanflush
 SCAN_CUT_CHAIN ?= 3
 
