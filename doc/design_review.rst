@@ -22,7 +22,9 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
      - Nine registers with one transport register. The count is pin to pin.
      - ``+test=workload`` prints ``FIGURE trigger_latency`` (9), held to 9 by the sign-off goal. The
        placed timing report names both cross-die hops (``runs/place.rst``, over 10 ns of slack each).
-       Routed timing of the hops: not run yet.
+       After routing the hops were not reported by name; the routed design misses setup on six
+       endpoints, the worst from the memory arbiter into the register port's read data
+       (``runs/signoff.rst``).
    * - R2
      - With ``evt_ready`` registered at the pin in front of flopped outputs, each record is presented
        again after it is taken, or one is lost when ready drops.
@@ -30,8 +32,9 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
      - ``evt_ready`` drives the output load enable and the FIFO pop in the same cycle and is timed to
        4.7 ns, and to 6.7 ns for the late change.
      - ``+test=ready`` (random ready, every record once and in order). The ``evt_ready`` paths are
-       constrained at 4.7 ns in the functional SDC. A report of them at the late change's 6.7 ns: not
-       run yet.
+       constrained at 4.7 ns in the functional SDC. The what-if on the routed base with the pins moved
+       north and 6.7 ns budgets (``runs/whatif.rst``) shows ``evt_ready`` 2.3 ns short over 2.4 mm of
+       unbuffered wire, so the late change must buffer that route.
    * - R3
      - One multiplier needs about 9,400 cycles for 128 lags of a record, but the ring overwrites the
        record 3,584 cycles after it ends, so newer samples, possibly pulses, enter the noise estimate.
@@ -48,7 +51,8 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
        minimum count before a solve, the error-floor and reflection checks with abandon, and energy 0
        for unweighted records.
      - ``+test=abandon`` (constant-code channel, abandoned solve) and ``+test=solver`` (each abandon
-       check). Gate simulation from random and all-ones starts: not run yet.
+       check). The sign-off command's gate simulation passes all twelve runs on the synthesized and the
+       final netlist from three random starts and from all ones (``runs/signoff.rst``).
    * - R5
      - A clock gate whose enable resets to off keeps the flops behind it from seeing the synchronous
        reset, so ``evt_valid`` and ``fast_trig`` can stay unknown.
@@ -57,7 +61,8 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
        lasts at least two edges.
      - The four-state simulation (``make fourstate``) passes from unknown state and through each reset
        alone. It cannot see an unknown gate enable, because the simulator treats a change from 0 to
-       unknown on a clock as an edge. Gate simulation from random and all-ones starts: not run yet.
+       unknown on a clock as an edge. The gate simulation from random and all-ones starts passes
+       (``runs/signoff.rst``).
    * - R6
      - A ``cfg_rst_n`` pulse in mid-write followed by a read lets the old acknowledge answer the new read.
        A ``clk`` reset just after an acknowledge leaves a runt that the ``cfg_clk`` side may catch.
@@ -80,7 +85,8 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
        corridor of about 130 um.
      - ``flow/floorplan.tcl`` places the memories at 1,273 and 2,016 um with a soft blockage over the
        corridor, and ``scripts/check_floorplan.tcl`` holds positions, keep-outs and the corridor in CI.
-       The late change's run: not done yet.
+       The what-if of the late change on the routed base moved the stream pins above the corridor
+       (``runs/whatif.rst``); the change itself has not been made.
    * - R9
      - The unit estimates summed to 40,900 cells with two lanes and 35,700 with one, and the outline was
        sized for neither.

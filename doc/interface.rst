@@ -190,8 +190,9 @@ Both                Both of the above. Memories keep their contents.
 =================== ==================================================================================
 
 Both resets pass a two-flop synchronizer in their own domain, so each takes effect two edges after its pin
-falls and lasts until two edges after the pin rises. Hold each pin low for at least two edges of its
-clock. At power-up, keep ``rst_n`` low until ``cfg_rst_n`` has been low for at least three ``cfg_clk``
+falls and lasts until two edges after the pin rises. Until a reset has taken effect, the outputs of its
+domain, ``cfg_ack`` among them, hold whatever power-up left in their registers. Hold each pin low for at
+least two edges of its clock. At power-up, keep ``rst_n`` low until ``cfg_rst_n`` has been low for at least three ``cfg_clk``
 edges: the ``clk`` side samples the port's internal request, which holds an unknown value until the
 ``cfg_clk`` reset has acted. After a ``cfg_clk`` reset, ``cfg_ack`` can still be 1 in the first cycles
 after ``cfg_rst_n`` rises, so wait for it to be 0 before the next request, as for any access. A

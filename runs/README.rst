@@ -16,6 +16,14 @@ Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Ov
 ``route probe``             2         global     \-       \-         \-       4,808 \-           \-
                                       route
 ``cts`` (trees and repair)  1         repair     +0.082   0.00       +0.030   \-    \-           \-
+``route_global_first``      1         global     \-       \-         \-       1,880 \-           \-
+                                      route
+                                      (stopped)
+``cts_trunk`` (tree 5)      1         repair     +0.167   0.00       +0.028   \-    \-           3,712,798
+``route`` (unbounded)       1         detailed   \-       \-         \-       196   556 after   \-
+                                      route                                         15 rounds
+                                      (stopped)
+``signoff`` (``flow4``)     1         final      -1.019   -4.19      -0.263   196   33,777       3,726,777
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -27,3 +35,14 @@ Records:
   delay 5.73 ns at the slow corner against 3.5 ns.
 - ``place.png``: the placed layout of the timing-driven run, drawn by ``scripts/layout_picture.py``
   from ``build/flow_l1/place.odb``.
+- ``route_global_first.rst``: global routing on the first floorplan, its overflow in the middle channel,
+  and the widened, cell-free channels that followed.
+- ``cts_trunk.rst``: five clock-tree structures against the insertion-delay limit.
+- ``route.rst``: global and detailed routing of the first full pass, the router's rounds, and the
+  antenna repair's second route.
+- ``signoff.rst``: the first whole sign-off run, its verdict and every miss.
+- ``whatif.rst``: the late change's budgets and pin move, timed on the routed base.
+- ``rtl_freeze.rst``: the RTL freeze.
+- ``signoff.csv``: the main figures of the sign-off run, written by ``signoff run --record``.
+- ``final.png``: the final layout of the sign-off run, drawn by ``scripts/layout_picture.py`` from
+  ``build/flow4/final.def``.

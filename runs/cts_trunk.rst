@@ -45,3 +45,9 @@ Findings on the way.
   than 60 um apart get one each.
 - The tree builder moves each clock gate toward its registers, whatever place it is given, so the
   hub is split after the tree is built, between the gates' final places.
+
+After the fifth tree, timing repair at both corners (``flow/repair.tcl``, in the clean-clone run of
+commit ``5098581``) met setup at ss with +0.167 ns and hold with +0.179 ns at ss and +0.028 ns at ff,
+inserting 181 hold buffers, on global-route parasitics. The tree then measured 4.085 ns of insertion
+and 0.413 ns of skew at ss, and 1.691 ns and 0.298 ns at ff. After detailed routing and extraction it
+measured 4.657 ns and 1.296 ns at ss (``runs/route.rst``).

@@ -530,11 +530,15 @@ module eulytite_dpp_tb;
       fail("cfg_ack is not 0 during a cfg_clk reset");
     end
     // An acknowledge answers the request as it stood at the edge that raised it
-    if (cfg_ack === 1'b1 && !cfg_ack_before && !cfg_req_before) begin
-      fail("cfg_ack rose without a request");
-    end
-    if (cfg_ack === 1'b1 && !cfg_ack_before && clk_in_reset) begin
-      fail("cfg_ack rose while the clk domain is in reset");
+    // Until a cfg_clk reset has passed its synchronizer, cfg_ack holds whatever power-up left in its
+    // register, so neither rise is judged then.
+    if (!(cfg_in_reset && cfg_edges < cfg_reset_edge + 3)) begin
+      if (cfg_ack === 1'b1 && !cfg_ack_before && !cfg_req_before) begin
+        fail("cfg_ack rose without a request");
+      end
+      if (cfg_ack === 1'b1 && !cfg_ack_before && clk_in_reset) begin
+        fail("cfg_ack rose while the clk domain is in reset");
+      end
     end
     cfg_ack_before = cfg_ack === 1'b1;
     cfg_req_before = cfg_req === 1'b1;

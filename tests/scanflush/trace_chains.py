@@ -11,6 +11,7 @@ CHAIN_CLOCKS = ["clk"] * 7 + ["cfg_clk"]
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdfxtp_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
 TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S", re.S)
 
 
@@ -198,7 +199,8 @@ def describe(netlist, driver):
     return f"undriven net {name}"
 
 
-# Find the clock port behind a flop's clock pin, through buffers and clock gates
+# Find the clock port behind a flop's clock pin, through buffers, clock gates and inverters
+# A clock behind an odd number of inverters is named as inverted, so that its chain fails.
 def clock_port(netlist, net, cache):
     if net in cache:
         return cache[net]
@@ -208,6 +210,9 @@ def clock_port(netlist, net, cache):
         result = name
     elif kind == "cell" and CLOCK_GATE.match(netlist.cells[name][0]) and pin == "GCLK":
         result = clock_port(netlist, netlist.net(name, "CLK"), cache)
+    elif kind == "cell" and INVERTER.match(netlist.cells[name][0]) and pin == "Y":
+        behind = clock_port(netlist, netlist.net(name, "A"), cache)
+        result = behind[: -len(" inverted")] if behind.endswith(" inverted") else behind + " inverted"
     else:
         result = f"({describe(netlist, driver)})"
     cache[net] = result

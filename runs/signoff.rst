@@ -1,0 +1,71 @@
+First whole sign-off run
+========================
+
+``make signoff FLOW_BUILD=build/flow4 SIGNOFF_RECORD=--record`` ran at commit ``c1d1cc2`` on this
+machine, at eight threads. The stages up to global routing came from a clean clone of commit
+``5098581`` (``make signoff`` there, 23:19 to 23:34 for synthesis through global routing), whose flow
+scripts for those stages are the same; that clone's unbounded detailed route was stopped
+(``runs/route.rst``). In ``build/flow4`` make then ran global routing again, the bounded detailed
+route, antenna repair and its second route, fill, extraction and the GDS (``flow-backend``, 7,950 s),
+and then ``signoff run signoff/eulytite_dpp.toml -D flow=build/flow4 -j 8 --record``.
+
+Verdict
+-------
+
+The run's verdict line and the main figures are in ``build/signoff/full/report.json``; the figures
+went to ``runs/signoff.csv``. The DRC deck had not finished when this record was written.
+
+Checks that pass: lock, design, bench, size, coverage, mutants, equivalence of the final netlist with
+the synthesized one, the final netlist against the RTL, structure, crossings (the drafted
+``[[crossing]]`` entries hold), placement, macros, grid, parasitics, corners, power, IR drop, the SDC
+audit, constrained paths and exceptions. IR drop is 0.69% on VPWR and 0.71% on VGND at 145 mW, at the
+typical corner with the SRAMs at 6 mW each (an estimate, since the SRAMs have only a typical view).
+
+Misses, each in ``signoff/pending``:
+
+============ ==========================================================================================
+Check        What fails
+============ ==========================================================================================
+routing      Router violations in the database: 8,891 met1 shorts, 3,861 met2 shorts, 2,407 met1
+             spacing and more, all from the unconverged detailed route (``runs/route.rst``)
+antenna      80 nets over the ratio, worst 633.5 against 400 on met3
+drc          the deck had not finished when this record was written
+lvs          114 shorts between nets in the extracted layout, one of them VPWR with VGND
+slack        setup -1.019 ns at ss on 6 endpoints, the worst from the memory arbiter's read select
+             into the register port's read data; hold -0.263 ns at ss and -0.145 ns at ff on 3 and
+             12 endpoints, the worst on scan-in and scan paths
+electrical   up to 8.4 ns of slew on the weights RAMs' ``wmask0`` pins and 15 capacitance misses up to
+             225 fF, where one tie cell drives constant pins of several RAMs across the die
+clocks       273 register clock pins over 150 ps of slew at the typical corner (worst 169 ps), and six
+             port registers up to 0.76 ns from the mean arrival against 0.5 ns
+============ ==========================================================================================
+
+The project's own checks in the same ``make signoff``: the scan shift flush passes on the routed
+netlist (eight chains, 1,431 to 1,437 flops in ``clk`` and 123 in ``cfg_clk``, every flop on one chain);
+``scripts/clock_report.tcl`` on the extracted final database fails the insertion delay (4.657 ns at
+ss) and the skew (1.296 ns at ss, 1.164 ns at ff); the four-state check passes; the what-if is
+in ``runs/whatif.rst``.
+
+Gate simulation
+---------------
+
+In this run the gate simulation failed on every bench run from the random and all-ones starts, on
+the synthesized netlist too: ``MISMATCH at 57.3 ns: cfg_ack rose without a request``. The bench judged
+``cfg_ack`` at the first ``cfg_clk`` edge after power-up, before the ``cfg_clk`` reset had passed its
+synchronizer, when the acknowledge register still holds its power-up value; the RTL simulations start
+from zero and never showed it. The bench now leaves both rise checks out until the reset has acted, as
+its own check of ``cfg_ack`` during a reset already did, and the interface description says that outputs
+hold their power-up values until then. ``signoff run ... --only bench,gatesim`` then passed all 24
+gate simulations, the synthesized and the final netlist in all twelve runs from three random starts
+and from all ones.
+
+What comes next
+---------------
+
+The misses share two causes. The detailed route did not converge in the middle channel's north mouth
+and below the north-band RAMs, and its antenna repair started the route again; the shorts, the DRC and
+LVS failures, most of the routed timing misses and the routed clock skew follow from that. The next
+pass needs room at those two places (a lower placement density there, or stricter global-route
+adjustments that show the crowding early), diodes before detailed routing, and an ECO round for the
+remaining timing. The tie cells need splitting by load (``repair_tie_fanout``) before placement is
+legalized. The insertion delay needs a shallower tree below the gates (``runs/cts_trunk.rst``).

@@ -6,17 +6,19 @@ trigger filters, measures each pulse's energy with a finite-cusp optimum filter 
 solver recomputes from the measured noise, and sends one 64-bit record per pulse on a valid/ready stream.
 It is built flat in sky130A (sky130_fd_sc_hd and ten sky130_sram_macros) at 75 MHz on an L-shaped outline.
 
-![Placed layout at one lane: macros hatched, cell density in orange, the notch at the northeast](runs/place.png)
+![Final layout at one lane: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-The block is **not signed off**. The RTL, reference model and testbench are complete and pass, and the
-trial netlist is placed on the designed floorplan with setup met at the slow corner. A first clock tree
-and repair meet setup and hold before routing but miss the insertion-delay limit. Routing, GDS and the
-full sign-off run are the next work.
+The block is **not signed off**. The first full pass has run: the one-lane netlist is placed on the
+designed floorplan, clocked by a hand-built trunk and hub with generated trees below it, repaired,
+routed, filled and streamed to GDS, and `make signoff` has run the sign-off command and the project's own
+checks on it. Every miss is listed in `signoff/pending` and below. The RTL is frozen at commit
+`c3589d5` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit `c3589d5` (`LANES` = 1) unless the row says
-otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
+Figures come from the runs named, on the RTL of commit `c3589d5` (`LANES` = 1). Layout figures come from
+`make signoff` at commit `c1d1cc2` (`build/flow4`, see `runs/signoff.rst`). Figures that rest on
+the SRAMs' typical-only view are estimates.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
@@ -25,46 +27,57 @@ otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
 | Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | `FIGURE solve_cycles`, `+test=workload` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | `make bench-check` (commit `71544f7`) |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | `make bench-check` (commit `71544f7`) |
-| No control output unknown after reset (four-state) | pass | pass | `make fourstate` |
+| No control output unknown after reset (four-state) | pass | pass | `make fourstate` in `make signoff` |
+| Scan shift flushes every chain | pass | pass: eight chains of 1,431 to 1,437 and 123 flops on the routed netlist | `make scan-flush` in `make signoff` |
 | Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | `runs/trial_synthesis.rst` |
 | Starting utilization over the L, scan flops and taps in | 46% | 45.90% | `make ci-flow`, `scripts/check_floorplan.tcl` |
-| Placed setup at ss_100C_1v60, scan, OCV and uncertainty in | WNS at least -0.67 ns for this stage | +0.473 ns timing-driven, +0.145 ns with the default plain placement | `runs/place.rst` |
-| Constraints and taps (`signoff --early`) | pass | pass | `make ci-flow` |
-| Setup at ss, hold at ss and ff, after the trees and repair, before routing | no negative slack | +0.082 ns setup, +0.143 / +0.030 ns hold | `runs/cts.rst` |
-| Setup and hold, routed with parasitics | no negative slack | not run | open |
-| Clock insertion delay / skew, `clk` at ss | 3.5 ns / 0.6 ns | **5.73 ns** / 0.51 ns (ff: 2.27 / 0.23 ns) | `runs/cts.rst`, `scripts/clock_report.tcl` |
-| Static IR drop per rail | 3% | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| Setup at ss, hold at ss and ff, after the trees and repair, before routing | no negative slack | +0.167 ns setup, +0.179 / +0.028 ns hold | `runs/cts_trunk.rst` |
+| Setup at ss, hold at ss and ff, on global routes | no negative slack | +0.134 ns setup, +0.197 / +0.021 ns hold | `runs/route.rst` |
+| Setup and hold, routed and extracted, both modes | no negative slack | setup **-1.019 ns** at ss (6 endpoints); hold **-0.263 ns** at ss, **-0.145 ns** at ff (3 and 12 endpoints) | `make signoff` |
+| Clock insertion delay / skew, `clk` at ss | 3.5 ns / 0.6 ns | **4.66 ns** / **1.30 ns** routed (4.14 / 0.45 ns before routing) | `scripts/clock_report.tcl` on the final database |
+| Clock insertion delay / skew, `clk` at ff | 3.5 ns / 0.6 ns | 2.38 ns / **1.16 ns** routed (1.73 / 0.34 ns before routing) | `scripts/clock_report.tcl` on the final database |
+| Routing, antennas | clean | **33,777** router violations, **80** nets over the antenna ratio | `runs/route.rst`, `make signoff` |
+| Static IR drop per rail | 3% | 0.69% VPWR, 0.71% VGND at 145 mW (typical corner, estimate) | `make signoff` |
+| DRC, LVS | clean | LVS: **114 shorts** between nets; DRC: the deck had not finished when this table was written | `make signoff` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the
 implementation plan (`doc/implementation.rst`), the design review table (`doc/design_review.rst`), the
-full-size RTL, the bit-exact reference model, the self-checking testbench with its generated cases,
-mutants and coverage in CI, the four-state reset check, the SDC of both modes, and the flow from synthesis
-through scan stitching and placement with its CI checks.
+full-size RTL (frozen), the bit-exact reference model, the self-checking testbench with its generated
+cases, mutants and coverage in CI, the four-state reset check, the scan shift flush, the SDC of both
+modes, and the flow from synthesis to GDS with `make signoff` around it.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The clock tree's insertion delay at the slow corner is 5.73 ns against 3.5 ns (`runs/cts.rst`).
-- Routing, antenna repair, fill and GDS for the one-lane netlist. The back-end scripts (`flow/cts.tcl`,
-  `repair.tcl`, `route.tcl`, `finish.tcl`) are drafts; the tree and repair stages have run, routing has
-  not finished.
-- The full `signoff run signoff/eulytite_dpp.toml`: gate simulation, equivalence, crossings, timing in
-  both modes at every corner, layout, power and IR drop, DRC and LVS.
-- The scan shift simulation through every chain, and the late change's what-if.
+- The clock tree's insertion delay at the slow corner is 4.66 ns on the routed tree (4.14 ns before
+  routing) against 3.5 ns, after five different trees (`runs/cts_trunk.rst`). What limits it is the
+  depth that the gated domains and the register roots need over a 3.5 by 2.3 mm die at 0.4 to 0.55 ns
+  a level. The skew limit was met before routing (0.45 ns) and is missed after it (1.30 ns), since the
+  clock wires detour round the router's unresolved congestion.
+- Detailed routing does not converge in the time a pass allows: ten rounds left 1,852 violations, and
+  the route that follows antenna repair started again from scratch and ended with 33,777 after its six
+  rounds (`runs/route.rst`). The routing, antenna, DRC and LVS checks fail with it.
+- Timing after routing: setup -1.019 ns at ss on six endpoints, the worst from the memory arbiter into
+  the register port's read data; hold -0.263 ns at ss and -0.145 ns at ff, the worst on scan-in and
+  scan paths. No ECO round has run on the routed database.
+- Electrical: one tie cell drives the constant mask bits of several weights RAMs across the die, which
+  gives up to 8.4 ns of slew on those pins and 15 capacitance misses; tie cells are not split by load yet.
+- Clocks: 273 register clock pins have up to 169 ps of slew at the typical corner against 150 ps, and six
+  port registers lie up to 0.76 ns from the mean arrival against 0.5 ns.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan (see
   `runs/trial_synthesis.rst`).
 - The reference model does not count queue slots held by decided pulses that wait for the energy
   engine, which the specification and RTL do, so a run with five or more pulses of one channel inside the
   decision window could differ in which pulse is dropped. The committed runs pass against the model, and
   the hold-off run compares records as an in-order subsequence with the `LOST` counter.
-- Gate simulation from random and all-ones starts has not run. The four-state check cannot see an unknown
-  clock-gate enable.
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
   (`rtl/dpp_energy.sv`, `marker_phase`). The stage is overwritten from `fetch_phase` two cycles after a
   reset, before any operand it selects is marked valid, so no test can see it; the proof did not decide
   it in its time.
+- The late change's what-if on the routed base (`runs/whatif.rst`): with the stream pins on the north
+  edge and 6.7 ns budgets, `evt_ready` misses by 2.3 ns over 2.4 mm of unbuffered wire; the ADC bus and
+  the stream outputs keep 4.2 and 2.2 ns. The late change needs a buffered route down the corridor.
 
 ## Using the repository
 
@@ -77,9 +90,15 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make test` | the CI checks: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
-| `make flow-backend` | clock trees, repair, routing and GDS (draft) |
+| `make flow-backend` | clock trees, repair, routing, fill and GDS |
+| `make signoff` | the flow to GDS, then `signoff run` on it and the project's own checks: the four-state check, the scan shift flush, utilization, clock insertion delay and skew, and the late change's what-if |
 
 `make test` is the test command that CI runs. At commit `71544f7` it took 9.5 minutes on this machine's 15 cores from a fresh clone.
+`make signoff` has not yet run whole from a clean clone in one go: at commit `5098581` a clean clone took
+15 minutes from synthesis through global routing, and its unbounded detailed route was stopped after 2 h
+30 min; at commit `c1d1cc2` the bounded route, antenna repair, fill and GDS took 2 h 13 min and the
+sign-off run over 27 minutes before the DRC deck alone was left running (`runs/signoff.rst`), at eight
+threads.
 
 `build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
 survive a fresh checkout.
