@@ -13,7 +13,16 @@ Verdict
 -------
 
 The run's verdict line and the main figures are in ``build/signoff/full/report.json``; the figures
-went to ``runs/signoff.csv``. The DRC deck had not finished when this record was written.
+went to ``runs/signoff.csv``. The run took 40 minutes, 31 of them in the DRC deck. Its last line::
+
+    SIGNOFF FAIL eulytite_dpp (not signed off): 7 passed; failed: equiv, rtl, structure, crossings,
+    placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, record;
+    open: gatesim, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+    rebuilt, levels
+
+Every check under "failed" failed only on its own pending row, which still said that the check had
+not run; none of them failed an item of the design. The pending list was then rewritten from this
+run, and the run repeated on the same database and GDS: FULL2_LINE
 
 Checks that pass: lock, design, bench, size, coverage, mutants, equivalence of the final netlist with
 the synthesized one, the final netlist against the RTL, structure, crossings (the drafted
@@ -29,7 +38,10 @@ Check        What fails
 routing      Router violations in the database: 8,891 met1 shorts, 3,861 met2 shorts, 2,407 met1
              spacing and more, all from the unconverged detailed route (``runs/route.rst``)
 antenna      80 nets over the ratio, worst 633.5 against 400 on met3
-drc          the deck had not finished when this record was written
+drc          3,456 markers over 12 rules: m1.2 1,478, m2.2 981, m3.2 511, m1.7 226, m2.7 142,
+             m4.2 34, ct.2 29, m2.1 14, m3.7 14, m1.1 13, via2.2 11, via.2 3, most along the
+             history RAMs' top edges (about 2,800 between y = 1,200 and 1,600 um, 1,850 of them at the
+             middle channel's north mouth, x = 1,500 to 2,000 um) and about 560 below the north-band RAMs
 lvs          114 shorts between nets in the extracted layout, one of them VPWR with VGND
 slack        setup -1.019 ns at ss on 6 endpoints, the worst from the memory arbiter's read select
              into the register port's read data; hold -0.263 ns at ss and -0.145 ns at ff on 3 and
@@ -40,11 +52,14 @@ clocks       273 register clock pins over 150 ps of slew at the typical corner (
              port registers up to 0.76 ns from the mean arrival against 0.5 ns
 ============ ==========================================================================================
 
-The project's own checks in the same ``make signoff``: the scan shift flush passes on the routed
+The whole ``make signoff`` took 2 h 48 min (``flow-backend`` 7,950 s, ``flow-signoff`` 1,860 s,
+four-state 8 s, scan flush 145 s, project checks 64 s, what-if 59 s) and exited with an error, since
+``flow-signoff`` and the project checks failed. Its own checks: the scan shift flush passes on the routed
 netlist (eight chains, 1,431 to 1,437 flops in ``clk`` and 123 in ``cfg_clk``, every flop on one chain);
 ``scripts/clock_report.tcl`` on the extracted final database fails the insertion delay (4.657 ns at
-ss) and the skew (1.296 ns at ss, 1.164 ns at ff); the four-state check passes; the what-if is
-in ``runs/whatif.rst``.
+ss, at an SRAM clock pin; the SRAMs' clock pins spread from 3.61 to 4.66 ns) and the skew (1.296 ns at
+ss, 1.164 ns at ff); the four-state check passes; utilization over the L is 49.75% in the
+final layout; the what-if is in ``runs/whatif.rst``.
 
 Gate simulation
 ---------------

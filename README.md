@@ -30,7 +30,7 @@ the SRAMs' typical-only view are estimates.
 | No control output unknown after reset (four-state) | pass | pass | `make fourstate` in `make signoff` |
 | Scan shift flushes every chain | pass | pass: eight chains of 1,431 to 1,437 and 123 flops on the routed netlist | `make scan-flush` in `make signoff` |
 | Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% | `make ci-flow`, `scripts/check_floorplan.tcl` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% (49.75% in the final layout) | `make ci-flow`, `scripts/check_floorplan.tcl` |
 | Setup at ss, hold at ss and ff, after the trees and repair, before routing | no negative slack | +0.167 ns setup, +0.179 / +0.028 ns hold | `runs/cts_trunk.rst` |
 | Setup at ss, hold at ss and ff, on global routes | no negative slack | +0.134 ns setup, +0.197 / +0.021 ns hold | `runs/route.rst` |
 | Setup and hold, routed and extracted, both modes | no negative slack | setup **-1.019 ns** at ss (6 endpoints); hold **-0.263 ns** at ss, **-0.145 ns** at ff (3 and 12 endpoints) | `make signoff` |
@@ -38,7 +38,7 @@ the SRAMs' typical-only view are estimates.
 | Clock insertion delay / skew, `clk` at ff | 3.5 ns / 0.6 ns | 2.38 ns / **1.16 ns** routed (1.73 / 0.34 ns before routing) | `scripts/clock_report.tcl` on the final database |
 | Routing, antennas | clean | **33,777** router violations, **80** nets over the antenna ratio | `runs/route.rst`, `make signoff` |
 | Static IR drop per rail | 3% | 0.69% VPWR, 0.71% VGND at 145 mW (typical corner, estimate) | `make signoff` |
-| DRC, LVS | clean | LVS: **114 shorts** between nets; DRC: the deck had not finished when this table was written | `make signoff` |
+| DRC, LVS | clean | DRC: **3,456** markers over 12 rules, most of them met1 to met3 spacing; LVS: **114 shorts** between nets | `make signoff` |
 
 ## What is closed and what is open
 
@@ -94,11 +94,12 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make signoff` | the flow to GDS, then `signoff run` on it and the project's own checks: the four-state check, the scan shift flush, utilization, clock insertion delay and skew, and the late change's what-if |
 
 `make test` is the test command that CI runs. At commit `71544f7` it took 9.5 minutes on this machine's 15 cores from a fresh clone.
-`make signoff` has not yet run whole from a clean clone in one go: at commit `5098581` a clean clone took
+`make signoff` has not yet run whole from a clean clone in one go. At commit `5098581` a clean clone took
 15 minutes from synthesis through global routing, and its unbounded detailed route was stopped after 2 h
-30 min; at commit `c1d1cc2` the bounded route, antenna repair, fill and GDS took 2 h 13 min and the
-sign-off run over 27 minutes before the DRC deck alone was left running (`runs/signoff.rst`), at eight
-threads.
+30 min. At commit `c1d1cc2`, from that clone's placed and repaired databases, `make signoff
+FLOW_BUILD=build/flow4` took 2 h 48 min: 2 h 13 min for global and detailed routing, antenna repair,
+fill and GDS, 31 min for `signoff run`, and 4.6 minutes for the project's checks (`runs/signoff.rst`),
+at eight threads. It exits with an error, since the sign-off and the clock report fail.
 
 `build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
 survive a fresh checkout.
