@@ -44,7 +44,7 @@ if {$stage eq "global"} {
   # Route globally with five congestion rounds, as the clock tree was balanced
   # On the first floorplan, thirty rounds pushed the clock trunks out of the crowded middle channel
   # and spread the clock by 2.6 ns at the slow corner. With the channels widened and free of cells,
-  # five rounds leave under 200 overflow, which the detailed router resolves on real tracks.
+  # five rounds leave under 200 overflow, which is left to the detailed router.
   file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_timing.rpt
   global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_congestion.rpt \
     -allow_congestion -verbose

@@ -22,7 +22,14 @@ went to ``runs/signoff.csv``. The run took 40 minutes, 31 of them in the DRC dec
 
 Every check under "failed" failed only on its own pending row, which still said that the check had
 not run; none of them failed an item of the design. The pending list was then rewritten from this
-run, and the run repeated on the same database and GDS: FULL2_LINE
+run, and the run repeated on the same database and GDS (``signoff run signoff/eulytite_dpp.toml -D
+flow=build/flow4 -j 8 --out build/signoff/full2 --record``, 31 minutes), with the fixed bench. Its last
+line::
+
+    SIGNOFF OPEN eulytite_dpp (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every miss is now on the pending list, and nothing else fails.
 
 Checks that pass: lock, design, bench, size, coverage, mutants, equivalence of the final netlist with
 the synthesized one, the final netlist against the RTL, structure, crossings (the drafted
@@ -46,8 +53,9 @@ lvs          114 shorts between nets in the extracted layout, one of them VPWR w
 slack        setup -1.019 ns at ss on 6 endpoints, the worst from the memory arbiter's read select
              into the register port's read data; hold -0.263 ns at ss and -0.145 ns at ff on 3 and
              12 endpoints, the worst on scan-in and scan paths
-electrical   up to 8.4 ns of slew on the weights RAMs' ``wmask0`` pins and 15 capacitance misses up to
-             225 fF, where one tie cell drives constant pins of several RAMs across the die
+electrical   up to 8.4 ns of slew on the RAMs' ``wmask0`` pins, which one tie cell drives across the
+             die (82 pins on one net), and 15 capacitance misses up to 225 fF on logic outputs, the
+             worst a nand4_1
 clocks       273 register clock pins over 150 ps of slew at the typical corner (worst 169 ps), and six
              port registers up to 0.76 ns from the mean arrival against 0.5 ns
 ============ ==========================================================================================
@@ -83,4 +91,4 @@ LVS failures, most of the routed timing misses and the routed clock skew follow 
 pass needs room at those two places (a lower placement density there, or stricter global-route
 adjustments that show the crowding early), diodes before detailed routing, and an ECO round for the
 remaining timing. The tie cells need splitting by load (``repair_tie_fanout``) before placement is
-legalized. The insertion delay needs a shallower tree below the gates (``runs/cts_trunk.rst``).
+legalized, and the overloaded logic outputs a repair of slew and capacitance on the routed design. The insertion delay needs a shallower tree below the gates (``runs/cts_trunk.rst``).

@@ -11,7 +11,8 @@ It is built flat in sky130A (sky130_fd_sc_hd and ten sky130_sram_macros) at 75 M
 The block is **not signed off**. The first full pass has run: the one-lane netlist is placed on the
 designed floorplan, clocked by a hand-built trunk and hub with generated trees below it, repaired,
 routed, filled and streamed to GDS, and `make signoff` has run the sign-off command and the project's own
-checks on it. Every miss is listed in `signoff/pending` and below. The RTL is frozen at commit
+checks on it. The sign-off command's verdict is `SIGNOFF OPEN`: 22 checks pass, and routing, antennas,
+DRC, LVS, slack, clocks and electrical fail, each listed in `signoff/pending` and below. The RTL is frozen at commit
 `c3589d5` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
@@ -61,8 +62,9 @@ Open, each listed in `signoff/pending` with its figure:
 - Timing after routing: setup -1.019 ns at ss on six endpoints, the worst from the memory arbiter into
   the register port's read data; hold -0.263 ns at ss and -0.145 ns at ff, the worst on scan-in and
   scan paths. No ECO round has run on the routed database.
-- Electrical: one tie cell drives the constant mask bits of several weights RAMs across the die, which
-  gives up to 8.4 ns of slew on those pins and 15 capacitance misses; tie cells are not split by load yet.
+- Electrical: one tie cell drives the constant mask bits of the RAMs across the die (82 pins on one net),
+  which gives up to 8.4 ns of slew on those pins; tie cells are not split by load yet. Fifteen logic
+  outputs exceed their capacitance limit, by up to 225 fF against 48 fF.
 - Clocks: 273 register clock pins have up to 169 ps of slew at the typical corner against 150 ps, and six
   port registers lie up to 0.76 ns from the mean arrival against 0.5 ns.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan (see
@@ -93,7 +95,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make flow-backend` | clock trees, repair, routing, fill and GDS |
 | `make signoff` | the flow to GDS, then `signoff run` on it and the project's own checks: the four-state check, the scan shift flush, utilization, clock insertion delay and skew, and the late change's what-if |
 
-`make test` is the test command that CI runs. At commit `71544f7` it took 9.5 minutes on this machine's 15 cores from a fresh clone.
+`make test` is the test command that CI runs. At commit `d8b2347` it took 6.7 minutes on this machine's 15 cores from a fresh clone, with exit 0.
 `make signoff` has not yet run whole from a clean clone in one go. At commit `5098581` a clean clone took
 15 minutes from synthesis through global routing, and its unbounded detailed route was stopped after 2 h
 30 min. At commit `c1d1cc2`, from that clone's placed and repaired databases, `make signoff
