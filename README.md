@@ -26,8 +26,8 @@ the SRAMs' typical-only view are estimates.
 | Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | `make bench-check` |
 | Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | `FIGURE trigger_latency`, `+test=workload` |
 | Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | `make bench-check` (commit `71544f7`) |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | `make bench-check` (commit `71544f7`) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | `make bench-check` (commit `d8b2347`) |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | `make bench-check` (commit `d8b2347`) |
 | No control output unknown after reset (four-state) | pass | pass | `make fourstate` in `make signoff` |
 | Scan shift flushes every chain | pass | pass: eight chains of 1,431 to 1,437 and 123 flops on the routed netlist | `make scan-flush` in `make signoff` |
 | Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | `runs/trial_synthesis.rst` |
@@ -54,9 +54,10 @@ Open, each listed in `signoff/pending` with its figure:
 - The clock tree's insertion delay at the slow corner is 4.66 ns on the routed tree (4.14 ns before
   routing) against 3.5 ns, after five different trees (`runs/cts_trunk.rst`). What limits it is the
   depth that the gated domains and the register roots need over a 3.5 by 2.3 mm die at 0.4 to 0.55 ns
-  a level. The skew limit was met before routing (0.45 ns) and is missed after it (1.30 ns), since the
-  clock wires detour round the router's unresolved congestion.
-- Detailed routing does not converge in the time a pass allows: ten rounds left 1,852 violations, and
+  a level. The skew limit was met before routing (0.45 ns) and is missed after it (1.30 ns). The latest
+  sink is then an SRAM clock pin, and the SRAMs' clock pins spread from 3.61 to 4.66 ns; the cause was
+  not traced further.
+- Detailed routing does not converge in the time a pass allows: rounds 0 to 10 left 1,852 violations, and
   the route that follows antenna repair started again from scratch and ended with 33,777 after its six
   rounds (`runs/route.rst`). The routing, antenna, DRC and LVS checks fail with it.
 - Timing after routing: setup -1.019 ns at ss on six endpoints, the worst from the memory arbiter into
