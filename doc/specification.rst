@@ -170,11 +170,12 @@ A decided pulse becomes an energy job.
 Energy engine
 -------------
 
-The engine takes one job at a time in order. At job start it checks that the window is still in the
-history ring. The job is stale if ``W - (P - half) > 960`` with W read at job start, and a stale job is
-dropped and counted in the lost-record counter. A pileup job has no window and is never stale. A job is
-otherwise never dropped. ``W - (P - half)`` is taken modulo 2^16, so a job held up for more than about
-65,000 history samples (3.5 ms of continuous back-pressure) would be taken as fresh.
+The engine takes one job at a time in order, and it takes the next job only once the merge has taken the
+result of the one before. At job start it checks that the window is still in the history ring. The job is
+stale if ``W - (P - half) > 960`` with W read at job start, and a stale job is dropped and counted in the
+lost-record counter. A pileup job has no window and is never stale. A job is otherwise never dropped.
+``W - (P - half)`` is taken modulo 2^16, so a job held up for more than about 65,000 history samples (3.5 ms
+of continuous back-pressure) would be taken as fresh.
 
 An n-sample energy takes exactly ``n / LANES + 8`` cycles from job start to result, unweighted ones
 included. A pileup job takes 8 cycles. The engine reads weights ``w[0..n-1]`` of the class from the bank given by the class's select bit

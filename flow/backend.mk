@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 # Pass SIGNOFF_RECORD=--record to write runs/signoff.csv from the run
 SIGNOFF_RECORD ?=
 
-.PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route flow-final flow-gds flow-pictures flow-signoff
+.PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route flow-route-repair flow-final flow-gds flow-pictures flow-signoff
 
 flow-backend: $(FLOW_BUILD)/final.gds flow-pictures
 
@@ -33,9 +33,14 @@ flow-route: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/route.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_global.odb
 	ROUTE_STAGE=detailed $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
+# Repair on the routed database, with extracted parasitics
+flow-route-repair: $(FLOW_BUILD)/route_repair.odb
+$(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
+
 # Fill, final database, DEF and netlist
 flow-final: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_repair.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/final.log flow/finish.tcl
 
 # KLayout technology, with LEF paths from the DEF's folder and fill on each metal's own layer

@@ -45,6 +45,88 @@ proc add_driver {name master from_net loads x y} {
   return $net
 }
 
+# Split a group of registers in halves across its longer side until each fits a square
+proc split_region {iterms size} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $size * $::dbu || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted {}
+  foreach iterm $iterms {
+    lappend sorted [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set high [lmap pair [lrange $sorted $half end] {lindex $pair 1}]
+  return [concat [split_region $low $size] [split_region $high $size]]
+}
+
+# Clone each clock gate whose registers spread over more than 600 um, one clone for each region
+# The front ends' gated domains spread over up to 2.2 mm, and the trees below their gates needed five
+# or six levels. Each clone shares the gate's clock, enable and test enable, and sits at the centre
+# of its region's registers, so that its own tree stays shallow.
+set cloned 0
+foreach gate [$block getInsts] {
+  if {![string match *sdlclkp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set regions [split_region $sinks 600.0]
+  for {set k 1} {$k < [llength $regions]} {incr k} {
+    set name "[$gate getName]_region$k"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    set region [lindex $regions $k]
+    foreach iterm $region {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $region]}] [expr {$sum_y / [llength $region]}]
+    $clone setPlacementStatus PLACED
+    incr cloned
+  }
+  if {[llength $regions] > 1} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [lindex $regions 0] {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength [lindex $regions 0]]}] [expr {$sum_y / [llength [lindex $regions 0]]}]
+  }
+}
+puts "cts: $cloned clock gate clones for regions of 600 um"
+global_connect
+
 # Sort the clk loads into the channels' and engines' clock gates, the event rows' gates and registers
 set clk_net [$block findNet clk]
 set gate_pins {}
@@ -273,10 +355,7 @@ detailed_placement
 # Time the tree on global routes
 # The SRAMs block met1 to met4, so the trunks detour around them; balanced on placement estimates,
 # the tree showed 1 ns of skew at the slow corner once routed. The adjustments are the routing stage's.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_route_adjustments
 set ::clock_tree_built 1
 read_sdc $func_sdc
 global_route -congestion_iterations 5 -allow_congestion

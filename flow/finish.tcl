@@ -1,7 +1,7 @@
 # Eulytite-DPP finishing
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
-read_stage route
+read_stage route_repair
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
@@ -19,12 +19,7 @@ write_verilog $flow_dir/final.v
 puts "flow: wrote final.def and final.v"
 
 # Extract parasitics and report timing at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $flow_dir/final.spef
-}
+extract_scenes final
 set report_stage final
 source scripts/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/timing_report.tcl

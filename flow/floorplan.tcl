@@ -33,25 +33,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the core for the starting utilization over the L
-# The L is 11/12 of the W x H box with W = 1.5 H. One tap of 1.25 um2 sits in every 28 um of row,
-# and taps fill the L outside the macros.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set tap_share [expr {$site_width / 28.0}]
-if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
-  set core_height $::env(CORE_HEIGHT)
-} else {
-  set l_factor [expr {11.0 / 12.0 * 1.5}]
-  set core_height [expr {sqrt(($cell_area + $macro_area * (1.0 - $tap_share)) / ($l_factor * ($utilization - $tap_share)))}]
-}
-# Round the height to whole rows by threes and the width to whole sites by fours, so that the notch
-# starts on a row and a site edge.
-set core_height [expr {ceil($core_height / (3 * $row_height)) * 3 * $row_height}]
-set core_width [expr {round(1.5 * $core_height / (4 * $site_width)) * 4 * $site_width}]
+# Take the outline frozen at RTL freeze
+# The core was sized once for 46% utilization over the L, with W = 1.5 H and the notch W/4 x H/3,
+# and is fixed here so that no later synthesis moves it. Height and width are whole rows by threes
+# and whole sites by fours, so that the notch starts on a row and a site edge.
+set core_width 3501.52
+set core_height 2333.76
 set notch_width [expr {$core_width / 4.0}]
 set notch_height [expr {$core_height / 3.0}]
+set l_area [expr {$core_width * $core_height * 11.0 / 12.0}]
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, notch %.2f x %.2f um" $core_width $core_height $notch_width $notch_height]
+puts [format "floorplan: core %.2f x %.2f um, notch %.2f x %.2f um, %.1f%% of the L before taps" \
+  $core_width $core_height $notch_width $notch_height [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 # Make the outline
 # The margin, 66 sites wide and 12 rows tall, holds the supply ring; the pins sit on the die edge outside it.
@@ -191,6 +184,71 @@ foreach left $macro_boxes {
       [expr {[$right xMin] / double($dbu)}] [expr {[$left yMax] / double($dbu)}]]
   }
 }
+
+# Keep cells off every macro edge that carries signal pins, and out of the channels' mouths
+# The pins sit on met4 along the long edges and met3 along the short ones, and each must drop to
+# met1 through the rows beside the edge. With only the taps' 10 um halo, placed cells took those rows
+# and the router left most of its violations along the history and north-band RAMs' port-0 edges.
+# The mouths of the channels between side-by-side macros get a deeper keep-out, since every wire
+# that runs through a channel fans out there.
+set keepout $::env(MACRO_KEEPOUT)
+set mouth $::env(CHANNEL_MOUTH)
+set core_box [$block getCoreArea]
+proc keep_out {x1 y1 x2 y2} {
+  set box [[ord::get_db_block] getCoreArea]
+  set x1 [expr {max($x1, [$box xMin])}]
+  set y1 [expr {max($y1, [$box yMin])}]
+  set x2 [expr {min($x2, [$box xMax])}]
+  set y2 [expr {min($y2, [$box yMax])}]
+  if {$x2 > $x1 && $y2 > $y1} {
+    odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2
+  }
+}
+set edge_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] <= [$box yMin]} {
+      dict set sides south 1
+    } elseif {[$pin yMax] >= [$box yMax]} {
+      dict set sides north 1
+    } elseif {[$pin xMin] <= [$box xMin]} {
+      dict set sides west 1
+    } elseif {[$pin xMax] >= [$box xMax]} {
+      dict set sides east 1
+    }
+  }
+  set width [expr {round($keepout * $dbu)}]
+  foreach side [dict keys $sides] {
+    switch $side {
+      south { keep_out [$box xMin] [expr {[$box yMin] - $width}] [$box xMax] [$box yMin] }
+      north { keep_out [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $width}] }
+      west { keep_out [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax] }
+      east { keep_out [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax] }
+    }
+    incr edge_count
+  }
+}
+set mouth_width [expr {round($mouth * $dbu)}]
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {$gap <= 0 || $gap > 300 * $dbu || [$left yMin] != [$right yMin]} {
+      continue
+    }
+    keep_out [$left xMax] [expr {[$left yMin] - $mouth_width}] [$right xMin] [$left yMin]
+    keep_out [$left xMax] [$left yMax] [$right xMin] [expr {[$left yMax] + $mouth_width}]
+  }
+}
+puts [format "floorplan: %d macro edges with a %.0f um keep-out, channel mouths %.0f um deep" $edge_count $keepout $mouth]
 
 # Cut rows around the macros and insert taps
 tapcell -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -distance 14 -halo_width_x 10 -halo_width_y 10 -row_min_width 14

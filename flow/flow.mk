@@ -3,8 +3,11 @@
 # Settings by stage
 LANES ?= 1
 CORE_UTILIZATION ?= 46
-CORE_HEIGHT ?=
-PLACE_DENSITY ?= 0.55
+MACRO_KEEPOUT ?= 25
+CHANNEL_MOUTH ?= 60
+PLACE_DENSITY ?= 0.40
+PLACE_PAD ?= 1
+PLACE_ROUTABILITY_DRIVEN ?= 0
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design; set 1 to use it.
 PLACE_TIMING_DRIVEN ?= 0
@@ -17,7 +20,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export LANES CORE_UTILIZATION CORE_HEIGHT PLACE_DENSITY PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

@@ -12,11 +12,15 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Place the cells
-# The cells fill about a fifth of the free rows, so the density target clusters them by connection
-# instead of spreading them over the whole L.
-set options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+# The cells fill about a fifth of the free rows. At a density of 0.55 they packed into a band 700 um
+# tall around the channel mouths, and the strict global route overflowed there; at 0.40 they spread
+# over the north band and route without overflow. Lower densities pushed cells into the notch.
+set options [list -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)]
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend options -timing_driven
+}
+if {$::env(PLACE_ROUTABILITY_DRIVEN)} {
+  lappend options -routability_driven
 }
 global_placement {*}$options
 
@@ -61,9 +65,9 @@ foreach macro [$block getInsts] {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     if {[$pin yMin] <= [$box yMin]} {
-      set y [expr {[$box yMin] - 14 * $dbu}]
+      set y [expr {[$box yMin] - round(($::env(MACRO_KEEPOUT) + 4.0) * $dbu)}]
     } else {
-      set y [expr {[$box yMax] + 12 * $dbu}]
+      set y [expr {[$box yMax] + round(($::env(MACRO_KEEPOUT) + 2.0) * $dbu)}]
     }
     foreach inst [cells_to_flop [$iterm getNet] 2] {
       $inst setLocation $x $y

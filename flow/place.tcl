@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -net scan_en -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# Split the tie cells by load, each new one beside its pin
+# Synthesis gave one conb_1 for each constant, and one of them drove the 82 SRAM wmask pins across
+# the die at 8.4 ns of slew.
+repair_tie_fanout -separation 4 [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
+repair_tie_fanout -separation 4 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

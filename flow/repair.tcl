@@ -12,10 +12,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Time on global routes, as the tree was balanced
 # Five congestion rounds, as in the tree and routing stages.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_route_adjustments
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 

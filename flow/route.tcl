@@ -14,16 +14,11 @@ if {$stage eq "global"} {
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
+set block [ord::get_db_block]
 
 # Route signals on met1 to met4, clocks on met3 and met4
-# The adjustments are lower than usual on sky130: with 0.45 and 0.35 on met1 and met2, global routing
-# left 6,500 overflow at the mouths of the channel between the middle SRAM columns, and still 230
-# after 30 rounds with 0.3 and 0.2.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_route_adjustments
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Count global-route overflow from the congestion report
@@ -41,12 +36,38 @@ proc overflow_count {file} {
 }
 
 if {$stage eq "global"} {
-  # Route globally with five congestion rounds, as the clock tree was balanced
-  # On the first floorplan, thirty rounds pushed the clock trunks out of the crowded middle channel
-  # and spread the clock by 2.6 ns at the slow corner. With the channels widened and free of cells,
-  # five rounds leave under 200 overflow, which is left to the detailed router.
+  # Widen and space the clock's upper nets
+  # The trunk, the hub and register roots and the tree's upper branches run up to 2 mm. Double width
+  # halves their resistance and double spacing their coupling. The tree's leaf nets keep the default
+  # rule, and the tree was built without one, since timing repair stops with ODB-0445 on a rule.
+  create_ndr -name clock_double -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
+  set wide 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set tree_loads 0
+    set sink_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match *clk* [[[$iterm getInst] getMaster] getName]]} {
+        incr tree_loads
+      } else {
+        incr sink_loads
+      }
+    }
+    if {$tree_loads > 0 && $sink_loads == 0} {
+      assign_ndr -ndr clock_double -net [$net getName]
+      incr wide
+    }
+  }
+  puts "route: $wide clock nets on the double-width rule"
+
+  # Route globally until no edge overflows
   file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_timing.rpt
-  global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_congestion.rpt \
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_congestion.rpt \
     -allow_congestion -verbose
   puts "route: global route overflow [overflow_count $report_dir/route_global_congestion.rpt] in the report"
 
@@ -57,16 +78,22 @@ if {$stage eq "global"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
 
-  # Legalize the repair buffers and route again
-  # Incremental routing took over six minutes; a fresh route of five rounds takes two.
-  detailed_placement
-  global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_timing.rpt \
-    -allow_congestion -verbose
-  puts "route: global route overflow [overflow_count $report_dir/route_global_timing.rpt] in the report after repair"
+  # Repair hold on the scan paths too, with the enable left free
+  # Functional mode holds scan_en low, which hides the shift paths from each flop's neighbour.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.03 -verbose
+  set_case_analysis 0 [get_ports scan_en]
 
-  # Count antenna violations on the global routes
-  # They are repaired after detailed routing instead: here, 3,253 diodes at the SRAM edges left the
-  # incremental route too congested to finish (GRT-0232), on both floorplans.
+  # Legalize the repair buffers and route again
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_timing.rpt \
+    -allow_congestion -verbose
+  set overflow [overflow_count $report_dir/route_global_timing.rpt]
+  puts "route: global route overflow $overflow in the report after repair"
+
+  # Put diodes on the global routes, ahead of detailed routing
+  # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $report_dir/route_global_antennas.rpt
   global_connect
@@ -74,33 +101,32 @@ if {$stage eq "global"} {
   write_stage route_global
   estimate_parasitics -global_routing
 } else {
-  # Route in detail, ten rounds at most
-  # From the eleventh round on, the router worked on the north mouth of the middle channel on one
-  # thread for over 15 minutes a round, with 2,677 violations left after the tenth; what remains is
-  # listed in the sign-off pending list.
+  # Route in detail
+  # The bound stops a route that does not converge before it takes the session.
   detailed_route -output_drc $report_dir/route_drc.rpt \
-    -drc_report_iter_step 5 -droute_end_iter 10 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: detailed route ended with $violations violations"
+  write_db $flow_dir/route_first.odb
 
-  # Repair antennas on the routed wires, and route the diodes
-  # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
-  if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30]} {
-    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 5 -verbose 1
+  # Repair the antennas left on the routed wires, keeping the route
+  # The second route only mends the nets that the diodes touch. Its result is checked against the
+  # first, since on an unconverged route it once started over and ended with 33,777 violations.
+  if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30]} {
+    detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
+    set after [detailed_route_num_drvs]
+    puts "route: detailed route after antenna repair ended with $after violations"
+    if {$after > $violations} {
+      error "route: antenna repair left $after router violations, more than the $violations before it"
+    }
   }
   check_antennas -report_file $report_dir/route_antennas.rpt
   global_connect
   write_stage route
 
   # Extract the routed parasitics for the report
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/route.spef
-  foreach scene {slow fast} {
-    read_spef -corner $scene $flow_dir/route.spef
-  }
+  extract_scenes route
 }
-
 # Report timing at this stage
 set report_stage route_$stage
 source scripts/clock_report.tcl

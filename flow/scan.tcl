@@ -217,4 +217,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # Connect the new cells' supplies
 global_connect
 
+# Legalize the scan buffers with the rest
+# At the placement density of 0.40 the placer leaves a few cells straddling the notch's and the
+# corridor's blockages.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 write_stage scan

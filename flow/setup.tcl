@@ -34,3 +34,14 @@ proc write_stage {stage} {
   write_db $::flow_dir/$stage.odb
   puts "flow: wrote $stage.odb"
 }
+
+# Set the global router's layer adjustments
+# These count met1's tracks taken by cell pins and the met2 stubs to them. With the milder 0.2, 0.1,
+# 0.05 and 0.05 the global route showed 196 overflow while the detailed router, on the same
+# placement, did not converge at the channel mouths.
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+}

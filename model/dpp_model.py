@@ -13,6 +13,11 @@ THRESHOLD_START = (1 << 23) - 1
 PEAK_TIMEOUT = 256
 QUEUE_DEPTH = 4
 DECIDE_AHEAD = 66
+LANES = 1
+JOB_OVERHEAD = 8
+STALE_LIMIT = 960
+INDEX_MASK = 0xFFFF
+FIFO_DEPTH = 16
 RECORD_SPACING = 256
 RECORD_GUARD = 32
 RECORD_TAIL = 288
@@ -369,29 +374,173 @@ def vetoed(veto, kt, low, high):
     return 0
 
 
-def schedule(events, j0):
-    previous = j0 - 1
-    waiting = []
-    newest = None
-    dropped = 0
-    for event in events:
-        P = event["P"]
-        while waiting and waiting[0]["decide"] < event["kp"]:
-            waiting.pop(0)
-        if waiting and waiting[-1] is newest and newest["gap_next"] is None:
-            newest["gap_next"] = P - newest["P"]
-        event["gap_prev"] = P - previous
-        event["gap_next"] = None
-        event["decide"] = decide_sample(P)
-        previous = P
-        if len(waiting) >= QUEUE_DEPTH:
+@dataclass
+class Timing:
+    """Pipeline delays in cycles that the specification leaves to the design.
+
+    Cycle t is the one in which the input registers hold sample t. A pulse event arrives event_delay cycles
+    after its peak sample, the write pointer moves write_delay cycles after the last sample of a word,
+    evt_ready driven with sample k acts in cycle k - ready_lead, and an engine can take its next job handoff
+    cycles after the merge has taken its result. The case generator checks that no case depends on them.
+    """
+    event_delay: int = 6
+    write_delay: int = 7
+    ready_lead: int = 1
+    handoff: int = 1
+
+
+def write_pointer(cycle, timing):
+    return 2 * ((cycle + 1 - timing.write_delay) // 8)
+
+
+class Engine:
+    """One channel's pending-pulse queue and energy engine."""
+
+    def __init__(self, channel, events, j0, history, bank_set, end, timing):
+        self.channel = channel
+        self.events = events
+        self.j0 = j0
+        self.history = history
+        self.bank_set = bank_set
+        self.end = end
+        self.timing = timing
+        self.next_event = 0
+        self.queue = []
+        self.previous = j0 - 1
+        self.newest = None
+        self.head_since = 0
+        self.free_at = 0
+        self.result = None
+        self.records = []
+        self.queue_lost = 0
+        self.stale_lost = 0
+        for event in events:
+            event["decide"] = decide_sample(event["P"])
+            event["written"] = event["decide"] + timing.write_delay
+            event["arrive"] = event["kp"] + timing.event_delay
             event["queued"] = False
-            dropped += 1
-            continue
+            event["fate"] = "undecided"
+
+    def arrival(self):
+        if self.next_event < len(self.events):
+            return self.events[self.next_event]["arrive"]
+        return None
+
+    def accept_time(self):
+        # Leave out pulses decided after the run's last sample, which the cases never reach
+        if not self.queue or self.free_at is None:
+            return None
+        head = self.queue[0]
+        if head["decide"] >= self.end:
+            return None
+        return max(head["written"] + 1, self.head_since + 1, self.free_at)
+
+    def step(self, cycle):
+        # Take the decided head as a job, which frees its slot in this cycle
+        accept = self.accept_time()
+        if accept is not None and accept <= cycle:
+            self.start_job(self.queue.pop(0), cycle)
+
+        # Queue or drop the events of this cycle
+        while self.next_event < len(self.events) and self.events[self.next_event]["arrive"] <= cycle:
+            event = self.events[self.next_event]
+            self.next_event += 1
+            self.take_event(event, cycle)
+
+    def take_event(self, event, cycle):
+        P = event["P"]
+        newest = self.newest
+        if newest is not None and newest["gap_next"] is None and cycle < newest["written"] \
+                and any(waiting is newest for waiting in self.queue):
+            newest["gap_next"] = P - newest["P"]
+        event["gap_prev"] = P - self.previous
+        event["gap_next"] = None
+        self.previous = P
+        if len(self.queue) >= QUEUE_DEPTH:
+            event["fate"] = "queue full"
+            self.queue_lost += 1
+            return
         event["queued"] = True
-        waiting.append(event)
-        newest = event
-    return dropped
+        if not self.queue:
+            self.head_since = cycle + 1
+        self.queue.append(event)
+        self.newest = event
+
+    def start_job(self, event, cycle):
+        start = cycle + 1
+        event["accept"] = cycle
+        self.head_since = cycle + 1
+        q = choose_class(event["gap_prev"], event["gap_next"])
+        if q is not None:
+            first = event["P"] - CLASS_LENGTHS[q] // 2
+            if (write_pointer(start, self.timing) - first) & INDEX_MASK > STALE_LIMIT:
+                event["fate"] = "stale"
+                event["class"] = q
+                self.stale_lost += 1
+                self.free_at = start + 1
+                return
+        word = build_record(self.channel, event, self.history, self.j0, self.bank_set, event["veto"])
+        length = 0 if q is None else CLASS_LENGTHS[q] // LANES
+        self.result = (start + length + JOB_OVERHEAD, word)
+        self.free_at = None
+        event["fate"] = "record"
+
+    def next_time(self, cycle):
+        times = [self.arrival(), self.accept_time()]
+        if self.result is not None:
+            times.append(self.result[0])
+        times = [max(time, cycle + 1) for time in times if time is not None]
+        return min(times) if times else None
+
+
+def schedule(channels, end, ready=None, timing=None):
+    """Run the queues, engines, merge and output stage. channels maps c to (events, j0, history, banks)."""
+    timing = timing or Timing()
+    engines = {c: Engine(c, *channels[c], end, timing) for c in sorted(channels)}
+    fifo = 0
+    out_valid = False
+    last_served = CHANNELS - 1
+    arrivals = [engine.arrival() for engine in engines.values() if engine.arrival() is not None]
+    cycle = min(arrivals) if arrivals else None
+    while cycle is not None:
+        for engine in engines.values():
+            engine.step(cycle)
+
+        # Merge one finished result into the FIFO, round robin
+        push = False
+        if fifo < FIFO_DEPTH:
+            for offset in range(1, CHANNELS + 1):
+                c = (last_served + offset) % CHANNELS
+                engine = engines.get(c)
+                if engine is not None and engine.result is not None and engine.result[0] <= cycle:
+                    engine.records.append(engine.result[1])
+                    engine.result = None
+                    engine.free_at = cycle + timing.handoff
+                    last_served = c
+                    push = True
+                    break
+
+        # Load the output stage when it is empty or its record is taken
+        waiting = any(engine.result is not None for engine in engines.values())
+        if ready is None:
+            ready_now = True
+        elif cycle + timing.ready_lead < len(ready):
+            ready_now = ready[cycle + timing.ready_lead]
+        elif waiting:
+            raise ValueError(f"the evt_ready pattern ends at cycle {cycle} with results still waiting")
+        else:
+            ready_now = True
+        load = fifo > 0 and (not out_valid or ready_now)
+        out_valid = load or (out_valid and not ready_now)
+        fifo += push - load
+
+        # Step on to the next cycle in which anything can change
+        times = [engine.next_time(cycle) for engine in engines.values()]
+        times = [time for time in times if time is not None]
+        if fifo or out_valid:
+            times.append(cycle + 1)
+        cycle = min(times) if times else None
+    return engines
 
 
 # Energy engine
@@ -577,7 +726,7 @@ class NoiseTracker:
 
 # Top level
 
-def simulate(config, starts, samples, overrange, veto, n_samples, banks):
+def simulate(config, starts, samples, overrange, veto, n_samples, banks, ready=None, timing=None):
     result = Result()
     for c in range(CHANNELS):
         result.records[c] = []
@@ -590,37 +739,34 @@ def simulate(config, starts, samples, overrange, veto, n_samples, banks):
         result.thresholds[c] = None
     histories = {}
     candidates = []
+    channels = {}
     for c in sorted(starts):
         k0 = starts[c]
         if k0 % 1024:
             raise ValueError(f"channel {c}: start sample {k0} is not a multiple of 1024")
         j0 = k0 // 4
         front = front_end(config, k0, samples[c], overrange[c], n_samples)
-        dropped = schedule(front.events, j0)
-
-        records = []
-        undecided = []
         for event in front.events:
             event["veto"] = vetoed(veto, event["kt"], config.veto_low, config.veto_high)
-            if not event["queued"]:
-                continue
-            if event["decide"] >= n_samples:
-                undecided.append(event)
-                continue
-            records.append(build_record(c, event, front.history, j0, banks[c], event["veto"]))
+        channels[c] = (front.events, j0, front.history, banks[c])
 
-        result.records[c] = records
-        result.dropped[c] = dropped
-        result.lost[c] = min(dropped, 0xFFFF)
         result.detect[c] = front.detect
         result.events[c] = front.events
-        result.undecided[c] = undecided
         result.history[c] = (j0, front.history)
         result.thresholds[c] = front.thresholds
         histories[c] = (front.history, j0)
         clean = clean_records(k0, config.settle, front.detect, n_samples)
         result.clean_records[c] = [r for _, r in clean]
         candidates.extend((kd, c, r) for kd, r in clean)
+
+    # Run the queues and engines of all channels together, since they share the output FIFO
+    engines = schedule(channels, n_samples, ready, timing)
+    for c, engine in engines.items():
+        dropped = engine.queue_lost + engine.stale_lost
+        result.records[c] = engine.records
+        result.dropped[c] = dropped
+        result.lost[c] = min(dropped, 0xFFFF)
+        result.undecided[c] = [event for event in engine.events if event["queued"] and event["fate"] == "undecided"]
 
     tracker = NoiseTracker(config)
     tracker.run(candidates, histories)

@@ -159,28 +159,67 @@ def test_class_choice_edges():
         expect(dm.choose_class(gap_prev, gap_next), wanted, f"class for gaps {gap_prev}, {gap_next}")
 
 
+def pulse_events(indices):
+    return [{"kt": 4 * P, "kp": 4 * P, "source": 0, "overrange": 0, "veto": 0, "P": P} for P in indices]
+
+
 def test_pileup_record():
-    events = [{"kt": 396, "kp": 400, "source": 1, "overrange": 0, "P": 100},
-              {"kt": 416, "kp": 420, "source": 2, "overrange": 1, "P": 105}]
-    dm.schedule(events, 0)
+    events = [{"kt": 396, "kp": 400, "source": 1, "overrange": 0, "veto": 1, "P": 100},
+              {"kt": 416, "kp": 420, "source": 2, "overrange": 1, "veto": 1, "P": 105}]
+    engines = dm.schedule({2: (events, 0, [1000] * 400, flat_banks()[2])}, 2000)
     expect([(e["gap_prev"], e["gap_next"]) for e in events], [(101, 5), (5, None)], "gaps")
-    history = [1000] * 400
-    banks = flat_banks()[0]
-    words = [dm.build_record(2, e, history, 0, banks, 1) for e in events]
+    words = engines[2].records
+    expect(len(words), 2, "record count")
     expect(words[0], (2 << 62) | (1 << 57) | (1 << 54) | (1 << 52) | (400 << 24), "first pileup record")
     expect(words[1], (2 << 62) | (1 << 57) | (1 << 55) | (1 << 54) | (2 << 52) | (420 << 24), "second pileup record")
 
 
 def test_queue_full_and_neighbours():
-    events = [{"kt": 4 * P, "kp": 4 * P, "source": 0, "overrange": 0, "P": P}
-              for P in (1000, 1010, 1020, 1030, 1040, 1050, 1100)]
-    dropped = dm.schedule(events, 0)
-    expect(dropped, 2, "dropped pulses")
+    events = pulse_events((1000, 1010, 1020, 1030, 1040, 1050, 1100))
+    engines = dm.schedule({0: (events, 0, [0] * 1400, flat_banks()[0])}, 6000)
+    expect(engines[0].queue_lost, 2, "dropped pulses")
     expect([e["queued"] for e in events], [True, True, True, True, False, False, True], "queued pulses")
     expect(events[3]["gap_next"], 10, "gap to a dropped neighbour")
     expect(events[6]["gap_prev"], 50, "gap from a dropped neighbour")
     expect(events[0]["gap_prev"], 1001, "gap from the channel start")
     expect(dm.decide_sample(1000), 4263, "decision sample")
+    expect(len(engines[0].records), 5, "records")
+
+
+def burst_with_filler(ready):
+    burst = pulse_events((2000, 2100, 2110, 2120, 2130, 2140, 2180))
+    filler = pulse_events(range(100, 1900, 100))
+    history = [0] * 2400
+    channels = {0: (burst, 0, history, flat_banks()[0]), 1: (filler, 0, history, flat_banks()[1])}
+    return burst, filler, dm.schedule(channels, 9000, ready)
+
+
+def test_decided_pulse_holds_slot():
+    # Fill the FIFO and the output stage with channel 1's records while evt_ready is low
+    burst, filler, engines = burst_with_filler([0] * 9000 + [1] * 4000)
+    expect([e["fate"] for e in filler].count("record"), len(filler), "filler records")
+
+    # Check that the decided pulse at 2100 keeps its slot while the engine holds the result of 2000
+    head = burst[1]
+    expect(head["written"] < burst[6]["arrive"] < head["accept"], True, "last pulse between decision and job")
+    expect([e["fate"] for e in burst], ["record"] * 5 + ["queue full"] * 2, "fates under back-pressure")
+    expect((len(engines[0].records), engines[0].queue_lost), (5, 2), "records and losses under back-pressure")
+
+    # Check that the last pulse is queued when the engine takes each job as it is decided
+    burst, _, _ = burst_with_filler(None)
+    expect([e["fate"] for e in burst], ["record"] * 5 + ["queue full", "record"], "fates with evt_ready high")
+
+
+def test_stale_job():
+    # Hold evt_ready low until the window of the second pulse has been overwritten
+    for release, wanted in ((8000, "record"), (12000, "stale")):
+        events = pulse_events((1000, 1200))
+        ready = [0] * release + [1] * 4000
+        filler = pulse_events(range(100, 1000, 50))
+        channels = {0: (events, 0, [0] * 1400, flat_banks()[0]), 1: (filler, 0, [0] * 1400, flat_banks()[1])}
+        engines = dm.schedule(channels, 6000, ready)
+        expect(events[1]["fate"], wanted, f"second pulse with evt_ready back at {release}")
+        expect(engines[0].stale_lost, int(wanted == "stale"), "stale count")
 
 
 def test_veto_window_edges():

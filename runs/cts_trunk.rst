@@ -51,3 +51,44 @@ commit ``5098581``) met setup at ss with +0.167 ns and hold with +0.179 ns at ss
 inserting 181 hold buffers, on global-route parasitics. The tree then measured 4.085 ns of insertion
 and 0.413 ns of skew at ss, and 1.691 ns and 0.298 ns at ff. After detailed routing and extraction it
 measured 4.657 ns and 1.296 ns at ss (``runs/route.rst``).
+
+Clock gates cloned by region
+----------------------------
+
+The second pass placed the cells at a density of 0.40 with keep-outs along the macro edges
+(``runs/closure.rst``), which spread every gated domain further. On that placement three structures were compared, at
+ss_100C_1v60 on global routes of five congestion rounds:
+
+==== ================================================ ============== ============== ==========
+#    Structure                                        Sinks before   After          Skew after
+                                                      balancing (ns) balancing (ns) (ns)
+==== ================================================ ============== ============== ==========
+5    tree 5 as above, on the new placement            2.24 to 5.09   4.65 to 5.14   0.49
+6    as 5, each clock gate whose registers spread     2.23 to 4.73   4.29 to 4.83   0.54
+     over more than 600 um cloned once for each
+     region of 600 um (69 clones, 79 gates on the
+     hub)
+7    as 6, with 14 buffers on the hub, one for each   2.30 to 5.00   stopped        \-
+     region of 700 um of gates
+==== ================================================ ============== ============== ==========
+
+Cloning took 0.36 ns off the latest sink before balancing and 0.31 ns after it, so ``flow/cts.tcl``
+keeps it. Its latest path shows the next limit (``report_checks -format full_clock_expanded`` on the
+repaired database)::
+
+     1    0.049    0.243    0.196    0.196 ^ clk (in)
+     4    0.637    0.678    0.531    0.727 v clk_trunk/Y (sky130_fd_sc_hd__clkinv_16)
+    40    1.550    1.496    1.522    2.249 ^ clk_hub_east/Y (sky130_fd_sc_hd__clkinv_16)
+     1    0.006    0.097    0.874    3.123 ^ clkdelay_218/X (sky130_fd_sc_hd__clkbuf_4)
+     1    0.009    0.164    0.333    3.456 ^ u_sol_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_1)
+     4    0.140    0.232    0.419    3.875 ^ clkbuf_0_sol_clk/X (sky130_fd_sc_hd__clkbuf_16)
+    10    0.191    0.302    0.517    4.392 ^ clkbuf_2_1__f_sol_clk/X (sky130_fd_sc_hd__clkbuf_16)
+    17    0.068    0.132    0.408    4.800 ^ clkbuf_leaf_17_sol_clk/X (sky130_fd_sc_hd__clkbuf_16)
+
+Each hub inverter now drives 40 gates spread over half the die, 1.55 pF, mostly wire, in 1.5 ns with
+1.5 ns of slew, and the delay buffer behind it takes 0.87 ns from that slew. Attempt 7 put a buffer
+level between the hub and the gates to cut that load, and the extra level cost more than the lighter
+hub saved. The insertion delay therefore stays above its limit with about 4.8 ns on global routes at
+the slow corner. What limits it is the die's size at the slow corner: from the pin at the south edge
+to a register in the north band takes at least four levels of 0.4 to 0.55 ns each plus the gate, and
+the gated domains are too wide for one hub net.

@@ -190,6 +190,56 @@ if {$acor ne "" && $scratch ne ""} {
 }
 pass "checked macro columns and orientations"
 
+# Keep-outs: a placement blockage along every macro edge that carries signal pins, inside the core
+set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
+set bare_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] <= [$box yMin]} {
+      set strip [list [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin] south]
+    } elseif {[$pin yMax] >= [$box yMax]} {
+      set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}] north]
+    } elseif {[$pin xMin] <= [$box xMin]} {
+      set strip [list [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax] west]
+    } else {
+      set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax] east]
+    }
+    lassign $strip x1 y1 x2 y2 side
+    set x1 [expr {max($x1, [$core xMin])}]
+    set x2 [expr {min($x2, [$core xMax])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    set y2 [expr {min($y2, [$core yMax])}]
+    if {$x2 <= $x1 || $y2 <= $y1} {
+      continue
+    }
+    # Probe the strip's centre line, where a placed cell would block the pin escapes
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[$b xMin] <= $x1 && [$b xMax] >= $x2 && [$b yMin] <= $y1 && [$b yMax] >= $y2} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      dict set bare_edges "[$inst getName] $side" 1
+    }
+  }
+}
+if {[dict size $bare_edges]} {
+  fail [format "%d macro pin edges lack a %.0f um keep-out: %s" [dict size $bare_edges] [um $keepout] [lrange [dict keys $bare_edges] 0 3]]
+} else {
+  pass [format "every macro pin edge has a %.0f um keep-out" [um $keepout]]
+}
+
 # Pins: sides by interface, none on the north edge or the notch, signals no higher than met4
 set sides {
   west {adc_data* adc_or*}

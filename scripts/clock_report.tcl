@@ -11,11 +11,13 @@ if {$clock_report_alone} {
   read_sdc $func_sdc
   source $platform/setRC.tcl
   if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-    if {![file exists $::env(CLOCK_REPORT_SPEF)]} {
-      error "clock_report: no parasitics file $::env(CLOCK_REPORT_SPEF)"
-    }
+    # The name stands for one file a scene, NAME_slow.spef and NAME_fast.spef
     foreach scene {slow fast} {
-      read_spef -corner $scene $::env(CLOCK_REPORT_SPEF)
+      set spef [file rootname $::env(CLOCK_REPORT_SPEF)]_$scene.spef
+      if {![file exists $spef]} {
+        error "clock_report: no parasitics file $spef"
+      }
+      read_spef -corner $scene $spef
     }
   } else {
     estimate_parasitics -placement

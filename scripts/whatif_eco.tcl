@@ -17,13 +17,14 @@ set database $::env(WHATIF_DB)
 if {![file isfile $database]} {
   error "whatif: no database $database"
 }
+# The parasitics come as one file a scene, NAME_slow.spef and NAME_fast.spef
 if {[info exists ::env(WHATIF_SPEF)] && $::env(WHATIF_SPEF) ne ""} {
-  set spef $::env(WHATIF_SPEF)
-  if {![file isfile $spef]} {
-    error "whatif: no parasitics file $spef"
+  set spef [file rootname $::env(WHATIF_SPEF)]
+  if {![file isfile ${spef}_slow.spef] || ![file isfile ${spef}_fast.spef]} {
+    error "whatif: no parasitics files ${spef}_slow.spef and ${spef}_fast.spef"
   }
 } else {
-  set spef [file rootname $database].spef
+  set spef [file rootname $database]
 }
 
 # Read the base database
@@ -44,14 +45,14 @@ if {![info exists clk_outside]} {
 }
 
 # Load the base parasitics, extracted beside the database or estimated from placement
-if {[file isfile $spef]} {
+if {[file isfile ${spef}_slow.spef] && [file isfile ${spef}_fast.spef]} {
   foreach scene {slow fast} {
-    read_spef -corner $scene $spef
+    read_spef -corner $scene ${spef}_$scene.spef
   }
-  set base_parasitics "read from $spef at both corners"
+  set base_parasitics "read from ${spef}_slow.spef and ${spef}_fast.spef"
 } else {
   estimate_parasitics -placement
-  set base_parasitics "estimated from placement, no $spef"
+  set base_parasitics "estimated from placement, no ${spef}_slow.spef"
 }
 puts "whatif: base parasitics $base_parasitics"
 

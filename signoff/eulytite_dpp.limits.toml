@@ -122,3 +122,8 @@ max = 50000
 [[goal]]
 figure = "bench_trigger_latency"
 max = 9
+
+# Outline frozen at RTL freeze: the L sized for 46% starting utilization, its bounding box 3,562.24 by 2,399.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 8546000

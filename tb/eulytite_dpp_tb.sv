@@ -26,7 +26,6 @@ module eulytite_dpp_tb;
   // Record compare modes
   localparam int EXACT = 0;
   localparam int PREFIX = 1;
-  localparam int SUBSEQUENCE = 2;
 
   // Registers that the host uses itself
   localparam logic [7:0] STATUS = 8'h09;
@@ -432,11 +431,6 @@ module eulytite_dpp_tb;
     if (segment < 0) begin
       fail($sformatf("record before the first segment: %s", record_text(r)));
       return;
-    end
-    if (record_mode == SUBSEQUENCE) begin
-      while (record_index[c] < count && model_record(c, record_index[c]) != r) begin
-        record_index[c]++;
-      end
     end
     if (record_index[c] >= count) begin
       fail($sformatf("segment %0d channel %0d: unexpected record %0d: %s", segment, c, records_seen[c], record_text(r)));
@@ -924,9 +918,6 @@ module eulytite_dpp_tb;
         OP_LOST: begin
           count = int'(script_mem[pc + 1]);
           data = expected(expect_head + 24 + count);
-          if (record_mode == SUBSEQUENCE) begin
-            data += expected(expect_head + 6 * count + 1) - records_seen[count];
-          end
           if (data > 32'hFFFF) begin
             data = 32'hFFFF;
           end

@@ -1,0 +1,105 @@
+# Eulytite-DPP repair on the routed database
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+read_stage route
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_route_adjustments
+set block [ord::get_db_block]
+set report_dir $flow_dir/reports
+
+# Extract the routed parasitics
+extract_scenes route_repair_before
+set report_stage route_repair_before
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+report_corners $report_stage
+
+# Note each cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair slew, capacitance, setup and hold on the extracted parasitics
+# The changed nets are timed on their global routes until they are routed again.
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+
+# Repair hold on the scan paths too, with the enable left free
+# Functional mode holds scan_en low, which hides the shift paths from each flop's neighbour.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.02 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the new and resized cells around the others, which stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Remove the wires of every net whose pins changed or moved
+set changed_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set removed_cells 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+puts "route_repair: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $changed_nets] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
+detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route_repair: detailed route ended with $violations violations"
+
+# Repair the antennas of the rerouted nets
+for {set round 1} {$round <= 3 && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30]} {incr round} {
+  detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "route_repair: detailed route after antenna round $round ended with $violations violations"
+}
+check_antennas -report_file $report_dir/route_repair_antennas.rpt
+global_connect
+write_stage route_repair
+
+# Report the repaired timing on fresh extraction
+extract_scenes route_repair
+set report_stage route_repair
+source scripts/clock_report.tcl
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+report_corners $report_stage
