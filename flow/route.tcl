@@ -21,20 +21,6 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_route_adjustments
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Count global-route overflow from the congestion report
-proc overflow_count {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set handle [open $file]
-  set count 0
-  foreach {match overflow} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-    incr count $overflow
-  }
-  close $handle
-  return $count
-}
-
 if {$stage eq "global"} {
   # Widen and space the clock's upper nets
   # The trunk, the hub and register roots and the tree's upper branches run up to 2 mm. Double width
@@ -65,11 +51,10 @@ if {$stage eq "global"} {
   }
   puts "route: $wide clock nets on the double-width rule"
 
-  # Route globally until no edge overflows
+  # Route globally, with up to 50 rounds against overflow
   file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_timing.rpt
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_congestion.rpt \
     -allow_congestion -verbose
-  puts "route: global route overflow [overflow_count $report_dir/route_global_congestion.rpt] in the report"
 
   # Repair timing with global-route parasitics
   # repair_design is left out here: with global-route parasitics it ran 40 minutes at this size
@@ -85,11 +70,10 @@ if {$stage eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
 
   # Legalize the repair buffers and route again
+  # Without -allow_congestion the router stops the stage on any overflow left after its rounds, so
+  # detailed routing starts only from a global route without overflow.
   detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_timing.rpt \
-    -allow_congestion -verbose
-  set overflow [overflow_count $report_dir/route_global_timing.rpt]
-  puts "route: global route overflow $overflow in the report after repair"
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_timing.rpt -verbose
 
   # Put diodes on the global routes, ahead of detailed routing
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
