@@ -77,6 +77,14 @@ if {$stage eq "global"} {
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_timing.rpt \
     -allow_congestion -verbose
 
+  # Report timing on the global routes
+  # The antenna repair below leaves no global route behind for the estimate, so the report comes first.
+  estimate_parasitics -global_routing
+  set report_stage route_global
+  source scripts/clock_report.tcl
+  source $::env(FLOW_SCRIPTS)/timing_report.tcl
+  report_corners $report_stage
+
   # Put diodes on the global routes, ahead of detailed routing
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -85,7 +93,6 @@ if {$stage eq "global"} {
   global_connect
   write_guides $flow_dir/route.guide
   write_stage route_global
-  estimate_parasitics -global_routing
 } else {
   # Route in detail
   # The bound stops a route that does not converge before it takes the session.
@@ -110,11 +117,10 @@ if {$stage eq "global"} {
   global_connect
   write_stage route
 
-  # Extract the routed parasitics for the report
+  # Report timing on the extracted parasitics
   extract_scenes route
+  set report_stage route_detailed
+  source scripts/clock_report.tcl
+  source $::env(FLOW_SCRIPTS)/timing_report.tcl
+  report_corners $report_stage
 }
-# Report timing at this stage
-set report_stage route_$stage
-source scripts/clock_report.tcl
-source $::env(FLOW_SCRIPTS)/timing_report.tcl
-report_corners $report_stage
