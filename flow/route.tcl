@@ -89,6 +89,12 @@ if {$stage eq "global"} {
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
+
+  # Route globally again, from scratch
+  # The antenna repair's incremental routes left 6,426 nets with every guide marked congested, and
+  # the detailed router refuses such guides (DRT-0352). A fresh route of the same placement ended
+  # without overflow and with no guide marked.
+  global_route -congestion_iterations 50 -allow_congestion -verbose
   check_antennas -report_file $report_dir/route_global_antennas.rpt
   global_connect
   write_guides $flow_dir/route.guide
