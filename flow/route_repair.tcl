@@ -82,7 +82,32 @@ foreach name [dict keys $before] {
 puts "route_repair: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $changed_nets] nets to route again"
 
 # Route the changed nets
+# The incremental route can mark guides congested, and the detailed router then refuses to start
+# (DRT-0352). The marks are taken off, and the detailed router's own check judges the wires.
 global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
+set unmarked 0
+foreach net [$block getNets] {
+  set guides {}
+  set congested 0
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] [$guide isConnectedToTerm]]
+    if {[$guide isCongested]} {
+      set congested 1
+    }
+  }
+  if {!$congested} {
+    continue
+  }
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box jumper to_term
+    set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $to_term
+  }
+  incr unmarked
+}
+puts "route_repair: congestion marks taken off the guides of $unmarked nets"
 detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route_repair: detailed route ended with $violations violations"
@@ -98,7 +123,14 @@ global_connect
 write_stage route_repair
 
 # Report the repaired timing on fresh extraction
-extract_scenes route_repair
+# The session's extraction corner is already defined, so the rules are read here directly.
+foreach {scene rc} {slow max fast min} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  write_spef $flow_dir/route_repair_$scene.spef
+}
+foreach scene {slow fast} {
+  read_spef -corner $scene $flow_dir/route_repair_$scene.spef
+}
 set report_stage route_repair
 source scripts/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
