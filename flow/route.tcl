@@ -51,9 +51,13 @@ if {$stage eq "global"} {
   }
   puts "route: $wide clock nets on the double-width rule"
 
-  # Route globally, with up to 50 rounds against overflow
+  # Route globally with five congestion rounds, as the tree was balanced
+  # Fifty rounds clear the overflow but detour the clock nets out of the crowded mouths: on this
+  # placement they took the clk tree from 4.89 ns of insertion and 0.55 ns of skew to 5.65 and 1.17 ns
+  # with the double-width rule, and to 7.19 and 3.01 ns without it. Timing is repaired on the short
+  # clock routes, and the signals get their guides from fifty rounds below.
   file delete -force $report_dir/route_global_congestion.rpt $report_dir/route_global_timing.rpt
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_congestion.rpt \
+  global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_congestion.rpt \
     -allow_congestion -verbose
 
   # Repair timing with global-route parasitics
@@ -70,11 +74,8 @@ if {$stage eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
 
   # Legalize the repair buffers and route again
-  # The route can end with one or two overflowing edges in the gcells that straddle an SRAM's pin
-  # edge, where the pins' own vias have no capacity to count. The log's totals say how many; the
-  # congestion report is written before the last rounds and overstates them.
   detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_timing.rpt \
+  global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_timing.rpt \
     -allow_congestion -verbose
 
   # Report timing on the global routes
@@ -90,11 +91,38 @@ if {$stage eq "global"} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
 
-  # Route globally again, from scratch
+  # Keep the clock nets' guides of a five-round route
   # The antenna repair's incremental routes left 6,426 nets with every guide marked congested, and
-  # the detailed router refuses such guides (DRT-0352). A fresh route of the same placement ended
-  # without overflow and with no guide marked.
+  # the detailed router refuses such guides (DRT-0352), so every route below starts afresh.
+  global_route -congestion_iterations 5 -allow_congestion -verbose
+  set clock_guides {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set clock_guides [$net getName] $guides
+  }
+
+  # Route the signals with up to fifty rounds against overflow, and put the clock guides back
+  # The route can end with one or two overflowing edges in the gcells that straddle an SRAM's pin
+  # edge, where the pins' own vias have no capacity to count. The log's totals say how many; the
+  # congestion report is written before the last rounds and overstates them.
   global_route -congestion_iterations 50 -allow_congestion -verbose
+  dict for {name guides} $clock_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box jumper to_term
+      set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $to_term
+    }
+  }
+  puts "route: [dict size $clock_guides] clock nets keep their five-round guides"
   check_antennas -report_file $report_dir/route_global_antennas.rpt
   global_connect
   write_guides $flow_dir/route.guide
