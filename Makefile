@@ -24,17 +24,20 @@ bench-check:
 
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
 include flow/whatif.mk
+include flow/handoff.mk
 include tests/fourstate/fourstate.mk
 include tests/scanflush/scanflush.mk
 
-# Sign off the routed level: the signoff command, then the project's own checks
+# Sign off both levels: the base with the signoff command and the project's own checks, then the
+# late change on a copy of the base, and the hand-off views of both
 # Every step runs even after a failure, and the target fails if any step did. The times go to
 # build/signoff/times.txt.
 signoff:
 	mkdir -p build/signoff
 	rm -f build/signoff/times.txt build/signoff/failed.txt
-	for step in flow-backend flow-signoff fourstate scan-flush project-checks whatif; do \
+	for step in flow-backend flow-signoff fourstate scan-flush project-checks whatif eco eco-signoff handoff; do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> build/signoff/failed.txt; \
 	  echo "$$step $$(( $$(date +%s) - start )) s" >> build/signoff/times.txt; \

@@ -1,0 +1,412 @@
+# Eulytite-DPP late change, pin move and buffering
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+set eco_sdc $::env(ECO_SDC)
+set start [clock seconds]
+file mkdir $flow_dir/reports
+
+# Read the copy of the routed base
+read_db $flow_dir/base.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "eco: read $flow_dir/base.odb"
+
+# Read the constraints with the late change's budgets
+suppress_message STA 1010
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_sdc $eco_sdc
+source $platform/setRC.tcl
+
+# Route with the base's layers and adjustments
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
+# Take out the fill and open the global routes for change
+remove_fillers
+global_route -start_incremental
+
+# Find the stream ports in their order along the edge, ready first
+set stream_names [list evt_ready evt_valid]
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend stream_names "evt_data\[$bit\]"
+}
+foreach name $stream_names {
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "eco: no port $name"
+  }
+}
+
+# Find the corridor, the one soft blockage that reaches the core's north edge
+set core [$block getCoreArea]
+set corridor {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [[$blockage getBBox] yMax] >= [$core yMax]} {
+    lappend corridor [$blockage getBBox]
+  }
+}
+if {[llength $corridor] != 1} {
+  error "eco: [llength $corridor] soft blockages reach the north edge, expected the corridor alone"
+}
+set corridor_west [expr {[$corridor xMin] / double($dbu)}]
+set corridor_east [expr {[$corridor xMax] / double($dbu)}]
+set corridor_south [expr {[$corridor yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set die_north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+puts [format "eco: corridor %.2f to %.2f um, from %.2f um to the north edge" $corridor_west $corridor_east $corridor_south]
+
+# Record every other pin's shape
+proc pin_boxes {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+set other_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $stream_names} {
+    dict set other_pins [$bterm getName] [pin_boxes $bterm]
+  }
+}
+
+# Place the stream pins on the north edge above the corridor, west to east
+# They sit on met2 tracks three tracks apart, like the south pins, and stay 40 um from the
+# notch's west edge and 10 um inside the corridor's west edge.
+set pin_pitch 1.38
+set pin_x [expr {0.23 + ceil(($corridor_west + 10.0 - 0.23) / 0.46) * 0.46}]
+set pin_east [expr {$pin_x + ([llength $stream_names] - 1) * $pin_pitch}]
+if {$pin_east > $corridor_east - 10.0} {
+  error [format "eco: stream pins reach %.2f um, past the corridor" $pin_east]
+}
+set pin_places {}
+foreach name $stream_names {
+  place_pin -pin_name $name -layer met2 -location [list $pin_x [expr {$die_north - 1.0}]] -pin_size {0.28 2.0}
+  dict set pin_places $name $pin_x
+  set pin_x [expr {$pin_x + $pin_pitch}]
+}
+dict for {name boxes} $other_pins {
+  if {[pin_boxes [$block findBTerm $name]] ne $boxes} {
+    error "eco: pin $name moved"
+  }
+}
+foreach name $stream_names {
+  set bterm [$block findBTerm $name]
+  if {[llength [$bterm getBPins]] != 1 || [llength [pin_boxes $bterm]] != 1} {
+    error "eco: pin $name has more than one shape"
+  }
+}
+puts [format "eco: %d stream pins on met2 at the north edge, %.2f to %.2f um" [llength $stream_names] \
+  [dict get $pin_places evt_ready] $pin_east]
+
+# Find a net's driver and loads
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Leave antenna diodes out of a net's loads, since each goes with the wire that it protects
+proc is_diode {inst} {
+  return [string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^sky130_fd_sc_hd__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc signal_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no $direction pin"
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# Move a cell, to be legalized later with the other changed cells
+set changed_cells {}
+proc move_cell {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  dict set ::changed_cells [$inst getName] moved
+}
+
+# Delete buffers left without loads, and their diodes, from a net back toward its source
+set removed_cells {}
+proc sweep_unloaded {net} {
+  while {$net ne "NULL" && ![llength [net_loads $net]] && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]] || [is_inverter [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input_net [[signal_pin $inst INPUT] getNet]
+    foreach iterm [$net getITerms] {
+      if {[is_diode [$iterm getInst]]} {
+        lappend ::removed_cells [[$iterm getInst] getName]
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    lappend ::removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# Buffer a net from its source along a path of corners to one load pin
+# Repeaters go at equal steps of at most repeater_step um along the path, the last one nearest the
+# load. The first step is shorter, since a register's output drives it, and the slew at the first
+# repeater came to 0.42 ns against the 0.5 ns limit with equal steps. insert_buffer appends a number
+# to the names that it is given, so each repeater is renamed to eco_LABEL_INDEX, counted from the
+# source, and its output net to eco_LABEL_INDEX_out. A net may not share a cell's name, since Yosys
+# then refuses the written netlist.
+set repeater_step 400.0
+set first_share 0.6
+set repeater_cell sky130_fd_sc_hd__buf_8
+set repeater_count 0
+proc buffer_path {load path label} {
+  set length 0.0
+  set legs {}
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {int(ceil($length / $::repeater_step)) - 1}]
+  set step [expr {$length / ($count + $::first_share)}]
+  set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set distance [expr {$step * ($index - 1 + $::first_share)}]
+    foreach leg $legs {
+      lassign $leg from to leg_length
+      if {$distance <= $leg_length} {
+        set fraction [expr {$leg_length > 0 ? $distance / $leg_length : 0.0}]
+        set x [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]
+        break
+      }
+      set distance [expr {$distance - $leg_length}]
+    }
+    set name "eco_${label}_$index"
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::repeater_cell -load_pins [list $load_pin] \
+      -location [list $x $y] -buffer_name $name -net_name $name]]
+    $buffer rename $name
+    [[signal_pin $buffer OUTPUT] getNet] rename "${name}_out"
+    dict set ::changed_cells $name added
+    incr ::repeater_count
+    set load_pin "$name/A"
+  }
+  return $count
+}
+
+# Rebuild each stream output from its register to the new pin
+# The port buffer moves under its pin and takes its input straight from the register's output net,
+# buffered up the corridor. The base's repeaters toward the east edge are deleted where nothing
+# else hangs on them. The turn into the corridor lies just below the notch.
+set detached_nets {}
+set turn_y [expr {$corridor_south - 15.0}]
+set buffer_y [expr {$core_north - 12.0}]
+foreach name [lrange $stream_names 1 end] {
+  set bterm [$block findBTerm $name]
+  set port_driver [net_driver [$bterm getNet]]
+  if {$port_driver eq ""} {
+    error "eco: nothing drives $name"
+  }
+  set port_buffer [$port_driver getInst]
+  if {![is_repeater $port_buffer] || [is_inverter $port_buffer]} {
+    error "eco: $name is driven by [$port_buffer getName], no buffer"
+  }
+
+  # Find the register behind the base's repeaters
+  set buffer_input [signal_pin $port_buffer INPUT]
+  set old_net [$buffer_input getNet]
+  set source [net_driver $old_net]
+  while {$source ne "" && [is_repeater [$source getInst]]} {
+    if {[is_inverter [$source getInst]]} {
+      error "eco: $name passes the inverter [[$source getInst] getName]"
+    }
+    set source [net_driver [[signal_pin [$source getInst] INPUT] getNet]]
+  }
+  if {$source eq ""} {
+    error "eco: no register drives $name"
+  }
+  set source_net [$source getNet]
+
+  # Hang the port buffer on the register's net and move it under the pin
+  lappend detached_nets [$old_net getName]
+  $buffer_input disconnect
+  $buffer_input connect $source_net
+  sweep_unloaded $old_net
+  set x [dict get $pin_places $name]
+  move_cell $port_buffer $x $buffer_y
+
+  # Buffer the way up the corridor
+  lassign [location [$source getInst]] source_x source_y
+  buffer_path $buffer_input [list [list $source_x $source_y] [list $source_x $turn_y] [list $x $turn_y] [list $x $buffer_y]] \
+    [string map {\[ _ \] ""} $name]
+}
+puts "eco: [expr {[llength $stream_names] - 1}] outputs rebuilt, $repeater_count repeaters added, [llength $removed_cells] base repeaters and diodes deleted"
+
+# Rebuild evt_ready from its pin to the first cell past the base's repeaters
+# The port buffer moves under the pin and drives that cell through repeaters down the corridor.
+# The base's repeaters between them are deleted, and the ready logic stays where it is.
+set ready_net [[$block findBTerm evt_ready] getNet]
+if {[llength [net_loads $ready_net]] != 1 || ![is_repeater [[lindex [net_loads $ready_net] 0] getInst]]} {
+  error "eco: evt_ready has no single port buffer"
+}
+set ready_buffer [[lindex [net_loads $ready_net] 0] getInst]
+set buffer_net [[signal_pin $ready_buffer OUTPUT] getNet]
+set net $buffer_net
+while {[llength [net_loads $net]] == 1} {
+  set inst [[lindex [net_loads $net] 0] getInst]
+  if {![is_repeater $inst] || [is_inverter $inst]} {
+    break
+  }
+  set net [[signal_pin $inst OUTPUT] getNet]
+}
+if {[llength [net_loads $net]] != 1} {
+  error "eco: the ready path fans out to [llength [net_loads $net]] loads right behind its repeaters"
+}
+set ready_target [lindex [net_loads $net] 0]
+if {$net ne $buffer_net} {
+  lappend detached_nets [$net getName]
+  $ready_target disconnect
+  $ready_target connect $buffer_net
+  sweep_unloaded $net
+}
+set x [dict get $pin_places evt_ready]
+move_cell $ready_buffer $x $buffer_y
+lassign [location [$ready_target getInst]] target_x target_y
+set ready_repeaters [buffer_path $ready_target \
+  [list [list $x $buffer_y] [list $x $target_y] [list $target_x $target_y]] evt_ready]
+puts "eco: evt_ready through [$ready_buffer getName] and $ready_repeaters repeaters to [[$ready_target getInst] getName]"
+
+# Collect every net whose pins changed or moved
+proc collect_changed_nets {} {
+  set nets [dict create]
+  foreach name [dict keys $::changed_cells] {
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name [concat $::stream_names $::detached_nets] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
+# Put an antenna diode beside every cell input that a changed net reaches over a long wire
+# About 190 um of met3 or met4 reaches the side-area ratio of 400 at a buf_8 input, and one diode_2
+# beside it raises the limit about sevenfold. Placing the diodes now saves the second detailed route
+# of the whole block that antenna repair after routing would cost.
+set antenna_length 100.0
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_count 0
+dict for {name net} [collect_changed_nets] {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    set source [location [$driver getInst]]
+  } else {
+    set source [list [dict get $pin_places $name] $die_north]
+  }
+  foreach load [net_loads $net] {
+    set sink [location [$load getInst]]
+    if {abs([lindex $sink 0] - [lindex $source 0]) + abs([lindex $sink 1] - [lindex $source 1]) < $antenna_length} {
+      continue
+    }
+    incr diode_count
+    set diode [odb::dbInst_create $block $diode_master "eco_antenna_$diode_count"]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation [expr {round([lindex $sink 0] * $dbu)}] [expr {round([lindex $sink 1] * $dbu)}]
+    $diode setPlacementStatus PLACED
+    dict set changed_cells [$diode getName] added
+  }
+}
+puts "eco: $diode_count antenna diodes beside long changed nets' inputs"
+
+# Legalize the changed cells, every other cell locked
+# Locked cells stay exactly where they are, so only the new and moved cells take free sites.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: legalized [dict size $changed_cells] cells with [llength $locked] cells locked"
+
+# Rip up the changed nets' wires
+set changed_nets [collect_changed_nets]
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set handle [open $flow_dir/eco_nets.txt w]
+puts $handle [join [lsort [dict keys $changed_nets]] "\n"]
+close $handle
+puts "eco: [dict size $changed_nets] nets to route again, listed in eco_nets.txt"
+
+# Route the changed nets globally
+global_route -end_incremental
+set unguided 0
+dict for {name net} $changed_nets {
+  if {![llength [$net getGuides]]} {
+    incr unguided
+    puts "eco: no route guide on $name"
+  }
+}
+if {$unguided} {
+  error "eco: $unguided changed nets have no route guides"
+}
+
+global_connect
+write_stage eco_place
+
+# Time the changed interfaces on global routes
+estimate_parasitics -global_routing
+set eco_report $flow_dir/reports/eco_place_timing.rpt
+set eco_source "$flow_dir/eco_place.odb, parasitics estimated from global routes"
+source eco/eco_timing.tcl
+puts "eco: done in [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,76 @@
+# Eulytite-DPP late change, detailed routing
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set start [clock seconds]
+
+read_stage eco_place
+suppress_message STA 1010
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Read the nets that the change ripped up
+set handle [open $flow_dir/eco_nets.txt]
+set changed_nets [split [string trim [read $handle]] "\n"]
+close $handle
+if {![llength $changed_nets]} {
+  error "eco_route: eco_nets.txt lists no nets"
+}
+puts "eco_route: [llength $changed_nets] changed nets to route"
+
+# Route in detail, five rounds at most, as the base's route after antenna repair
+# The router works over the whole block, whose own violations it meets again, so the count that it
+# ends with is the block's and not the change's.
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 5 -verbose 1
+puts "eco_route: detailed route ended with [detailed_route_num_drvs] violations"
+
+# Count antenna violations, and those on the changed nets
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  if {![file isfile $report]} {
+    error "eco_route: check_antennas wrote no $report"
+  }
+  set handle [open $report]
+  set nets [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
+  close $handle
+  set names {}
+  foreach {line name} $nets {
+    lappend names $name
+  }
+  return $names
+}
+
+proc changed_violations {names} {
+  set found {}
+  foreach name $names {
+    if {$name in $::changed_nets} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+set violating [antenna_nets $report_dir/eco_route_antennas.rpt]
+set changed_violating [changed_violations $violating]
+puts "eco_route: [llength $violating] nets over the antenna ratio, [llength $changed_violating] of them changed"
+
+# Repair the antennas and route again, only where the change broke the rule
+# The repair also adds diodes to the base's own violators, and the second route costs as much as the
+# first, so it runs only when a changed net is over the ratio in spite of the diodes placed with it.
+if {[llength $changed_violating]} {
+  puts "eco_route: changed nets over the ratio: [join $changed_violating {, }]"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
+  puts "eco_route: detailed route after antenna repair ended with [detailed_route_num_drvs] violations"
+  set violating [antenna_nets $report_dir/eco_route_antennas.rpt]
+  set changed_violating [changed_violations $violating]
+  puts "eco_route: after repair [llength $violating] nets over the antenna ratio, [llength $changed_violating] of them changed"
+}
+
+global_connect
+write_stage eco_route
+puts "eco_route: done in [expr {[clock seconds] - $start}] s"
