@@ -52,6 +52,8 @@ if {$stage eq "global"} {
   puts "route: $wide clock nets on the double-width rule"
 
   # Route globally with five congestion rounds, as the tree was balanced
+  # Every call names its congestion report: the router keeps the last name by reference, and a call
+  # without one once wrote its report over a script that the stage had sourced since.
   # Fifty rounds clear the overflow but detour the clock nets out of the crowded mouths: on this
   # placement they took the clk tree from 4.89 ns of insertion and 0.55 ns of skew to 5.65 and 1.17 ns
   # with the double-width rule, and to 7.19 and 3.01 ns without it. Timing is repaired on the short
@@ -94,7 +96,8 @@ if {$stage eq "global"} {
   # Keep the clock nets' guides of a five-round route
   # The antenna repair's incremental routes left 6,426 nets with every guide marked congested, and
   # the detailed router refuses such guides (DRT-0352), so every route below starts afresh.
-  global_route -congestion_iterations 5 -allow_congestion -verbose
+  global_route -congestion_iterations 5 -congestion_report_file $report_dir/route_global_clocks.rpt \
+    -allow_congestion -verbose
   set clock_guides {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -111,7 +114,8 @@ if {$stage eq "global"} {
   # The route can end with one or two overflowing edges in the gcells that straddle an SRAM's pin
   # edge, where the pins' own vias have no capacity to count. The log's totals say how many; the
   # congestion report is written before the last rounds and overstates them.
-  global_route -congestion_iterations 50 -allow_congestion -verbose
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_signals.rpt \
+    -allow_congestion -verbose
   dict for {name guides} $clock_guides {
     set net [$block findNet $name]
     $net clearGuides
