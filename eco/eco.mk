@@ -7,7 +7,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/eco
 ECO_SETUP = flow/setup.tcl flow/corners.tcl flow/timing_report.tcl scripts/clock_report.tcl eco/eco_timing.tcl $(ECO_SDC)
 
 # The stages read the base's views and write into the late change's own folder
-ECO_ENV = FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(FLOW_BUILD)/views FLOW_THREADS=4 ECO_SDC=$(ECO_SDC)
+ECO_ENV = FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(FLOW_BUILD)/views FLOW_THREADS=8 ECO_SDC=$(ECO_SDC)
 
 .PHONY: eco eco-signoff
 
