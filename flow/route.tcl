@@ -90,7 +90,9 @@ if {$stage eq "global"} {
 
   # Put diodes on the global routes, ahead of detailed routing
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  # On five-round routes the repair's incremental route stopped with GRT-0232 without
+  # -allow_congestion. Two rounds insert most of the diodes; the routed repair takes the rest.
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
   check_placement -verbose
 
   # Keep the clock nets' guides of a five-round route
