@@ -44,10 +44,11 @@ Floorplan
 ---------
 
 The outline is an L whose bounding box has a width of 1.5 times its height. The northeast quarter of the
-width and third of the height is cut out for the pulser DAC and bias monitor. The core is sized so that
-standard cells with scan flops, taps and macros cover 46% of the L's core area before the clock tree and
-repair. ``flow/floorplan.tcl`` computes the size from the synthesized netlist, with each flop counted as
-its scan twin.
+width and third of the height is cut out for the pulser DAC and bias monitor. The core was sized once, at
+RTL freeze, so that standard cells with scan flops, taps and macros cover 46% of the L's core area before
+the clock tree and repair. That gave a core of 3,501.52 by 2,333.76 um inside a margin of 30.36 and
+32.64 um, and a die of 3,562.24 by 2,399.04 um. ``flow/floorplan.tcl`` takes these as fixed figures, so
+that a later synthesis cannot move the outline.
 
 The ten macros take 2.75 mm². Data flows from west to east, and the macros fill the long leg:
 
@@ -73,6 +74,15 @@ placement is legal, so that repair buffers may still go there. With 106 um gaps 
 routing overflowed in the middle channel (``runs/route_global_first.rst``). The autocorrelation and scratch RAMs'
 west edges lie 1,273 and 2,016 um from the core's west edge (``build/flow*/floorplan.log``). Each macro's top edge lies 0.8 um above a multiple of
 6.9 um, where the global router handles the pins along it.
+
+Every macro edge that carries signal pins has a 25 um placement keep-out, and both mouths of every
+channel between side-by-side macros a 60 um one. The SRAM pins sit on met4 along the long edges and on
+met3 along the short ones, and each must drop to met1 through the rows beside the edge. With only the
+taps' 10 um halo, placed cells took those rows and the detailed router left most of its violations there.
+The cells are placed at a density of 0.40, so that they spread over the whole north band. At 0.55 they
+packed into a band 700 um tall around the channel mouths, and the strict global route of the placed design
+overflowed on 1,878 edges. With the keep-outs and the lower density it routes without overflow
+(``runs/closure.rst``).
 
 Pins: the ADC bus on the west edge above the history RAMs; the register port, clocks, resets and scan on
 the south edge; the event stream, ``fast_trig`` and ``veto`` on the east edge; none on the north edge or the
@@ -101,11 +111,19 @@ data pins, and the clock tree balances the macros' clock pins against the regist
 The tree is built in two parts. ``flow/cts.tcl`` draws the trunk by hand: a clkinv_16 beside the clock pin
 drives the wire up the middle channel, and on it sit two hub inverters among the clock gates and two
 root inverters, one for the ungated registers of the long leg and one for those of the north band.
-The tree builder then builds a tree below each gate and each root, and the script balances the
+Before the trees are built, each clock gate whose registers spread over more than 600 um is cloned once
+for each region of 600 um, every clone on the gate's own clock, enable and test enable, so that the tree
+below it stays shallow. The tree builder then builds a tree below each gate and each root, and the script balances the
 branches on their global routes by inserting delay buffers in front of early subtrees, within a window
 of 0.45 ns below the latest sink. The SRAMs' clock pins are taken off the clock net before the tree is
-built and hung on the nearest register leaves afterwards. ``runs/cts_trunk.rst`` records the five
+built and hung on the nearest register leaves afterwards. ``runs/cts_trunk.rst`` records the seven
 structures that were tried.
+
+The clock's upper nets (trunk, hubs, roots and every branch that drives only tree cells) are routed on
+met3 and met4 at double width and spacing. The detailed router takes the clock nets' guides from a
+global route of five congestion rounds, as the tree was balanced. More rounds clear the last overflow
+but detour the clock nets out of the crowded channel mouths, which on the closure placement took the
+skew from 0.55 to 1.17 ns on global routes.
 
 Port budgets count from the mean clock arrival at the block's registers, because the chip balances the
 block's insertion delay of at most 3.5 ns. The skew limit is 0.6 ns. The tree meets the skew limit and

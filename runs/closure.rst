@@ -62,3 +62,35 @@ follows each round finished without GRT-0232 on the new placement. On variant a 
 leaves the rest to the repair after detailed routing. That repair keeps the routed wires and routes only
 the nets that its diodes touch, and the stage now stops with an error when the second route ends with
 more violations than the first.
+
+Clock routes
+------------
+
+The routing stage first routed globally with 50 congestion rounds, which cleared the overflow. The
+clock report on those routes showed the clk tree at 5.65 ns of insertion and 1.17 ns of skew at ss,
+against 4.94 and 0.62 ns after repair on five rounds, and the stage repaired timing against those
+arrivals (setup -1.088 ns at ss on 22 endpoints, hold -0.167 ns at ff). The same database timed on
+three global routes shows the cause (``scripts/clock_report.tcl`` at ss and ff)::
+
+    ndr 5 rounds       clk slow  insertion 4.894 ns  skew 0.547 ns    fast 2.122 / 0.429 ns
+    no ndr 5 rounds    clk slow  insertion 4.828 ns  skew 0.543 ns    fast 2.121 / 0.487 ns
+    no ndr 50 rounds   clk slow  insertion 7.194 ns  skew 3.009 ns    fast 4.099 / 2.515 ns
+
+The later rounds detour the clock nets out of the crowded channel mouths. The double-width rule on
+the clock's upper nets (433 nets) costs nothing on five rounds and limits the detour on fifty, but does
+not stop it. The stage now repairs timing on five rounds, keeps the clock nets' guides from a
+five-round route, and takes only the signals' guides from fifty rounds. On five rounds the repaired
+design meets setup and hold at both corners::
+
+    clock_report: FAIL clk     slow  sinks 10069  insertion 4.860 ns (limit 3.5)  skew 0.518 ns (limit 0.6)
+    clock_report: pass clk     fast  sinks 10069  insertion 1.968 ns (limit 3.5)  skew 0.273 ns (limit 0.6)
+    timing: route_global slow setup WNS 0.012 ns, TNS 0.00 ns
+    timing: route_global slow hold  WNS 0.027 ns, TNS 0.00 ns
+    timing: route_global fast hold  WNS 0.008 ns, TNS 0.00 ns
+
+Two faults of the tools were met on the way. The antenna repair's incremental routes marked every guide
+of 6,426 nets congested, and the detailed router then refused to start (``[ERROR DRT-0352] Input route
+guides are congested.``); every global route after the repair now starts afresh, which left no guide
+marked. And a global route called without ``-congestion_report_file`` after one that named a report
+wrote its congestion report over ``scripts/clock_report.tcl``, which the stage had sourced in between;
+every call now names its report.
