@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan of Eulytite-DPP was reviewed against the block implementation specification by engineers who
-had no part in it. Each fault below was shown with a concrete failing case, and the plan was changed
-before design work started. A second reading of the plan later added R11 to R14. The last column names
-the testbench run (``+test=NAME``), flow run or check that covers the fault, or says that none does yet.
+The plan of Eulytite-DPP was read against the block implementation specification, one kind of failure
+at a time: ordinary operation, limits and mode changes, and the budgets. Each fault below was shown with a
+concrete failing case, and the plan was changed before design work started. A second reading of the plan
+later added R11 to R14. The last column names the testbench run (``+test=NAME``), flow run or check that
+covers the fault, or says that none does yet.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,11 @@ the testbench run (``+test=NAME``), flow run or check that covers the fault, or 
      - medium
      - Each job's window is checked against the write pointer at job start. Stale jobs and pulses that
        find the queue full are dropped and counted.
-     - ``+test=holdoff`` (records that leave match the model, the lost count matches the gap).
+     - ``+test=holdoff``: ``evt_ready`` low for 10,500 cycles, and two bursts of seven channel-0 pulses
+       inside the decision window, one under a hold-off, so that decided pulses hold their queue slots
+       while they wait for the engine. Every record is compared one for one with the reference model,
+       which counts those slots as the specification states, and the lost-record count exactly
+       (``make bench-check``).
    * - R8
      - The north band cannot hold the autocorrelation and scratch memories beside a 100 um corridor as
        first drawn.

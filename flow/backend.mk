@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 # Pass SIGNOFF_RECORD=--record to write runs/signoff.csv from the run
 SIGNOFF_RECORD ?=
 
-.PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route flow-route-repair flow-final flow-gds flow-pictures flow-signoff
+.PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route-detailed flow-route flow-route-repair flow-final flow-gds flow-pictures flow-signoff
 
 flow-backend: $(FLOW_BUILD)/final.gds flow-pictures
 
@@ -29,9 +29,14 @@ $(FLOW_BUILD)/route_global.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/re
 	ROUTE_STAGE=global $(OPENROAD) -log $(FLOW_BUILD)/route_global.log flow/route.tcl
 
 # Detailed routing
+flow-route-detailed: $(FLOW_BUILD)/route_drt.odb
+$(FLOW_BUILD)/route_drt.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_global.odb
+	ROUTE_STAGE=detailed $(OPENROAD) -log $(FLOW_BUILD)/route_drt.log flow/route.tcl
+
+# Antenna repair on the detailed routes
 flow-route: $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/route.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_global.odb
-	ROUTE_STAGE=detailed $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
+$(FLOW_BUILD)/route.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_drt.odb
+	ROUTE_STAGE=antenna $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
 # Repair on the routed database, with extracted parasitics
 flow-route-repair: $(FLOW_BUILD)/route_repair.odb

@@ -1,5 +1,6 @@
 # Eulytite-DPP routing
-# ROUTE_STAGE global reads repair.odb and writes route_global.odb; detailed reads that and writes route.odb.
+# ROUTE_STAGE global reads repair.odb and writes route_global.odb; detailed reads that and writes
+# route_drt.odb; antenna reads that and writes route.odb.
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 set stage $::env(ROUTE_STAGE)
@@ -8,8 +9,12 @@ file mkdir $report_dir
 
 if {$stage eq "global"} {
   read_stage repair
-} else {
+} elseif {$stage eq "detailed"} {
   read_stage route_global
+} elseif {$stage eq "antenna"} {
+  read_stage route_drt
+} else {
+  error "route: unknown stage $stage"
 }
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -133,25 +138,52 @@ if {$stage eq "global"} {
   global_connect
   write_guides $flow_dir/route.guide
   write_stage route_global
-} else {
+} elseif {$stage eq "detailed"} {
   # Route in detail
   # The bound stops a route that does not converge before it takes the session.
   detailed_route -output_drc $report_dir/route_drc.rpt \
     -drc_report_iter_step 5 -droute_end_iter 40 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: detailed route ended with $violations violations"
-  write_db $flow_dir/route_first.odb
-
+  set handle [open $report_dir/route_drt_violations.txt w]
+  puts $handle $violations
+  close $handle
+  check_antennas -report_file $report_dir/route_drt_antennas.rpt
+  write_stage route_drt
+} else {
   # Repair the antennas left on the routed wires, keeping the route
-  # The second route only mends the nets that the diodes touch. Its result is checked against the
-  # first, since on an unconverged route it once started over and ended with 33,777 violations.
-  if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30]} {
+  # The clock nets' double-width rule is taken off first. The routed clock wires keep their width,
+  # and a net that the repair reroutes gets the default rule. With the rule on, the global router's
+  # incremental route after the diodes stopped on this design with GRT-0183 (heap underflow) after
+  # disabling the rule on congested clock nets. The router asks for one iteration a call on detailed
+  # routes, so each round is one call and one detailed route. Each round's result is checked against
+  # its input, since an unconverged route once started over and ended with 33,777 violations.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "route: double-width rule taken off $cleared clock nets"
+  set handle [open $report_dir/route_drt_violations.txt]
+  set violations [string trim [read $handle]]
+  close $handle
+  if {![string is integer -strict $violations]} {
+    error "route: no violation count from the detailed route in $report_dir/route_drt_violations.txt"
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]
+    if {!$diodes} {
+      break
+    }
     detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
     set after [detailed_route_num_drvs]
-    puts "route: detailed route after antenna repair ended with $after violations"
-    if {$after > $violations} {
-      error "route: antenna repair left $after router violations, more than the $violations before it"
+    puts "route: antenna round $round, $diodes diodes, detailed route ended with $after violations"
+    if {$after > $violations && $after > 0} {
+      error "route: antenna round $round left $after router violations, more than the $violations before it"
     }
+    set violations $after
   }
   check_antennas -report_file $report_dir/route_antennas.rpt
   global_connect

@@ -113,7 +113,8 @@ set violations [detailed_route_num_drvs]
 puts "route_repair: detailed route ended with $violations violations"
 
 # Repair the antennas of the rerouted nets
-for {set round 1} {$round <= 3 && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30]} {incr round} {
+# The router asks for one iteration a call on detailed routes, so each round is one call and one route.
+for {set round 1} {$round <= 3 && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {incr round} {
   detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route_repair: detailed route after antenna round $round ended with $violations violations"
