@@ -22,10 +22,9 @@ if {![llength $changed_nets]} {
 }
 puts "eco_route: [llength $changed_nets] changed nets to route"
 
-# Route in detail, five rounds at most, as the base's route after antenna repair
-# The router works over the whole block, whose own violations it meets again, so the count that it
-# ends with is the block's and not the change's.
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 5 -verbose 1
+# Route in detail, twenty rounds at most, as the base's repair after routing
+# The router works over the whole block, so the count that it ends with covers the base's wires too.
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 puts "eco_route: detailed route ended with [detailed_route_num_drvs] violations"
 
 # Count antenna violations, and those on the changed nets
@@ -58,17 +57,21 @@ set violating [antenna_nets $report_dir/eco_route_antennas.rpt]
 set changed_violating [changed_violations $violating]
 puts "eco_route: [llength $violating] nets over the antenna ratio, [llength $changed_violating] of them changed"
 
-# Repair the antennas and route again, only where the change broke the rule
-# The repair also adds diodes to the base's own violators, and the second route costs as much as the
-# first, so it runs only when a changed net is over the ratio in spite of the diodes placed with it.
-if {[llength $changed_violating]} {
-  puts "eco_route: changed nets over the ratio: [join $changed_violating {, }]"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
-  puts "eco_route: detailed route after antenna repair ended with [detailed_route_num_drvs] violations"
+# Repair the antennas and route again, one repair iteration and one route a round
+# The router asks for one iteration a call on detailed routes. The base leaves its routing stage with
+# its own antenna count, so the repair here reaches the base's leftovers as well as the change's nets.
+for {set round 1} {$round <= 3 && [llength $violating]} {incr round} {
+  if {[llength $changed_violating]} {
+    puts "eco_route: changed nets over the ratio: [join $changed_violating {, }]"
+  }
+  if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+    break
+  }
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+  puts "eco_route: detailed route after antenna round $round ended with [detailed_route_num_drvs] violations"
   set violating [antenna_nets $report_dir/eco_route_antennas.rpt]
   set changed_violating [changed_violations $violating]
-  puts "eco_route: after repair [llength $violating] nets over the antenna ratio, [llength $changed_violating] of them changed"
+  puts "eco_route: after round $round [llength $violating] nets over the antenna ratio, [llength $changed_violating] of them changed"
 }
 
 global_connect
