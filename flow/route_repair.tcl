@@ -10,16 +10,29 @@ set_route_adjustments
 set block [ord::get_db_block]
 set report_dir $flow_dir/reports
 
-# Extract the routed parasitics
-extract_scenes route_repair_before
+# Read the routed parasitics that the routing stage extracted after writing its database
+# Extraction here, in the session that writes the repaired database, left wires with non-orthogonal
+# segments in it, on which the detailed router stopped (DRT-1010).
+foreach scene {slow fast} {
+  read_spef -corner $scene $flow_dir/route_$scene.spef
+}
 set report_stage route_repair_before
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 report_corners $report_stage
 
-# Note each cell's master and place before the repair
+# Note each cell's master and place before the repair,
+# and its connections, since a pin swap changes only these.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
@@ -55,8 +68,7 @@ set changed_cells 0
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   incr changed_cells
