@@ -40,7 +40,7 @@ $(FLOW_BUILD)/route.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_drt
 
 # Repair on the routed database, with extracted parasitics
 flow-route-repair: $(FLOW_BUILD)/route_repair.odb
-$(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
 
 # Fill, final database, DEF and netlist

@@ -1,6 +1,7 @@
 # Eulytite-DPP repair on the routed database
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_rule.tcl
 read_stage route
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -37,6 +38,7 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # The changed nets are timed on their global routes until they are routed again.
+clock_rule_off $block
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
@@ -120,13 +122,20 @@ foreach net [$block getNets] {
   incr unmarked
 }
 puts "route_repair: congestion marks taken off the guides of $unmarked nets"
+clock_rule_on $block
 detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route_repair: detailed route ended with $violations violations"
 
 # Repair the antennas of the rerouted nets
 # The router asks for one iteration a call on detailed routes, so each round is one call and one route.
-for {set round 1} {$round <= 3 && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
+  clock_rule_off $block
+  if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+    clock_rule_on $block
+    break
+  }
+  clock_rule_on $block
   detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route_repair: detailed route after antenna round $round ended with $violations violations"
