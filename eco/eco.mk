@@ -4,7 +4,7 @@ ECO_DIR ?= build/eco
 ECO_SDC = eco/eulytite_dpp_eco.func.sdc
 ECO_CONFIG = signoff/eulytite_dpp_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/eco
-ECO_SETUP = flow/setup.tcl flow/corners.tcl flow/timing_report.tcl scripts/clock_report.tcl eco/eco_timing.tcl $(ECO_SDC)
+ECO_SETUP = flow/setup.tcl flow/corners.tcl flow/clock_rule.tcl flow/timing_report.tcl scripts/clock_report.tcl eco/eco_timing.tcl $(ECO_SDC)
 
 # The stages read the base's views and write into the late change's own folder
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(FLOW_BUILD)/views FLOW_THREADS=8 ECO_SDC=$(ECO_SDC)

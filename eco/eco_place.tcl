@@ -1,6 +1,7 @@
 # Eulytite-DPP late change, pin move and buffering
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_rule.tcl
 set eco_sdc $::env(ECO_SDC)
 set start [clock seconds]
 file mkdir $flow_dir/reports
@@ -21,13 +22,12 @@ source $platform/setRC.tcl
 
 # Route with the base's layers and adjustments
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.1
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_route_adjustments
 
 # Take out the fill and open the global routes for change
+# The clock's double-width rule is off for the incremental global route (flow/clock_rule.tcl).
 remove_fillers
+clock_rule_off $block
 global_route -start_incremental
 
 # Find the stream ports in their order along the edge, ready first

@@ -1,6 +1,7 @@
 # Eulytite-DPP late change, detailed routing
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_rule.tcl
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 set start [clock seconds]
@@ -24,6 +25,10 @@ puts "eco_route: [llength $changed_nets] changed nets to route"
 
 # Route in detail, twenty rounds at most, as the base's repair after routing
 # The router works over the whole block, so the count that it ends with covers the base's wires too.
+# The clock's double-width rule is on for the detailed routes and off for the antenna repair's
+# incremental global routes (flow/clock_rule.tcl).
+set block [ord::get_db_block]
+clock_rule_on $block
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 puts "eco_route: detailed route ended with [detailed_route_num_drvs] violations"
 
@@ -64,7 +69,10 @@ for {set round 1} {$round <= 3 && [llength $violating]} {incr round} {
   if {[llength $changed_violating]} {
     puts "eco_route: changed nets over the ratio: [join $changed_violating {, }]"
   }
-  if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]} {
+  clock_rule_off $block
+  set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]
+  clock_rule_on $block
+  if {!$diodes} {
     break
   }
   detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
