@@ -1,7 +1,8 @@
 # Eulytite-DPP double-width rule of the clock's upper nets
 # The trunk, the hub and register roots and the tree's upper branches (every clock net that drives only
 # tree cells) run up to 2 mm on met3 and met4. Double width halves their resistance and double spacing
-# their coupling. The leaf nets keep the default rule.
+# their coupling. The leaf nets keep the default rule. Antenna diodes on a net do not count as loads,
+# so that the set of nets stays the same after antenna repair.
 # The global router's incremental routes stop with GRT-0183 (heap underflow) with the rule on, so the
 # rule is taken off around them. The detailed router keeps it on: with the rule off, it broke the
 # connectivity of nine routed upper clock nets that it had partly ripped up (DRT-0206).
@@ -18,7 +19,12 @@ proc clock_rule_nets {block} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[string match *clk* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match *diode* $master]} {
+        # Antenna diodes join nets after the rule was first set
+        continue
+      }
+      if {[string match *clk* $master]} {
         incr tree_loads
       } else {
         incr sink_loads
