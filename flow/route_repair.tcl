@@ -81,6 +81,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Route the clock's upper nets again too, whole
+# In the routed database they carry wires of both widths, since the antenna stage once routed with the
+# double-width rule off. Partly ripped up by the detailed router below, ten of them lost their
+# connectivity in its third round (DRT-0206), with the rule off and with it on; routed whole from their
+# guides, as in the detailed routing stage, they converged.
+set clock_rerouted 0
+foreach net [clock_rule_nets $block] {
+  if {![dict exists $changed_nets [$net getName]]} {
+    dict set changed_nets [$net getName] $net
+    incr clock_rerouted
+  }
+}
+puts "route_repair: [llength [clock_rule_nets $block]] upper clock nets to route again whole, $clock_rerouted of them unchanged"
 foreach net [dict values $changed_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
