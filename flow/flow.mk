@@ -8,6 +8,11 @@ CHANNEL_MOUTH ?= 60
 PLACE_DENSITY ?= 0.40
 PLACE_PAD ?= 1
 PLACE_ROUTABILITY_DRIVEN ?= 0
+# The signals' fifty-round global route gives the 10% of nets with the worst slack preference in
+# its congestion rounds and weighs resistance in layer assignment; without these the detours that
+# the rounds take cost 1.6 ns of setup on the design's long nets (runs/closure.rst).
+ROUTE_CRITICAL_NETS ?= 10
+ROUTE_RESISTANCE_AWARE ?= 1
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design; set 1 to use it.
 PLACE_TIMING_DRIVEN ?= 0
@@ -20,7 +25,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

@@ -121,8 +121,25 @@ if {$stage eq "global"} {
   # The route can end with one or two overflowing edges in the gcells that straddle an SRAM's pin
   # edge, where the pins' own vias have no capacity to count. The log's totals say how many; the
   # congestion report is written before the last rounds and overstates them.
+  # ROUTE_CRITICAL_NETS gives that percentage of the nets with the worst slack preference in the
+  # congestion rounds, and ROUTE_RESISTANCE_AWARE = 1 lets the layer assignment weigh resistance.
+  set signal_options {}
+  if {[info exists ::env(ROUTE_CRITICAL_NETS)] && $::env(ROUTE_CRITICAL_NETS) > 0} {
+    lappend signal_options -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS)
+  }
+  if {[info exists ::env(ROUTE_RESISTANCE_AWARE)] && $::env(ROUTE_RESISTANCE_AWARE)} {
+    lappend signal_options -resistance_aware
+  }
+  puts "route: fifty-round route options: $signal_options"
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_signals.rpt \
-    -allow_congestion -verbose
+    -allow_congestion -verbose {*}$signal_options
+
+  # Time the fifty-round routes, whose signal detours the detailed router follows
+  # The clock nets are timed on their fifty-round routes here, which are longer than the guides that
+  # they keep, so the figure is a bound and not the routed design's.
+  estimate_parasitics -global_routing
+  set scene [sta::find_scene slow]
+  puts "route: fifty-round global routes, slow setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] ns, TNS [format %.2f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]] ns"
   dict for {name guides} $clock_guides {
     set net [$block findNet $name]
     $net clearGuides
