@@ -125,9 +125,20 @@ global route of five congestion rounds, as the tree was balanced. More rounds cl
 but detour the clock nets out of the crowded channel mouths, which on the closure placement took the
 skew from 0.55 to 1.17 ns on global routes.
 
+Routing runs in four stages, each with its own database. The global stage repairs timing on a
+five-round route, puts diodes on it, and routes the signals with up to fifty rounds, giving the slowest
+tenth of the nets preference in the rounds and weighing resistance in layer assignment, since the
+rounds otherwise detour long nets onto met1 and met2. The detailed stage routes, the antenna stage
+repairs antennas on the detailed routes one iteration and one detailed route a round, and the repair
+stage times the routed design on the routing stage's extracted parasitics, repairs slew, capacitance,
+setup and hold, routes the changed nets again and repairs their antennas. No stage writes a database
+after extracting in the same session, since the extraction rewrites the wires
+(``runs/closure.rst``).
+
 Port budgets count from the mean clock arrival at the block's registers, because the chip balances the
-block's insertion delay of at most 3.5 ns. The skew limit is 0.6 ns. The tree meets the skew limit and
-misses the insertion delay at the slow corner; the figures stand in the README.
+block's insertion delay of at most 3.5 ns. The skew limit is 0.6 ns. On global routes the tree meets
+the skew limit and misses the insertion delay at the slow corner; routed, it misses both at the slow
+corner. The figures stand in the README.
 
 Cell count and ``LANES``
 ------------------------

@@ -25,17 +25,17 @@ $(FLOW_BUILD)/repair.odb: flow/repair.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/cts.odb
 
 # Global routing, repair and antennas
 flow-route-global: $(FLOW_BUILD)/route_global.odb
-$(FLOW_BUILD)/route_global.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/repair.odb
+$(FLOW_BUILD)/route_global.odb: flow/route.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/repair.odb
 	ROUTE_STAGE=global $(OPENROAD) -log $(FLOW_BUILD)/route_global.log flow/route.tcl
 
 # Detailed routing
 flow-route-detailed: $(FLOW_BUILD)/route_drt.odb
-$(FLOW_BUILD)/route_drt.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_global.odb
+$(FLOW_BUILD)/route_drt.odb: flow/route.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_global.odb
 	ROUTE_STAGE=detailed $(OPENROAD) -log $(FLOW_BUILD)/route_drt.log flow/route.tcl
 
 # Antenna repair on the detailed routes
 flow-route: $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/route.odb: flow/route.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_drt.odb
+$(FLOW_BUILD)/route.odb: flow/route.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_drt.odb
 	ROUTE_STAGE=antenna $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
 # Repair on the routed database, with extracted parasitics

@@ -3,6 +3,7 @@
 # route_drt.odb; antenna reads that and writes route.odb.
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_rule.tcl
 set stage $::env(ROUTE_STAGE)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -27,33 +28,9 @@ set_route_adjustments
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 if {$stage eq "global"} {
-  # Widen and space the clock's upper nets
-  # The trunk, the hub and register roots and the tree's upper branches run up to 2 mm. Double width
-  # halves their resistance and double spacing their coupling. The tree's leaf nets keep the default
-  # rule, and the tree was built without one, since timing repair stops with ODB-0445 on a rule.
-  create_ndr -name clock_double -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-  set wide 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set tree_loads 0
-    set sink_loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[string match *clk* [[[$iterm getInst] getMaster] getName]]} {
-        incr tree_loads
-      } else {
-        incr sink_loads
-      }
-    }
-    if {$tree_loads > 0 && $sink_loads == 0} {
-      assign_ndr -ndr clock_double -net [$net getName]
-      incr wide
-    }
-  }
+  # Widen and space the clock's upper nets (flow/clock_rule.tcl)
+  # The tree was built without the rule, since timing repair stops with ODB-0445 on a rule.
+  set wide [clock_rule_on $block]
   puts "route: $wide clock nets on the double-width rule"
 
   # Route globally with five congestion rounds, as the tree was balanced
@@ -169,20 +146,10 @@ if {$stage eq "global"} {
   write_stage route_drt
 } else {
   # Repair the antennas left on the routed wires, keeping the route
-  # The clock nets' double-width rule is taken off first. The routed clock wires keep their width,
-  # and a net that the repair reroutes gets the default rule. With the rule on, the global router's
-  # incremental route after the diodes stopped on this design with GRT-0183 (heap underflow) after
-  # disabling the rule on congested clock nets. The router asks for one iteration a call on detailed
-  # routes, so each round is one call and one detailed route. Each round's result is checked against
-  # its input, since an unconverged route once started over and ended with 33,777 violations.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr cleared
-    }
-  }
-  puts "route: double-width rule taken off $cleared clock nets"
+  # The router asks for one iteration a call on detailed routes, so each round is one call and one
+  # detailed route. The clock's double-width rule is off for the repair's incremental global route and
+  # on for the detailed route (flow/clock_rule.tcl). Each round's result is checked against its input,
+  # since an unconverged route once started over and ended with 33,777 violations.
   set handle [open $report_dir/route_drt_violations.txt]
   set violations [string trim [read $handle]]
   close $handle
@@ -190,7 +157,9 @@ if {$stage eq "global"} {
     error "route: no violation count from the detailed route in $report_dir/route_drt_violations.txt"
   }
   for {set round 1} {$round <= 3} {incr round} {
+    clock_rule_off $block
     set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]
+    clock_rule_on $block
     if {!$diodes} {
       break
     }

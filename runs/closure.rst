@@ -53,15 +53,14 @@ vias meet a gcell with no capacity::
     Total          3144249       1000965           31.83%             0 /  0 /  0    (before repair)
     Total          3144247       1018784           32.40%             1 /  1 /  2    (after repair)
 
-Antennas
---------
+Antennas on the global routes
+-----------------------------
 
-The diodes now go in on the global routes, before detailed routing, and the incremental route that
-follows each round finished without GRT-0232 on the new placement. On variant a the five rounds found
-1,689, 247, 96, 47 and 26 violating nets and inserted 4,124, 1,246, 595, 322 and 157 diodes, which
-leaves the rest to the repair after detailed routing. That repair keeps the routed wires and routes only
-the nets that its diodes touch, and the stage now stops with an error when the second route ends with
-more violations than the first.
+The diodes now go in on the global routes, before detailed routing. On five-round routes the repair's
+incremental route stopped with GRT-0232 unless it may leave congestion, so it runs two iterations with
+``-allow_congestion`` and leaves the rest to the repair on the detailed routes. In the release run
+(below) the two iterations found 1,562 and 227 violations and inserted 3,422 and 1,092 diodes; the
+check after the last global route found 575 nets over the ratio.
 
 Clock routes
 ------------
@@ -94,3 +93,81 @@ guides are congested.``); every global route after the repair now starts afresh,
 marked. And a global route called without ``-congestion_report_file`` after one that named a report
 wrote its congestion report over ``scripts/clock_report.tcl``, which the stage had sourced in between;
 every call now names its report.
+
+Routing and repair of the release run
+-------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran from a clean clone of commit ``4e384fd`` at eight threads
+in ``/var/cache/eulytite-release`` (``build/make_signoff_part1.log`` there). Synthesis through global
+routing took 35 minutes (13:13 to 13:48). The signals' fifty-round global route ended without overflow
+(8,729 mm of wire), and the detailed route converged, for the first time on this design, in 26 rounds
+and 26 minutes::
+
+    round   0      1      2      3     4    5   6   7   8   9  10 ... 19 ... 24  25
+    left    61217  25859  23746  2199  138  69  60  60  16  16  13 ...  9 ...  9   0
+
+The antenna repair that followed, three iterations in one call, stopped in its incremental global
+route (``[ERROR GRT-0183] Net net14832: heap underflow during 3D maze routing.``), right after the
+router had disabled the double-width rule on six congested clock nets, and before the stage had
+written its database. The router also warns that a repair on detailed routes should run one iteration
+(GRT-0121). The repair is now a stage of its own (``ROUTE_STAGE=antenna``) that reads the saved
+detailed route, takes the double-width rule off the clock nets (their routed wires keep their width),
+and runs up to three rounds of one iteration and one detailed route each. The run resumed there at
+commit ``f656ef3``, from its own detailed route, saved before the failure; the global and detailed
+routing stages were not run again, since their script changed only in the stage dispatch::
+
+    antenna round 1   1,021 violations  3,157 diodes   detailed route ends with 0 violations
+    antenna round 2      80 violations    526 diodes   detailed route ends with 0 violations
+    antenna round 3      22 violations     92 diodes   detailed route ends with 0 violations
+    check_antennas: 1 net over the ratio
+
+The routed, extracted design missed setup and the clock limits by far more than its global routes had
+shown (``build/flow/route.log``)::
+
+    global routes (five rounds)   setup +0.012 ns   clk ss insertion 4.860 ns  skew 0.518 ns
+    routed and extracted          setup -2.523 ns on 107 endpoints, hold -0.190 ns ss, -0.135 ns ff
+                                  clk ss insertion 5.445 ns  skew 1.167 ns; ff 2.030 / 0.460 ns
+
+Where the setup went
+~~~~~~~~~~~~~~~~~~~~
+
+The worst path runs from channel 0's front end to channel 3's energy engine. One stage,
+``wire3114``, takes 2.47 ns: its input net ``net3114`` joins two buffers 568 um apart (half-perimeter),
+but its guides cover 1,410 um on met1, 1,237 um on met2, 782 um on met3 and 495 um on met4. The
+fifty congestion rounds that clear the overflow detour such nets, and the timing repair had seen
+only the five-round routes. Timed on the fifty-round routes themselves, the same database gives a
+setup WNS of -1.596 ns (``route: fifty-round global routes``, a line that the stage now prints; the
+clock nets there are timed on their fifty-round routes, so the figure is a bound). With the slowest
+10% of the nets given preference in the congestion rounds and resistance weighed in layer assignment
+(``-critical_nets_percentage 10 -resistance_aware``), the same routes time at +0.055 ns, end without
+overflow and use 0.6% less wire (``build/grt_base`` against ``build/grt_crit``, four threads each, from
+the release run's ``repair.odb``)::
+
+    plain      Total  3144130  1006314  32.01%  0 / 0 / 0   setup WNS -1.596 ns, TNS -20.95 ns
+    critical   Total  3144130  1000404  31.82%  0 / 0 / 0   setup WNS  0.055 ns, TNS   0.00 ns
+
+The flow now routes the signals so (``ROUTE_CRITICAL_NETS``, ``ROUTE_RESISTANCE_AWARE`` in
+``flow/flow.mk``). The release run had already passed that stage and kept its routes.
+
+Where the clock skew went
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latest clk sink, ``g_channel[2].u_energy.hist_previous[16]_reg``, hangs on a leaf buffer of one
+of the energy engine's gate clones that stands at y = 1,235 um while its twelve registers stand at
+y = 745 to 767 um. The routed leaf net carries 0.405 pF, and the sink sees 1.24 ns of slew and 0.55 ns
+of wire delay. The hub inverter ``clk_hub_east`` drives 1.61 pF with 1.53 ns of slew. Why the tree
+builder left that leaf buffer 490 um from its registers, and why the global-route estimate of the same
+tree showed 0.52 ns of skew, was not traced further.
+
+Extraction in the repair's session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage on the routed database (``flow/route_repair.tcl``) first extracted parasitics in its
+own session. Its detailed route then met non-orthogonal wires on nets that the repair had not touched
+(``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(27.14, 191.42) end=(30.36, 191.73), layer
+met3 on net clkdelay_165_net``) and the process ended without a message. Read alone, the routed
+database gave no such error in a detailed route; read, extracted and written, it gave 181 in the first
+round. The extraction rewrites the database's wires, so no stage now writes a database after extracting
+in the same session: the repair reads the SPEF files that the routing stage extracted after writing
+``route.odb``. The repair also counts a cell whose pins were swapped as changed, so that the wires of
+its nets are routed again (21 pin swaps in the release run).
