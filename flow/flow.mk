@@ -8,11 +8,13 @@ CHANNEL_MOUTH ?= 60
 PLACE_DENSITY ?= 0.40
 PLACE_PAD ?= 1
 PLACE_ROUTABILITY_DRIVEN ?= 0
-# The signals' fifty-round global route gives the 10% of nets with the worst slack preference in
-# its congestion rounds and weighs resistance in layer assignment; without these the detours that
-# the rounds take cost 1.6 ns of setup on the design's long nets (runs/closure.rst).
-ROUTE_CRITICAL_NETS ?= 10
-ROUTE_RESISTANCE_AWARE ?= 1
+# ROUTE_CRITICAL_NETS = 10 and ROUTE_RESISTANCE_AWARE = 1 give the signals' fifty-round global route
+# a preference for the tenth of the nets with the worst slack and a resistance-aware layer assignment.
+# On global routes they took the setup that the rounds' detours cost from -1.596 to +0.055 ns, but the
+# trial run through detailed routing, which also kept the clock rule on in the antenna stage, ended
+# with 3.0 ns of clock skew (runs/closure.rst), so they are off until that is traced.
+ROUTE_CRITICAL_NETS ?= 0
+ROUTE_RESISTANCE_AWARE ?= 0
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design; set 1 to use it.
 PLACE_TIMING_DRIVEN ?= 0

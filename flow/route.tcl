@@ -146,10 +146,14 @@ if {$stage eq "global"} {
   write_stage route_drt
 } else {
   # Repair the antennas left on the routed wires, keeping the route
-  # The router asks for one iteration a call on detailed routes, so each round is one call and one
-  # detailed route. The clock's double-width rule is off for the repair's incremental global route and
-  # on for the detailed route (flow/clock_rule.tcl). Each round's result is checked against its input,
-  # since an unconverged route once started over and ended with 33,777 violations.
+  # The clock's double-width rule is taken off for the whole stage (flow/clock_rule.tcl). The routed
+  # clock wires keep their width, and a net that a round reroutes gets the default rule; the repair
+  # stage after this one routes the upper clock nets again whole, with the rule on. A trial run with
+  # the rule on for the detailed routes here and the critical-net global route (runs/closure.rst)
+  # ended with 3.0 ns of routed clock skew at ss; which of the two caused it was not traced. The router asks for one iteration a call on detailed routes, so each round is one
+  # call and one detailed route. Each round's result is checked against its input, since an
+  # unconverged route once started over and ended with 33,777 violations.
+  clock_rule_off $block
   set handle [open $report_dir/route_drt_violations.txt]
   set violations [string trim [read $handle]]
   close $handle
@@ -157,9 +161,7 @@ if {$stage eq "global"} {
     error "route: no violation count from the detailed route in $report_dir/route_drt_violations.txt"
   }
   for {set round 1} {$round <= 3} {incr round} {
-    clock_rule_off $block
     set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30]
-    clock_rule_on $block
     if {!$diodes} {
       break
     }

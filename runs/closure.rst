@@ -146,8 +146,21 @@ the release run's ``repair.odb``)::
     plain      Total  3144130  1006314  32.01%  0 / 0 / 0   setup WNS -1.596 ns, TNS -20.95 ns
     critical   Total  3144130  1000404  31.82%  0 / 0 / 0   setup WNS  0.055 ns, TNS   0.00 ns
 
-The flow now routes the signals so (``ROUTE_CRITICAL_NETS``, ``ROUTE_RESISTANCE_AWARE`` in
-``flow/flow.mk``). The release run had already passed that stage and kept its routes.
+A trial run (``build/flow_crit``, seven threads) took the release run's repaired database through
+this route, the detailed route and the antenna stage. Its antenna stage kept the clock's double-width
+rule on for the detailed routes, where the release run had it off. The detailed route converged in 29
+rounds (60,932 violations after round 0, none after round 28), and the three antenna rounds inserted
+3,144, 536 and 95 diodes, each route ending without violations. Routed and extracted, setup improved
+and the clock did not (``build/flow_crit/route.log``)::
+
+    release run   setup -2.523 ns (107 endpoints)  hold ss -0.190 ns   clk ss 5.445 / 1.167 ns
+    trial run     setup -1.393 ns  (28 endpoints)  hold ss -1.784 ns (599)  clk ss 6.505 / 3.021 ns
+                                                                            clk ff 2.499 / 1.159 ns
+
+Which of the two differences detoured the clock was not traced, so the options stay off by default
+(``ROUTE_CRITICAL_NETS``, ``ROUTE_RESISTANCE_AWARE`` in ``flow/flow.mk``), and the antenna stage keeps
+the rule off as in the release run. The trial's repair after routing changed 7,490 cells for the hold
+misses and was stopped to free the machine for the release run.
 
 Where the clock skew went
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,3 +184,21 @@ round. The extraction rewrites the database's wires, so no stage now writes a da
 in the same session: the repair reads the SPEF files that the routing stage extracted after writing
 ``route.odb``. The repair also counts a cell whose pins were swapped as changed, so that the wires of
 its nets are routed again (21 pin swaps in the release run).
+
+Repair after routing, and the clock nets' connectivity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed database the repair stage took setup from -2.523 to -1.573 ns (45 endpoints left) and
+inserted 338 hold buffers. ``repair_timing`` could not buffer the detoured nets (``RSZ-0075
+makeBufferedNet failed for driver wire3114/X``). It changed 1,715 cells, 21 of them by a pin swap, and
+sent 3,367 nets to be routed again. Its detailed route then stopped twice in its third round with
+``[ERROR DRT-0206] checkConnectivity error.``, each time after ``checkConnectivity break`` on nine or
+ten upper clock nets, such as ``clknet_0_g_channel_gate[0].u_fe_gate.u_cell_region5_gclk``: first with
+the double-width rule off (commit ``0e5d791``), then with it on (``eff927b``). In the release run's
+routed database those nets carry wires of both widths, because its antenna stage had routed with the
+rule off. The repair now routes all 433 upper clock nets again whole, from their five-round guides;
+152 of them had already lost their wires to changed cells, and 281 are added.
+
+A fault of the flow's own was found on the way: a run at commit ``7ffdb01`` put the rule back on only
+399 of the 433 nets, since the antenna diodes on 34 of them counted as loads that are not tree cells.
+The diodes no longer count (``flow/clock_rule.tcl``), and that run was stopped before its route.
