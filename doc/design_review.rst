@@ -23,9 +23,10 @@ covers the fault, or says that none does yet.
      - Nine registers with one transport register. The count is pin to pin.
      - ``+test=workload`` prints ``FIGURE trigger_latency`` (9), held to 9 by the sign-off goal. The
        placed timing report names both cross-die hops (``runs/place.rst``, over 10 ns of slack each).
-       After routing the hops were not reported by name; the routed design misses setup on six
-       endpoints, the worst from the memory arbiter into the register port's read data
-       (``runs/signoff.rst``).
+       On the routed and extracted release database (``runs/release.rst``, ``reports/final_timing.rpt``)
+       the front-end-to-transport hops have +9.36 to +10.93 ns at ss and the transport-to-output hops
+       +7.74 to +9.40 ns; the worst SRAM half-cycle read, ``g_memory[1].u_hist_ram`` into
+       ``p0_rdata[30]_reg``, has +4.04 ns.
    * - R2
      - With ``evt_ready`` registered at the pin in front of flopped outputs, each record is presented
        again after it is taken, or one is lost when ready drops.

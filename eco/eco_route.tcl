@@ -23,11 +23,25 @@ if {![llength $changed_nets]} {
 }
 puts "eco_route: [llength $changed_nets] changed nets to route"
 
+# Route the clock's upper nets again whole, from their guides
+# In the base they carry wires of both widths, since the base's antenna stage routed with the
+# double-width rule off. Partly ripped up by the detailed router, ten of them lost their connectivity in
+# its third round (DRT-0206) in the base's repair after routing and in this stage; routed whole, they
+# passed that round in the repair. The clock tree's cells stay as they are.
+set block [ord::get_db_block]
+set clock_nets [clock_rule_nets $block]
+foreach net $clock_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_route: [llength $clock_nets] upper clock nets to route again whole"
+
 # Route in detail, twenty rounds at most, as the base's repair after routing
 # The router works over the whole block, so the count that it ends with covers the base's wires too.
 # The clock's double-width rule is on for the detailed routes and off for the antenna repair's
 # incremental global routes (flow/clock_rule.tcl).
-set block [ord::get_db_block]
 clock_rule_on $block
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 puts "eco_route: detailed route ended with [detailed_route_num_drvs] violations"
