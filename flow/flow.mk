@@ -15,6 +15,8 @@ PLACE_ROUTABILITY_DRIVEN ?= 0
 # with 3.0 ns of clock skew (runs/closure.rst), so they are off until that is traced.
 ROUTE_CRITICAL_NETS ?= 0
 ROUTE_RESISTANCE_AWARE ?= 0
+# ROUTE_REPAIR_TIMING = 1 repairs timing on the routed database (flow/route_repair.tcl)
+ROUTE_REPAIR_TIMING ?= 0
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design; set 1 to use it.
 PLACE_TIMING_DRIVEN ?= 0
@@ -27,7 +29,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

@@ -38,17 +38,25 @@ foreach inst [$block getInsts] {
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # The changed nets are timed on their global routes until they are routed again.
+# ROUTE_REPAIR_TIMING = 0 (the default) leaves the repair out. In the release run the repair changed
+# 1,715 cells and sent 3,367 nets to be routed again, and the detailed route that followed stood at
+# 5,084 violations after eight rounds (runs/closure.rst). The stage then only routes the upper clock
+# nets again whole and repairs antennas.
 clock_rule_off $block
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+if {[info exists ::env(ROUTE_REPAIR_TIMING)] && $::env(ROUTE_REPAIR_TIMING)} {
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.02 -verbose
 
-# Repair hold on the scan paths too, with the enable left free
-# Functional mode holds scan_en low, which hides the shift paths from each flop's neighbour.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.02 -verbose
-set_case_analysis 0 [get_ports scan_en]
+  # Repair hold on the scan paths too, with the enable left free
+  # Functional mode holds scan_en low, which hides the shift paths from each flop's neighbour.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.02 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  puts "route_repair: timing repair left out (ROUTE_REPAIR_TIMING = 0)"
+}
 
 # Legalize the new and resized cells around the others, which stay where they are
 set locked {}
