@@ -8,10 +8,10 @@ the box is a notch for the chip's pulser DAC and bias monitor. Two versions exis
 netlist with the event stream moved to the north edge and tighter budgets on the stream and the ADC bus.
 Both carry the module name ``eulytite_dpp``, so you place one or the other.
 
-The block is not signed off. The base views described here come from the routed database of the first
-sign-off run (``build/flow4``), whose detailed route still has violations (run record "First whole
-sign-off run"). Every figure below names the run that made it, and figures that rest on the SRAMs'
-typical-only Liberty view are estimates.
+The block is not signed off. The views described here come from the routed databases of release 1.0
+(run record "Release 1.0 run"): the base's detailed route is clean, with no open, and its LVS is clean,
+but it misses setup, hold and the clock limits after routing. Every figure below names the run that
+made it, and figures that rest on the SRAMs' typical-only Liberty view are estimates.
 
 Views
 -----
@@ -128,8 +128,8 @@ drops of the levels add, your grid's drop up to those pins must fit in the chip'
 ============================================== ============ ========= =========
 Run                                            Power (mW)   VPWR      VGND
 ============================================== ============ ========= =========
-Sign-off run, testbench workload               145          0.69%     0.71%
-``make handoff``, vectorless (10% input        263          1.27%     1.30%
+Sign-off run, testbench workload               152          0.73% (worst rail)
+``make handoff``, vectorless (10% input        269          1.26%     1.28%
 activity), SRAMs at their view plus 6 mW
 ============================================== ============ ========= =========
 
@@ -142,22 +142,21 @@ Clocks and port budgets
 ``clk`` (75 MHz) and ``cfg_clk`` (20 MHz, asynchronous to ``clk``) enter on the south edge. The block's
 constraints assume a ``sky130_fd_sc_hd__clkbuf_4`` driving each clock pin, a ``sky130_fd_sc_hd__buf_2``
 driving every other input and 20 fF on every output. The specification limits the ``clk`` tree to 3.5 ns
-of insertion delay and 0.6 ns of skew. Both limits are missed on the routed base. The figures are the late
-arrival of each sink's active edge, with the 5% OCV derate, from ``make handoff`` on the sign-off run's
-database:
+of insertion delay and 0.6 ns of skew. Both limits are missed at ss on the routed base. The figures are
+the late arrival of each sink's active edge, with the 5% OCV derate, from ``make handoff`` on the release
+database (run record "Release 1.0 run"):
 
-========= ============= ========== ========== ========== ==========
-Clock     Corner        Earliest   Mean       Latest     Skew
-========= ============= ========== ========== ========== ==========
-``clk``   ss_100C_1v60  3.311 ns   4.104 ns   5.017 ns   1.706 ns
-``clk``   ff_n40C_1v95  1.180 ns   1.528 ns   2.001 ns   0.821 ns
-cfg_clk   ss_100C_1v60  0.955 ns   0.967 ns   0.982 ns   0.027 ns
-cfg_clk   ff_n40C_1v95  0.369 ns   0.374 ns   0.379 ns   0.010 ns
-========= ============= ========== ========== ========== ==========
+========= ============= ========== ========== ==========
+Clock     Corner        Mean       Latest     Skew
+========= ============= ========== ========== ==========
+``clk``   ss_100C_1v60  5.020 ns   5.526 ns   1.411 ns
+``clk``   ff_n40C_1v95  1.888 ns   2.081 ns   0.573 ns
+cfg_clk   ss_100C_1v60  1.006 ns   1.017 ns   0.018 ns
+cfg_clk   ff_n40C_1v95  0.384 ns   0.388 ns   0.008 ns
+========= ============= ========== ========== ==========
 
-The latest ``clk`` sinks are SRAM clock pins, which spread from 3.65 to 5.02 ns at ss. The Liberty models
-give the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins, without the
-derate (``clk`` 2.56 to 4.87 ns at ss and 0.95 to 1.83 ns at ff).
+The late change's tree has the same cells, with its upper nets routed again: ``clk`` 4.992 ns mean,
+5.490 ns latest and 1.369 ns of skew at ss.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. In
 the written SDC each ``set_input_delay`` and ``set_output_delay`` names a reference register whose clock
@@ -176,9 +175,9 @@ Ports                             Direction Base       Late change
 ``evt_data``, ``evt_valid``       output    4.7 ns     6.7 ns
 ================================= ========= ========== ===============
 
-Every input has a minimum delay of 0 ns from the same reference. In the hand-off run two inputs miss
-hold against it. The ADC bus misses by 35 ps at ff_n40C_1v95 on the input registers of channels 1 to 3,
-and the scan inputs by 0.265 ns at ss_100C_1v60 and 0.138 ns at ff_n40C_1v95. Until the block is
+Every input has a minimum delay of 0 ns from the same reference. In the hand-off run the base misses
+hold by up to 0.480 ns at ss_100C_1v60 (77 endpoints) and 0.265 ns at ff_n40C_1v95 (311 endpoints), the
+ADC bus among them (``runs/eco.rst``: -0.480 ns at ss on 52 of its 60 inputs' paths). Until the block is
 repaired, hold those inputs that much longer past the mean arrival.
 
 Resets

@@ -24,6 +24,22 @@ Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Ov
                                       route                                         15 rounds
                                       (stopped)
 ``signoff`` (``flow4``)     1         final      -1.019   -4.19      -0.263   196   33,777       3,726,777
+``closure`` a (probe)       1         global     -2.19    \-         \-       0     \-           \-
+                                      route
+                                      (placed)
+``release`` (global)        1         global     +0.012   0.00       +0.008   0     \-           \-
+                                      route                          (ff)
+``release`` (routed)        1         antenna    -2.523   -92.06     -0.190   0     0            \-
+``grt_crit`` (probe)        1         global     +0.055   0.00       \-       0     \-           \-
+                                      route
+                                      (50 rounds)
+``flow_crit`` (trial)       1         antenna    -1.393   -12.41     -1.784   0     0            \-
+``release`` (repair)        1         repair     \-       \-         \-       \-    5,084 after  \-
+                                      after                                         8 rounds
+                                      routing
+                                      (stopped)
+``release`` (``flow_b``)    1         final      -2.550   -77.26     -0.313   0     0, DRC and   3,787,636
+                                                                     (tt)           LVS clean
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -44,5 +60,11 @@ Records:
 - ``whatif.rst``: the late change's budgets and pin move, timed on the routed base.
 - ``rtl_freeze.rst``: the RTL freeze.
 - ``signoff.csv``: the main figures of the sign-off run, written by ``signoff run --record``.
-- ``final.png``: the final layout of the sign-off run, drawn by ``scripts/layout_picture.py`` from
-  ``build/flow4/final.def``.
+- ``closure.rst``: the closure pass: keep-outs and placement density, clock routes, routing and
+  antennas of the release run, where its setup and clock skew went, and the faults met in the repair
+  after routing.
+- ``release.rst``: the release 1.0 run, its parts and commits, and its results for both levels.
+- ``eco.rst``: the late change on the release's base, with cell count, moved pins and interface timing.
+- ``handoff.rst``: the hand-off views of both levels.
+- ``final.png``: the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
+  ``build/flow_b/final.def`` (``runs/release.rst``).

@@ -199,6 +199,20 @@ routed database those nets carry wires of both widths, because its antenna stage
 rule off. The repair now routes all 433 upper clock nets again whole, from their five-round guides;
 152 of them had already lost their wires to changed cells, and 281 are added.
 
+With all 433 nets routed again whole, the detailed route passed the round where it had stopped, but
+it did not converge: 31,408, 11,290, 9,345, 6,963, 6,231, 5,811, 5,662 and 5,084 violations after
+rounds 0 to 7, the last rounds 10 to 18 minutes each at eight threads. It was stopped, and the timing
+repair is now left out of the stage by default (``ROUTE_REPAIR_TIMING``).
+
+The sign-off run on the routed database without that stage (part 7 of ``runs/release.rst``, before its
+stop) showed the cause of the connectivity errors: 11 upper clock nets there have no or partial
+parasitics, among them ``clknet_0_u_event_out.g_row[10].row_clk`` and
+``clknet_0_g_channel_gate[0].u_fe_gate.u_cell_region5_gclk``, the nets that the detailed router had
+found broken. Their routes were already open in ``route.odb``; whether the detailed routing stage or the
+antenna stage opened them was not traced, since neither router's count of violations counts an open.
+The repair stage now routes all upper clock nets again whole, and with the timing repair left out its
+detailed route has only those nets to route.
+
 A fault of the flow's own was found on the way: a run at commit ``7ffdb01`` put the rule back on only
 399 of the 433 nets, since the antenna diodes on 34 of them counted as loads that are not tree cells.
 The diodes no longer count (``flow/clock_rule.tcl``), and that run was stopped before its route.

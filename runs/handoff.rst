@@ -1,72 +1,47 @@
-Hand-off views of the routed base
-=================================
+Hand-off views of both levels
+=============================
 
-``make handoff FLOW_BUILD=build/flow4`` built the base's hand-off views from the routed database of the
-first sign-off run, ``build/flow4/final.odb``, whose detailed route is not clean. It ran at commit
-``05866b0`` with ``flow/handoff.mk`` read through ``MAKEFILES``, because the Makefile did not include it
-yet. The run took 7 min 9 s at four threads, on a machine that was running three other OpenROAD jobs.
-The views went to ``build/handoff/eulytite_dpp/``, and the integration guide (Views) says what each holds.
-
-The late change's views were not built. Its database, ``build/eco/final.odb``, did not exist yet, so the
-run ended with ``handoff: no database build/eco/final.odb``, the check listed all 19 of that level's views
-as missing, and make exited with an error.
+``make handoff FLOW_BUILD=build/flow_b`` built the hand-off views of the release's base
+(``build/flow_b/final.odb``) and late change (``build/eco/final.odb``) in 911 s at four threads, at
+commit ``0cd4f9e``, beside other runs (``runs/release.rst``). The views went to
+``build/handoff/eulytite_dpp/`` and ``build/handoff/eulytite_dpp_eco/``, and the integration guide
+(Views) says what each holds. ``scripts/check_handoff.py`` found every view present for both levels.
 
 Tool lines
 ----------
 
-From the run's log::
+From the run's log, base first::
 
-    handoff: wrote eulytite_dpp_ss_100C_1v60.spef with rules.openrcx.sky130A.max.calibre
-    handoff: wrote eulytite_dpp_ff_n40C_1v95.spef with rules.openrcx.sky130A.min.calibre
-    handoff: wrote eulytite_dpp.lef, the notch cut from 8 layers
     handoff: wrote eulytite_dpp.pins with 227 signal pins and 12 supply shapes
-    handoff: func ss_100C_1v60 setup worst slack -1.015 ns, TNS -4.176 ns, 6 failing endpoints
-    handoff: func ss_100C_1v60 hold  worst slack -0.265 ns, TNS -0.765 ns, 3 failing endpoints
-    clock_report: FAIL clk     default sinks 10069  insertion 5.017 ns (limit 3.5)  skew 1.706 ns (limit 0.6)  mean 4.104 ns
-    handoff: func ff_n40C_1v95 setup worst slack 2.121 ns, TNS 0.000 ns, 0 failing endpoints
-    handoff: func ff_n40C_1v95 hold  worst slack -0.145 ns, TNS -0.861 ns, 21 failing endpoints
-    handoff: 263.1 mW at tt_025C_1v80, the SRAMs 100.3 mW of it
-    handoff: VPWR worst drop 22.94 mV (1.274%) at g_memory[0].u_hist_ram.u_macro/vccd1
-    handoff: VGND worst drop 23.38 mV (1.299%) at g_memory[0].u_hist_ram.u_macro/vssd1
+    handoff: func ss_100C_1v60 setup worst slack -2.534 ns, TNS -76.092 ns, 104 failing endpoints
+    handoff: func ss_100C_1v60 hold  worst slack -0.480 ns, TNS -16.553 ns, 77 failing endpoints
+    clock_report: FAIL clk     default sinks 10069  insertion 5.526 ns (limit 3.5)  skew 1.411 ns (limit 0.6)  mean 5.020 ns
+    handoff: func ff_n40C_1v95 hold  worst slack -0.265 ns, TNS -26.003 ns, 311 failing endpoints
+    clock_report: pass clk     default sinks 10069  insertion 2.081 ns (limit 3.5)  skew 0.573 ns (limit 0.6)  mean 1.888 ns
+    handoff: 269.4 mW at tt_025C_1v80, the SRAMs 100.3 mW of it
+    handoff: VPWR worst drop 22.59 mV (1.255%) at g_memory[0].u_hist_ram.u_macro/vccd1
+    handoff: VGND worst drop 23.01 mV (1.278%) at g_memory[0].u_hist_ram.u_macro/vssd1
+    handoff: every view present
+
+    handoff: 5 pins on the east edge
+    handoff: 66 pins on the north edge
+    handoff: func ss_100C_1v60 setup worst slack -2.531 ns, TNS -161.135 ns, 185 failing endpoints
+    handoff: func ss_100C_1v60 hold  worst slack -0.478 ns, TNS -15.771 ns, 74 failing endpoints
+    clock_report: FAIL clk     default sinks 10069  insertion 5.490 ns (limit 3.5)  skew 1.369 ns (limit 0.6)  mean 4.992 ns
+    handoff: func ff_n40C_1v95 hold  worst slack -0.265 ns, TNS -23.608 ns, 286 failing endpoints
+    handoff: 270.2 mW at tt_025C_1v80, the SRAMs 100.3 mW of it
     handoff: every view present
 
 Against the sign-off run
 ------------------------
 
 The hand-off extracts the parasitics again with the kit's maximum RC rules at ss_100C_1v60 and minimum
-RC at ff_n40C_1v95, and times each mode and corner in a session of its own. Its slack agrees with the
-sign-off run's on the same database to within 36 ps. All figures are estimates, since they rest on the
-SRAMs' typical-only view.
-
-========================================== ================== ==================
-Figure                                     Sign-off run       Hand-off run
-========================================== ================== ==================
-Setup WNS, func, ss_100C_1v60              -1.019 ns          -1.015 ns
-Setup WNS, func, ff_n40C_1v95              +2.157 ns          +2.121 ns
-Hold WNS, func, ss_100C_1v60               -0.263 ns          -0.265 ns
-Hold WNS, func, ff_n40C_1v95               -0.145 ns          -0.145 ns
-Failing hold endpoints, ss / ff            3 / 12             3 / 21
-``clk`` insertion / skew at ss             4.657 / 1.296 ns   5.017 / 1.706 ns
-IR drop VPWR / VGND                        0.69 / 0.71%       1.27 / 1.30%
-Power counted for the IR drop              145 mW             263 mW
-========================================== ================== ==================
-
-The clock figures differ because ``scripts/clock_report.tcl`` ran in the sign-off run on the flow's
-own extraction with the platform's nominal rules, and here on the maximum RC. The hold count here takes
-each endpoint below zero slack once, and the difference from the sign-off's count was not traced. The
-IR drop differs in power alone. The hand-off takes vectorless activity (every data input toggling in a
-tenth of its clock's cycles) where the sign-off ran the testbench's workload, and both count each SRAM
-at its view's power plus 6 mW. Scaled by 145 over 263 mW, the hand-off's 1.27% gives 0.70%, against the
-sign-off's 0.69%. Both feed each rail at its met5 pins alone. Fed at its met4 pins too, as OpenROAD's
-solver does by default, the same database gave 0.52% on VPWR at 203 mW, before the SRAMs' 6 mW were
-added.
-
-The functional report at ff_n40C_1v95 shows the ADC bus missing hold by up to 35 ps on the input
-registers of channels 1 to 3 (``g_channel[3].u_front_end.sample_in[11]_reg`` the worst), with the
-minimum input delay of 0 ns. The what-if of the late change saw 15 ps misses there and left them
-untraced. They are in the base itself. The scan inputs miss hold by 0.265 ns at ss and 0.138 ns at ff
-in both modes (``scan_in[5]`` to ``g_memory[2].u_wgt_ram.p0_rdata[8]_reg`` the worst), which is the
-base's worst hold miss at ss.
+RC at ff_n40C_1v95, and times each mode and corner in a session of its own. Its setup agrees with the
+flow's final report on the same database (-2.534 ns) and with the sign-off's (-2.550 ns) to 16 ps. Its
+hold at ss reads -0.480 ns where the sign-off reads -0.264 ns; the difference was not traced. The IR
+drop (1.26% and 1.28%) rests on vectorless activity at 269 mW, against the sign-off's 0.73% at 152 mW
+from the testbench's workload; both feed each rail at its met5 pins alone. All figures are estimates,
+since they rest on the SRAMs' typical-only view.
 
 Choices in the generators
 -------------------------
@@ -107,6 +82,6 @@ Not run
 -------
 
 No LVS of the netlist with supplies against the GDS, no comparison of the Liberty models with flat
-timing, and no router read of the abstract at a chip level were run. The views carry the base's open
-misses (``signoff/pending``): router violations, DRC, LVS shorts, the clock tree's insertion delay and
-skew, and the setup and hold misses above.
+timing, and no router read of the abstract at a chip level were run. The views carry the open misses
+of ``signoff/pending``: the clock tree's insertion delay and skew, setup and hold, slew and capacitance,
+and the late change's ``evt_ready`` budget.
