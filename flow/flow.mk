@@ -10,11 +10,14 @@ PLACE_PAD ?= 1
 PLACE_ROUTABILITY_DRIVEN ?= 0
 # ROUTE_CRITICAL_NETS = 10 and ROUTE_RESISTANCE_AWARE = 1 give the signals' fifty-round global route
 # a preference for the tenth of the nets with the worst slack and a resistance-aware layer assignment.
-# On global routes they took the setup that the rounds' detours cost from -1.596 to +0.055 ns, but the
-# trial run through detailed routing, which also kept the clock rule on in the antenna stage, ended
-# with 3.0 ns of clock skew (runs/closure.rst), so they are off until that is traced.
-ROUTE_CRITICAL_NETS ?= 0
-ROUTE_RESISTANCE_AWARE ?= 0
+# On global routes they took the setup that the rounds' detours cost from -1.596 to +0.055 ns; through
+# detailed routing and the antenna stage, from -2.523 ns on 107 endpoints to -1.034 ns on 18
+# (runs/closure.rst). Set 0 to route without them.
+ROUTE_CRITICAL_NETS ?= 10
+ROUTE_RESISTANCE_AWARE ?= 1
+# Slew and capacitance margins of the repair after the clock trees, in percent (flow/repair.tcl)
+REPAIR_SLEW_MARGIN ?= 20
+REPAIR_CAP_MARGIN ?= 20
 # ROUTE_REPAIR_TIMING = 1 repairs timing on the routed database (flow/route_repair.tcl)
 ROUTE_REPAIR_TIMING ?= 0
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
@@ -29,7 +32,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

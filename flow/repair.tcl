@@ -10,6 +10,15 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# Repair slew and capacitance on placement estimates, with a margin for the routes' detours
+# The tree stage clones clock gates by region, so one driver's enable net then runs to clones up to
+# 2.2 mm apart; routed, such nets had slews up to 6.5 ns and loads up to 1,058 fF at the slow corner.
+# The routed release database also had 4,711 pins over the 0.5 ns slew limit, most by less than
+# 0.25 ns, where the fifty-round routes and the antenna diodes had added load to nets that the
+# placement stage had repaired with a 10% margin.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+
 # Time on global routes, as the tree was balanced
 # Five congestion rounds, as in the tree and routing stages.
 set_route_adjustments

@@ -70,10 +70,29 @@ if {$stage eq "global"} {
   source $::env(FLOW_SCRIPTS)/timing_report.tcl
   report_corners $report_stage
 
-  # Put diodes on the global routes, ahead of detailed routing
+  # Signal options of the fifty-round routes
+  # ROUTE_CRITICAL_NETS gives that percentage of the nets with the worst slack preference in the
+  # congestion rounds, and ROUTE_RESISTANCE_AWARE = 1 lets the layer assignment weigh resistance.
+  set signal_options {}
+  if {[info exists ::env(ROUTE_CRITICAL_NETS)] && $::env(ROUTE_CRITICAL_NETS) > 0} {
+    lappend signal_options -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS)
+  }
+  if {[info exists ::env(ROUTE_RESISTANCE_AWARE)] && $::env(ROUTE_RESISTANCE_AWARE)} {
+    lappend signal_options -resistance_aware
+  }
+  puts "route: fifty-round route options: $signal_options"
+
+  # Put diodes on the fifty-round global routes, ahead of detailed routing
+  # The detailed router follows the signals' fifty-round routes, which detour further than five-round
+  # ones. With the diodes put on five-round routes, the antenna stage after detailed routing of the
+  # release run inserted 3,775 more, and its incremental routes moved the upper clock nets that it
+  # rerouted onto met1 and met2 (clk_hub_east_net: 3.8 mm on met1 and 2.7 mm on met2, 1.3 mm on met3
+  # and met4), which took the clk skew at ss from 0.52 ns on global routes to 1.17 ns routed.
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
   # On five-round routes the repair's incremental route stopped with GRT-0232 without
   # -allow_congestion. Two rounds insert most of the diodes; the routed repair takes the rest.
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_antenna.rpt \
+    -allow_congestion -verbose {*}$signal_options
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
   check_placement -verbose
 
@@ -98,16 +117,6 @@ if {$stage eq "global"} {
   # The route can end with one or two overflowing edges in the gcells that straddle an SRAM's pin
   # edge, where the pins' own vias have no capacity to count. The log's totals say how many; the
   # congestion report is written before the last rounds and overstates them.
-  # ROUTE_CRITICAL_NETS gives that percentage of the nets with the worst slack preference in the
-  # congestion rounds, and ROUTE_RESISTANCE_AWARE = 1 lets the layer assignment weigh resistance.
-  set signal_options {}
-  if {[info exists ::env(ROUTE_CRITICAL_NETS)] && $::env(ROUTE_CRITICAL_NETS) > 0} {
-    lappend signal_options -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS)
-  }
-  if {[info exists ::env(ROUTE_RESISTANCE_AWARE)] && $::env(ROUTE_RESISTANCE_AWARE)} {
-    lappend signal_options -resistance_aware
-  }
-  puts "route: fifty-round route options: $signal_options"
   global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_signals.rpt \
     -allow_congestion -verbose {*}$signal_options
 
@@ -148,12 +157,15 @@ if {$stage eq "global"} {
   # Repair the antennas left on the routed wires, keeping the route
   # The clock's double-width rule is taken off for the whole stage (flow/clock_rule.tcl). The routed
   # clock wires keep their width, and a net that a round reroutes gets the default rule; the repair
-  # stage after this one routes the upper clock nets again whole, with the rule on. A trial run with
-  # the rule on for the detailed routes here and the critical-net global route (runs/closure.rst)
-  # ended with 3.0 ns of routed clock skew at ss; which of the two caused it was not traced. The router asks for one iteration a call on detailed routes, so each round is one
-  # call and one detailed route. Each round's result is checked against its input, since an
-  # unconverged route once started over and ended with 33,777 violations.
+  # stage after this one routes the upper clock nets again whole, with the rule on. The incremental
+  # routes of the repair would move the upper clock nets that they reroute onto met1 and met2, so
+  # their guides are put back after each round (flow/clock_rule.tcl). In the release run's antenna
+  # stage, which did not, clk_hub_east_net went from 0.2 mm of met1 and met2 to 5.1 mm. The router asks for
+  # one iteration a call on detailed routes, so each round is one call and one detailed route. Each
+  # round's result is checked against its input, since an unconverged route once started over and
+  # ended with 33,777 violations.
   clock_rule_off $block
+  clock_guides_save $block $flow_dir/clock_guides.tcl
   set handle [open $report_dir/route_drt_violations.txt]
   set violations [string trim [read $handle]]
   close $handle
@@ -165,6 +177,7 @@ if {$stage eq "global"} {
     if {!$diodes} {
       break
     }
+    clock_guides_restore $block $flow_dir/clock_guides.tcl
     detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
     set after [detailed_route_num_drvs]
     puts "route: antenna round $round, $diodes diodes, detailed route ended with $after violations"

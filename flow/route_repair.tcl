@@ -143,6 +143,8 @@ foreach net [$block getNets] {
   incr unmarked
 }
 puts "route_repair: congestion marks taken off the guides of $unmarked nets"
+# Route the upper clock nets from the guides that the detailed route followed (flow/clock_rule.tcl)
+clock_guides_restore $block $flow_dir/clock_guides.tcl
 clock_rule_on $block
 detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
@@ -156,6 +158,7 @@ for {set round 1} {$round <= 3} {incr round} {
     clock_rule_on $block
     break
   }
+  clock_guides_restore $block $flow_dir/clock_guides.tcl
   clock_rule_on $block
   detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
   set violations [detailed_route_num_drvs]
