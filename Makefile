@@ -5,14 +5,18 @@ export TMPDIR := /tmp
 CONFIG := signoff/eulytite_dpp.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test model-test cases bench-check signoff project-checks clean
+.PHONY: test model-test script-test cases bench-check signoff project-checks clean
 
 # Run the checks that every landing must pass
-test: model-test bench-check fourstate ci-flow
+test: model-test script-test bench-check fourstate ci-flow
 
 # Self-test of the reference model
 model-test:
 	python3 model/test_model.py
+
+# Self-tests of the flow's own checks
+script-test:
+	python3 tests/spef_opens/test_spef_opens.py
 
 # Regenerate the testbench cases from the reference model
 cases:

@@ -38,7 +38,9 @@ foreach net $clock_nets {
 }
 puts "eco_route: [llength $clock_nets] upper clock nets to route again whole"
 # Keep their guides through the antenna repair's incremental routes (flow/clock_rule.tcl)
-clock_guides_save $block $flow_dir/clock_guides.tcl
+if {[keep_clock_guides]} {
+  clock_guides_save $block $flow_dir/clock_guides.tcl
+}
 
 # Route in detail, twenty rounds at most, as the base's repair after routing
 # The router works over the whole block, so the count that it ends with covers the base's wires too.
@@ -91,7 +93,9 @@ for {set round 1} {$round <= 3 && [llength $violating]} {incr round} {
   if {!$diodes} {
     break
   }
-  clock_guides_restore $block $flow_dir/clock_guides.tcl
+  if {[keep_clock_guides]} {
+    clock_guides_restore $block $flow_dir/clock_guides.tcl
+  }
   detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
   puts "eco_route: detailed route after antenna round $round ended with [detailed_route_num_drvs] violations"
   set violating [antenna_nets $report_dir/eco_route_antennas.rpt]

@@ -40,8 +40,11 @@ $(FLOW_BUILD)/route.odb: flow/route.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(F
 
 # Repair on the routed database, with extracted parasitics
 flow-route-repair: $(FLOW_BUILD)/route_repair.odb
-$(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route.odb
+# The nets that the routing stage's extraction found open are routed again, and none may stay open
+$(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl flow/clock_rule.tcl scripts/spef_opens.py $(BACKEND_SETUP) $(FLOW_BUILD)/route.odb
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_slow.spef --out $(FLOW_BUILD)/reports/route_opens.txt | tail -1
 	$(OPENROAD) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_repair_slow.spef --fail || { rm -f $@; exit 1; }
 
 # Fill, final database, DEF and netlist
 flow-final: $(FLOW_BUILD)/final.odb

@@ -70,6 +70,11 @@ proc clock_rule_off {block} {
 # 0.52 to 1.17 ns. With the rule on, one incremental route took over 20 minutes; with the nets marked
 # special, the router crashed. So the guides that the detailed route followed are saved once, and put
 # back after every antenna repair, each stretched to reach the diodes added since.
+# ROUTE_KEEP_CLOCK_GUIDES = 1 keeps the guides; 0, as in the release run, lets the repair reroute them
+proc keep_clock_guides {} {
+  return [expr {[info exists ::env(ROUTE_KEEP_CLOCK_GUIDES)] && $::env(ROUTE_KEEP_CLOCK_GUIDES)}]
+}
+
 proc clock_guides_save {block file} {
   set handle [open $file w]
   puts $handle "# Guides of the upper clock nets: name, then layer, via layer and box of each guide"

@@ -349,6 +349,71 @@ foreach iterm $sram_pins {
     [$nearest getName] [expr {$nearest_distance / $dbu}]]
 }
 
+# Move each tree cell that stands on an SRAM to the centre of its loads
+# The tree builder puts its buffers at its topology's points, and some fall on an SRAM; legalization
+# then moves such a buffer to the SRAM's nearest edge, which can be the far side from its loads. A
+# leaf buffer of channel 2's energy-engine gate stood at y = 1,235 um above a history RAM, with its six
+# registers below it at y = 746 to 763 um; the detailed router then could not take that net around
+# the RAM, and a run ended with the net shorted to the RAM on met2 (runs/closure.rst). CTS_MOVE_OFF_MACROS = 0 leaves the
+# cells where the tree builder put them, as in the release run.
+if {[info exists ::env(CTS_MOVE_OFF_MACROS)] && $::env(CTS_MOVE_OFF_MACROS)} {
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  proc on_macro {x y} {
+    foreach box $::macro_boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *clkbuf* $master]} {
+      set output [[$inst findITerm X] getNet]
+    } elseif {[string match *clkinv* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![on_macro [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$count} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    if {[on_macro $x $y]} {
+      continue
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "cts: $moved tree cells on SRAMs moved to the centre of their loads"
+}
+
 # Legalize the tree's buffers
 detailed_placement
 

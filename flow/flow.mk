@@ -8,18 +8,27 @@ CHANNEL_MOUTH ?= 60
 PLACE_DENSITY ?= 0.40
 PLACE_PAD ?= 1
 PLACE_ROUTABILITY_DRIVEN ?= 0
+# Settings tried after the release run (runs/closure.rst); each default is the release run's
+# CTS_MOVE_OFF_MACROS = 1 moves tree cells that stand on an SRAM to the centre of their loads.
+CTS_MOVE_OFF_MACROS ?= 0
+# REPAIR_DESIGN = 1 repairs slew and capacitance after the clock trees, with these margins in percent.
+REPAIR_DESIGN ?= 0
+REPAIR_SLEW_MARGIN ?= 20
+REPAIR_CAP_MARGIN ?= 20
 # ROUTE_CRITICAL_NETS = 10 and ROUTE_RESISTANCE_AWARE = 1 give the signals' fifty-round global route
 # a preference for the tenth of the nets with the worst slack and a resistance-aware layer assignment.
 # On global routes they took the setup that the rounds' detours cost from -1.596 to +0.055 ns; through
-# detailed routing and the antenna stage, from -2.523 ns on 107 endpoints to -1.034 ns on 18
-# (runs/closure.rst). Set 0 to route without them.
-ROUTE_CRITICAL_NETS ?= 10
-ROUTE_RESISTANCE_AWARE ?= 1
-# Slew and capacitance margins of the repair after the clock trees, in percent (flow/repair.tcl)
-REPAIR_SLEW_MARGIN ?= 20
-REPAIR_CAP_MARGIN ?= 20
+# detailed routing and the antenna stage, from -2.523 ns on 107 endpoints to -1.034 ns on 18.
+ROUTE_CRITICAL_NETS ?= 0
+ROUTE_RESISTANCE_AWARE ?= 0
+# ROUTE_ANTENNA_ROUTES = fifty puts the diodes of the global routing stage on fifty-round routes.
+ROUTE_ANTENNA_ROUTES ?= five
+# ROUTE_KEEP_CLOCK_GUIDES = 1 keeps the upper clock nets' guides through every antenna repair.
+ROUTE_KEEP_CLOCK_GUIDES ?= 0
 # ROUTE_REPAIR_TIMING = 1 repairs timing on the routed database (flow/route_repair.tcl)
 ROUTE_REPAIR_TIMING ?= 0
+# ROUTE_REPAIR_CLOCKS = all routes every upper clock net again in that stage, open only the open nets
+ROUTE_REPAIR_CLOCKS ?= all
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design; set 1 to use it.
 PLACE_TIMING_DRIVEN ?= 0
@@ -32,7 +41,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

@@ -16,8 +16,11 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # The routed release database also had 4,711 pins over the 0.5 ns slew limit, most by less than
 # 0.25 ns, where the fifty-round routes and the antenna diodes had added load to nets that the
 # placement stage had repaired with a 10% margin.
-estimate_parasitics -placement
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+# REPAIR_DESIGN = 1 runs it; 0, as in the release run, leaves it out.
+if {$::env(REPAIR_DESIGN)} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+}
 
 # Time on global routes, as the tree was balanced
 # Five congestion rounds, as in the tree and routing stages.

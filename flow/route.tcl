@@ -82,8 +82,9 @@ if {$stage eq "global"} {
   }
   puts "route: fifty-round route options: $signal_options"
 
-  # Put diodes on the fifty-round global routes, ahead of detailed routing
-  # The detailed router follows the signals' fifty-round routes, which detour further than five-round
+  # Put diodes on the global routes, ahead of detailed routing
+  # ROUTE_ANTENNA_ROUTES = fifty puts them on a fifty-round route of the signals; five, as in the
+  # release run, on the five-round routes above. The detailed router follows the signals' fifty-round routes, which detour further than five-round
   # ones. With the diodes put on five-round routes, the antenna stage after detailed routing of the
   # release run inserted 3,775 more, and its incremental routes moved the upper clock nets that it
   # rerouted onto met1 and met2 (clk_hub_east_net: 3.8 mm on met1 and 2.7 mm on met2, 1.3 mm on met3
@@ -91,8 +92,12 @@ if {$stage eq "global"} {
   # The margin covers the SRAM inputs, whose run-time LEFs carry a gate area that the kit's lack.
   # On five-round routes the repair's incremental route stopped with GRT-0232 without
   # -allow_congestion. Two rounds insert most of the diodes; the routed repair takes the rest.
-  global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_antenna.rpt \
-    -allow_congestion -verbose {*}$signal_options
+  if {$::env(ROUTE_ANTENNA_ROUTES) eq "fifty"} {
+    global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global_antenna.rpt \
+      -allow_congestion -verbose {*}$signal_options
+  } elseif {$::env(ROUTE_ANTENNA_ROUTES) ne "five"} {
+    error "route: ROUTE_ANTENNA_ROUTES is $::env(ROUTE_ANTENNA_ROUTES), not five or fifty"
+  }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
   check_placement -verbose
 
@@ -158,14 +163,16 @@ if {$stage eq "global"} {
   # The clock's double-width rule is taken off for the whole stage (flow/clock_rule.tcl). The routed
   # clock wires keep their width, and a net that a round reroutes gets the default rule; the repair
   # stage after this one routes the upper clock nets again whole, with the rule on. The incremental
-  # routes of the repair would move the upper clock nets that they reroute onto met1 and met2, so
-  # their guides are put back after each round (flow/clock_rule.tcl). In the release run's antenna
+  # routes of the repair move the upper clock nets that they reroute onto met1 and met2; with
+  # ROUTE_KEEP_CLOCK_GUIDES = 1 their guides are put back after each round (flow/clock_rule.tcl). In the release run's antenna
   # stage, which did not, clk_hub_east_net went from 0.2 mm of met1 and met2 to 5.1 mm. The router asks for
   # one iteration a call on detailed routes, so each round is one call and one detailed route. Each
   # round's result is checked against its input, since an unconverged route once started over and
   # ended with 33,777 violations.
   clock_rule_off $block
-  clock_guides_save $block $flow_dir/clock_guides.tcl
+  if {[keep_clock_guides]} {
+    clock_guides_save $block $flow_dir/clock_guides.tcl
+  }
   set handle [open $report_dir/route_drt_violations.txt]
   set violations [string trim [read $handle]]
   close $handle
@@ -177,7 +184,9 @@ if {$stage eq "global"} {
     if {!$diodes} {
       break
     }
-    clock_guides_restore $block $flow_dir/clock_guides.tcl
+    if {[keep_clock_guides]} {
+      clock_guides_restore $block $flow_dir/clock_guides.tcl
+    }
     detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 40 -verbose 1
     set after [detailed_route_num_drvs]
     puts "route: antenna round $round, $diodes diodes, detailed route ended with $after violations"

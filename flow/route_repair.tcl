@@ -89,19 +89,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Route the clock's upper nets again too, whole
-# In the routed database they carry wires of both widths, since the antenna stage once routed with the
+# Route the clock's upper nets again too, whole, and every net that the extraction found open
+# In the routed database they carry wires of both widths, since the antenna stage routes with the
 # double-width rule off. Partly ripped up by the detailed router below, ten of them lost their
 # connectivity in its third round (DRT-0206), with the rule off and with it on; routed whole from their
-# guides, as in the detailed routing stage, they converged.
+# guides, as in the detailed routing stage, they converged. The antenna stage's detailed routes also
+# leave some upper clock nets open without counting a violation (11 in the release run); the make
+# step lists the nets whose extracted resistor network is in pieces (scripts/spef_opens.py).
+# ROUTE_REPAIR_CLOCKS = all routes all upper clock nets again; open routes only the open nets, since
+# rerouted whole among the routed signals the upper clock nets took more met1 and met2 (runs/closure.rst).
+set handle [open $report_dir/route_opens.txt]
+set open_nets [split [string trim [read $handle]] "\n"]
+close $handle
+set reroute {}
+foreach name $open_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route_repair: no net $name from route_opens.txt"
+  }
+  lappend reroute $net
+}
+if {$::env(ROUTE_REPAIR_CLOCKS) eq "all"} {
+  lappend reroute {*}[clock_rule_nets $block]
+} elseif {$::env(ROUTE_REPAIR_CLOCKS) ne "open"} {
+  error "route_repair: ROUTE_REPAIR_CLOCKS is $::env(ROUTE_REPAIR_CLOCKS), not all or open"
+}
 set clock_rerouted 0
-foreach net [clock_rule_nets $block] {
+foreach net $reroute {
   if {![dict exists $changed_nets [$net getName]]} {
     dict set changed_nets [$net getName] $net
     incr clock_rerouted
   }
 }
-puts "route_repair: [llength [clock_rule_nets $block]] upper clock nets to route again whole, $clock_rerouted of them unchanged"
+puts "route_repair: [llength $open_nets] open nets, [llength $reroute] nets to route again whole (ROUTE_REPAIR_CLOCKS = $::env(ROUTE_REPAIR_CLOCKS)), $clock_rerouted of them unchanged"
 foreach net [dict values $changed_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -144,7 +164,11 @@ foreach net [$block getNets] {
 }
 puts "route_repair: congestion marks taken off the guides of $unmarked nets"
 # Route the upper clock nets from the guides that the detailed route followed (flow/clock_rule.tcl)
-clock_guides_restore $block $flow_dir/clock_guides.tcl
+if {[keep_clock_guides]} {
+  if {[keep_clock_guides]} {
+    clock_guides_restore $block $flow_dir/clock_guides.tcl
+  }
+}
 clock_rule_on $block
 detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
