@@ -349,13 +349,16 @@ foreach iterm $sram_pins {
     [$nearest getName] [expr {$nearest_distance / $dbu}]]
 }
 
-# Move each tree cell that stands on an SRAM to the centre of its loads
-# The tree builder puts its buffers at its topology's points, and some fall on an SRAM; legalization
-# then moves such a buffer to the SRAM's nearest edge, which can be the far side from its loads. A
+# Move each tree cell that stands on an SRAM, and each leaf buffer far from its registers, to the
+# centre of its loads
+# The tree builder puts its buffers at its topology's points, and some fall on or beside an SRAM. A
 # leaf buffer of channel 2's energy-engine gate stood at y = 1,235 um above a history RAM, with its six
 # registers below it at y = 746 to 763 um; the detailed router then could not take that net around
-# the RAM, and a run ended with the net shorted to the RAM on met2 (runs/closure.rst). CTS_MOVE_OFF_MACROS = 0 leaves the
-# cells where the tree builder put them, as in the release run.
+# the RAM, and two runs ended with the net shorted to the RAM on met1 or met2 (runs/closure.rst). A
+# tree cell on an SRAM goes to the centre of its loads, and a buffer that drives registers to the
+# centre of those registers when it stands more than 150 um from it; a centre on an SRAM leaves the
+# cell where it is. CTS_MOVE_OFF_MACROS = 0 leaves the cells where the tree builder put them, as in
+# the release run.
 if {[info exists ::env(CTS_MOVE_OFF_MACROS)] && $::env(CTS_MOVE_OFF_MACROS)} {
   set macro_boxes {}
   foreach inst [$block getInsts] {
@@ -371,7 +374,8 @@ if {[info exists ::env(CTS_MOVE_OFF_MACROS)] && $::env(CTS_MOVE_OFF_MACROS)} {
     }
     return 0
   }
-  set moved 0
+  set moved_off 0
+  set moved_near 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match *clkbuf* $master]} {
@@ -384,34 +388,59 @@ if {[info exists ::env(CTS_MOVE_OFF_MACROS)] && $::env(CTS_MOVE_OFF_MACROS)} {
     if {$output eq "NULL"} {
       continue
     }
-    set box [$inst getBBox]
-    if {![on_macro [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    # Centre of all loads, and of the register and SRAM loads alone
+    set all {0 0 0}
+    set sinks {0 0 0}
     foreach iterm [$output getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+      lassign $all ax ay an
+      set all [list [expr {$ax + $x}] [expr {$ay + $y}] [expr {$an + 1}]]
+      if {![string match *clk* [[[$iterm getInst] getMaster] getName]]} {
+        lassign $sinks sx sy sn
+        set sinks [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$sn + 1}]]
+      }
     }
-    if {!$count} {
-      continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign $sinks sx sy sn
+    lassign $all ax ay an
+    if {$sn > 0} {
+      set x [expr {$sx / $sn}]
+      set y [expr {$sy / $sn}]
+      if {abs($x - $cx) + abs($y - $cy) > 150 * $dbu && ![on_macro $x $y]} {
+        $inst setLocation $x $y
+        # The tree builder's dummy loads, which drive nothing, go with their buffer
+        foreach iterm [$output getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isOutputSignal] || ![string match *clk* [[$load getMaster] getName]]} {
+            continue
+          }
+          set load_output [$load findITerm Y]
+          if {$load_output eq "NULL"} {
+            set load_output [$load findITerm X]
+          }
+          if {$load_output ne "NULL" && [$load_output getNet] eq "NULL"} {
+            $load setLocation $x $y
+          }
+        }
+        incr moved_near
+        continue
+      }
     }
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    if {[on_macro $x $y]} {
-      continue
+    if {$an > 0 && [on_macro $cx $cy]} {
+      set x [expr {$ax / $an}]
+      set y [expr {$ay / $an}]
+      if {![on_macro $x $y]} {
+        $inst setLocation $x $y
+        incr moved_off
+      }
     }
-    $inst setLocation $x $y
-    incr moved
   }
-  puts "cts: $moved tree cells on SRAMs moved to the centre of their loads"
+  puts "cts: $moved_off tree cells on SRAMs and $moved_near leaf buffers far from their registers moved to the centre of their loads"
 }
 
 # Legalize the tree's buffers
