@@ -11,7 +11,7 @@ Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Ov
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 ``trial_synthesis``         1         synthesis  \-       \-         \-       \-    \-           3,295,020 (cells 543,461)
 ``trial_synthesis``         2         synthesis  \-       \-         \-       \-    \-           3,337,114 (cells 585,555)
-``place`` (timing-driven)    1         placement  +0.473   0.00       \-       \-    \-           3,670,170
+``place`` (timing-driven)   1         placement  +0.473   0.00       \-       \-    \-           3,670,170
 ``place`` (plain, default)  1         placement  +0.145   0.00       \-       \-    \-           \-
 ``route probe``             2         global     \-       \-         \-       4,808 \-           \-
                                       route
@@ -20,7 +20,7 @@ Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Ov
                                       route
                                       (stopped)
 ``cts_trunk`` (tree 5)      1         repair     +0.167   0.00       +0.028   \-    \-           3,712,798
-``route`` (unbounded)       1         detailed   \-       \-         \-       196   556 after   \-
+``route`` (unbounded)       1         detailed   \-       \-         \-       196   556 after    \-
                                       route                                         15 rounds
                                       (stopped)
 ``signoff`` (``flow4``)     1         final      -1.019   -4.19      -0.263   196   33,777       3,726,777
@@ -31,8 +31,8 @@ Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Ov
                                       route                          (ff)
 ``release`` (routed)        1         antenna    -2.523   -92.06     -0.190   0     0            \-
 ``grt_crit`` (probe)        1         global     +0.055   0.00       \-       0     \-           \-
-                                      route
-                                      (50 rounds)
+                                      route (50
+                                      rounds)
 ``flow_crit`` (trial)       1         antenna    -1.393   -12.41     -1.784   0     0            \-
 ``release`` (repair)        1         repair     \-       \-         \-       \-    5,084 after  \-
                                       after                                         8 rounds
@@ -40,6 +40,17 @@ Run                         ``LANES`` Stage      WNS (ns) TNS (ns)   Hold     Ov
                                       (stopped)
 ``release`` (``flow_b``)    1         final      -2.550   -77.26     -0.313   0     0, DRC and   3,787,636
                                                                      (tt)           LVS clean
+``flow_c2`` (trial)         1         antenna    -1.034   -4.47      -0.186   0     0            \-
+``flow_t4`` (trial)         1         antenna    -2.602   -85.41     -0.158   0     0            \-
+``flow_t4`` (trial)         1         final      -2.194   -79.17     -0.366   0     0            \-
+``flow_t5`` (trial)         1         final      -2.350   -80.69     -0.472   0     0, 74 open   \-
+                                                                                    nets
+``release`` (``5a86e2f``,   1         final      -2.550   -77.26     -0.313   0     0, DRC and   3,787,636
+one ``make signoff``)                                                 (tt)           LVS clean
+``27609fe`` (one make       1         antenna    \-       \-         \-       0     7 after      \-
+signoff, stopped)                     (stopped)                                     round 1
+``flow_t6`` (trial, all     1         antenna    \-       \-         \-       0     10 after     \-
+settings)                             (stopped)                                     round 2
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -61,10 +72,13 @@ Records:
 - ``rtl_freeze.rst``: the RTL freeze.
 - ``signoff.csv``: the main figures of the sign-off run, written by ``signoff run --record``.
 - ``closure.rst``: the closure pass: keep-outs and placement density, clock routes, routing and
-  antennas of the release run, where its setup and clock skew went, and the faults met in the repair
-  after routing.
-- ``release.rst``: the release 1.0 run, its parts and commits, and its results for both levels.
+  antennas of the release run, where its setup and clock skew went, the faults met in the repair
+  after routing, and the trials after the release (``flow_c2``, ``flow_t4``, ``flow_t5``, the run of
+  commit ``27609fe`` and ``flow_t6``).
+- ``release.rst``: the release 1.0 run, one ``make signoff`` on a clean clone of commit ``5a86e2f``,
+  its steps and times, and its results for both levels.
 - ``eco.rst``: the late change on the release's base, with cell count, moved pins and interface timing.
 - ``handoff.rst``: the hand-off views of both levels.
 - ``final.png``: the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
-  ``build/flow_b/final.def`` (``runs/release.rst``).
+  ``build/flow_b/final.def``; the release run of commit ``5a86e2f`` drew the same file byte for byte
+  (``runs/release.rst``).

@@ -216,3 +216,188 @@ detailed route has only those nets to route.
 A fault of the flow's own was found on the way: a run at commit ``7ffdb01`` put the rule back on only
 399 of the 433 nets, since the antenna diodes on 34 of them counted as loads that are not tree cells.
 The diodes no longer count (``flow/clock_rule.tcl``), and that run was stopped before its route.
+
+Where the routed clock skew went
+--------------------------------
+
+The release database's clk skew at ss grows from 0.518 ns on the global routes to 1.167 ns after the
+antenna stage and 1.411 ns after the repair stage. Each clock cell's input arrival was written out at
+ss on the global routes of ``route_global.odb`` (five rounds, estimated) and on ``final.odb`` with its
+extracted SPEF, by an analysis script run outside the flow. The loads of the two hub inverters differ
+most::
+
+    hub net            loads   global routes (ns)   routed (ns)
+    clk_hub_net           40   2.522 to 2.544       2.958 to 3.290
+    clk_hub_east_net      40   2.284 to 2.347       2.309 to 3.122
+
+The late end of ``clk_hub_east_net`` is channel 3's energy-engine gates, about 1.2 mm south-east of the
+inverter, which arrive 0.87 to 0.94 ns later than on the global routes; every sink below them follows.
+Read from each stage's database, the net's wires and guides (um by layer) show where the time went::
+
+    database         wires met1 / met2 / met3 / met4     guides met1 / met2 / met3 / met4
+    route_drt.odb       115 /   89 / 4,005 / 4,334          572 /   572 / 6,008 / 5,319
+    route.odb         2,629 / 2,479 / 1,926 /   714        3,879 / 3,264 / 2,371 /   777
+    final.odb         3,823 / 2,719 /   832 /   540        3,879 / 3,264 / 2,371 /   777
+
+The detailed route kept the net on met3 and met4, as its guides said. The antenna stage put diodes on
+it (21 before, 37 after), and the incremental global route inside ``repair_antennas``, with the
+double-width rule off, rerouted it mostly on met1 and met2, whose resistance per micron at minimum width
+(0.125 ohm/sq over 0.14 um) is nearly six times met3's (0.047 ohm/sq over 0.30 um); the repair stage then routed the net again whole from those guides. One round of the
+antenna stage's repair, run alone on ``route_drt.odb``, reproduced it (``clk_hub_east_net`` guides
+3,289 um on met1 and 3,163 on met2), while 30 other upper clock nets kept their layers apart from
+pin access. Three ways of keeping the nets out of the repair's routes were tried on that database:
+
+- the double-width rule left on for the repair: one incremental route ran for more than 20 minutes
+  at two threads and was stopped;
+- the upper clock nets marked special for the repair: the router crashed (signal 11 in
+  ``grt::GlobalRouter::mergeSegments``);
+- the nets marked do-not-touch: the repair stopped (``[ERROR ODB-0373] Attempt to connect iterm to
+  dont_touch net clk_hub_net``).
+
+The antenna stage now saves the upper clock nets' guides as the detailed route left them, and puts them
+back after every round of ``repair_antennas``; a diode that no guide reaches gets the pin-access guides
+of the nearest other pin of its net stretched over it (``clock_guides_save`` and
+``clock_guides_restore`` in ``flow/clock_rule.tcl``). The repair stage after routing and the late
+change's routing stage do the same. On the release database's detailed route, the first antenna round
+put back the guides of all 433 nets and stretched 11 of them to a new diode.
+
+Two more changes came from the same reading. The diodes now go in on the signals' fifty-round global
+routes, which the detailed router follows, instead of on five-round routes, so that fewer nets need
+rerouting after detailed routing (the release run's antenna stage inserted 3,775 diodes). And the
+enables of the clock gates that the tree stage clones by region ran from one driver to clones up to
+2.2 mm apart; routed, they had the worst slews of the release database (6.49 ns at
+``g_channel_gate[1].u_fe_gate.u_cell_region1/GATE``) and the worst loads (1,058 fF). The repair stage
+after the trees now runs ``repair_design`` on placement estimates with 20% margins for slew and load.
+On the release run's tree (``build/flow_t3``) it found 3,379 slew and 7 capacitance violations,
+resized 3,070 cells and inserted 427 buffers, and the repaired design's setup on five-round global
+routes was -0.009 ns at ss (1 endpoint) against +0.122 ns without it.
+
+The critical-net global route is now on by default. Its trial (``build/flow_crit``) had 3.0 ns of skew
+with the rule on in its antenna stage. Taken through the release run's antenna stage instead
+(``build/flow_c2``, rule off, guides not yet kept), the same detailed route ended::
+
+    release run     setup -2.523 ns (107 endpoints)  hold ss -0.190 ns (51)  clk ss 5.445 / 1.167 ns
+    critical nets   setup -1.034 ns  (18 endpoints)  hold ss -0.186 ns (28)  clk ss 5.212 / 0.998 ns
+
+The kept guides on the release database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``build/flow_t4`` took the release run's detailed route (``route_drt.odb``) through the antenna stage
+with the guides kept, the repair stage after routing and the final stage, at four threads and with the
+scripts of commit ``27609fe``; the stages before it were the release run's, so the diodes there were
+still put on five-round routes and the signals had no critical-net preference. The antenna stage put
+the guides of all 433 upper clock nets back after each of its three rounds (11, 16 and 16 of them
+stretched to a diode), and each round's detailed route ended without violations. Routed and
+extracted after that stage::
+
+    database                   clk ss insertion / skew   ff skew   setup ss                 hold ss
+    release run, route.odb     5.445 / 1.167 ns          0.460 ns  -2.523 ns (107 endpoints)  -0.190 ns (51)
+    flow_t4, route.odb         5.256 / 0.966 ns          0.382 ns  -2.602 ns (109)            -0.158 ns (12)
+
+``clk_hub_east_net`` kept 3,662 um of met3 and 4,331 um of met4 with 155 um of met1 and met2, and its
+loads' arrivals spread over 0.225 ns instead of 0.81 ns. The clock cells' routed arrivals now lie
+0.24 ns earlier to 0.33 ns later than on the global routes (-0.38 to +0.94 ns in the release run): the
+ungated register tree's leaves early, the event rows' gates and channel 3's energy-engine gates late.
+
+The repair stage then routed all 433 upper clock nets again whole with the rule on, as in the release
+run, and the skew grew again::
+
+    flow_t4, route_repair.odb  5.666 / 1.427 ns          0.565 ns  -2.194 ns (101)            -0.366 ns (102)
+
+Rerouted among the signals that were already routed, the nets took more met1 and met2, where the
+detailed routing stage had routed them together with the signals (um over the 433 nets, by layer)::
+
+    database                        met1     met2     met3     met4
+    release run, route_drt.odb     3,151    4,356   48,921   41,704
+    release run, route.odb         7,758    9,966   43,147   33,488
+    release run, final.odb        13,228   13,075   39,057   31,789
+    flow_t4, route.odb             3,069    4,372   46,899   41,258
+    flow_t4, route_repair.odb      6,850    7,527   44,947   39,388
+
+``clk_hub_east_net`` had 721 um of met1 and 500 um of met2 after the repair stage.
+
+Opens after the antenna stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Why the repair stage routes the upper clock nets again at all was the release run's finding that 11 of
+them were open in ``route.odb`` without a router violation. A check of the project's own,
+``scripts/spef_opens.py``, reads a SPEF file and lists every net whose resistor network leaves its pins
+in more than one piece. On the release run's ``route_slow.spef`` it fails and names the same 11 nets
+(``spef_opens: FAIL 11 of 99540 nets open``; for example ``clknet_0_u_event_out.g_row[10].row_clk``,
+9 pins in 3 pieces); on ``flow_t4``'s antenna stage it names 12, nine of them the same; on the repair
+stage's output of both runs it passes (0 open). ``tests/spef_opens`` runs it in CI on small files: a
+joined net, a net in two pieces, a file cut inside a net, one without nets and a missing one.
+
+The repair stage now takes the open nets from that check on ``route_slow.spef`` and routes them again
+whole, and the make step fails the stage if its own extraction still shows an open net.
+``ROUTE_REPAIR_CLOCKS = all`` (the default, as in the release run) also routes every upper clock net
+again; ``open`` routes only the open nets.
+
+``open`` does not work. ``build/flow_t5`` took ``flow_t4``'s antenna stage through the repair stage
+with it: the 12 open nets were routed again whole and the detailed route and its three antenna rounds
+ended with 0 violations, but the final database had 74 open nets (``spef_opens: FAIL 74 of 99540 nets
+open in build/flow_t5/final_slow.spef``) and 1.895 ns of clk skew at ss. With the double-width rule on
+for the repair's detailed routes, the upper clock nets that the antenna stage had rerouted at default
+width break the rule's spacing; the router rips them up in part and, as in the release run's repair
+(DRT-0206), loses their connectivity without counting it. So the repair stage keeps routing all upper
+clock nets again (``all``), and the open check after it stands guard. The repair stage of
+``flow_t5`` also stopped after its extraction with a Tcl error at a line that its script, edited while
+the run went on, no longer had; OpenROAD reads a sourced script as it goes. Its final stage was run
+alone from the saved ``route_repair.odb``.
+
+Both trials to the end (``final.log``, extracted, ss)::
+
+    run                        clk skew ss / ff     insertion ss   setup ss                hold ss / ff
+    release run                1.411 / 0.573 ns     5.526 ns       -2.550 ns (104)         -0.264 / -0.243 ns
+    flow_t4 (guides kept)      1.427 / 0.565 ns     5.666 ns       -2.194 ns (101)         -0.366 / -0.255 ns
+    flow_t5 (open nets only)   1.895 / 0.744 ns     5.258 ns       -2.350 ns (105), 74 open nets
+
+The guides kept through the antenna stage take the skew after that stage from 1.167 to 0.966 ns, but
+the repair stage's routing of all upper clock nets among the routed signals gives it back.
+
+Critical nets, diodes on fifty-round routes and a short over an SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``27609fe`` ran ``make signoff`` at eight threads (``/var/cache/eulytite-rc2``),
+with ``repair_design`` after the trees, the diodes on fifty-round routes, the guides kept and the
+critical-net route, all on. Before routing it was the best of any run::
+
+    repair stage (five rounds)       setup -0.009 ns   hold +0.055 ns   clk ss 4.796 / 0.511 ns
+    global routing (five rounds)     setup +0.064 ns   hold +0.146 ns   clk ss 4.857 / 0.526 ns
+    fifty-round routes               setup +0.032 ns, 0 overflow, 8,712 mm of wire
+
+The diodes on the first fifty-round route: 1,641 and 244 violations, 3,823 and 1,193 diodes; the check
+after the last global route found 536 nets over the ratio (575 in the release run), and the antenna
+stage's first round 887 (1,021). The detailed route stood at 2 violations after its forty rounds, both
+shorts of one leaf clock net with the history RAM ``g_memory[2].u_hist_ram`` on met2, and the antenna
+stage's first round ended with 7, so the stage stopped (``route: antenna round 1 left 7 router
+violations, more than the 2 before it``) and the run with it. The net,
+``clknet_3_0__leaf_g_channel_gate[2].u_energy_gate.u_cell_region1_gclk``, is driven by a leaf buffer at
+(2,015, 1,235) um, just above the RAM (805.56 to 1,222.10 um), while its six registers sit below it
+at y = 746 to 763 um; its guides ran on met1 and met2 down the RAM's west side and across its edge.
+The tree builder had put the buffer on the RAM and legalization moved it to the nearer edge, the far
+side from its loads. ``CTS_MOVE_OFF_MACROS = 1`` now moves every tree cell that stands on an SRAM to
+the centre of its loads before legalization; on the release placement it moved 5 cells.
+
+The run's later steps each tried the antenna stage again and failed the same way; the release figures
+come from the run of commit ``5a86e2f`` (``runs/release.rst``).
+
+``build/flow_t6`` took the release run's placement through every stage with all the settings on
+(``CTS_MOVE_OFF_MACROS``, ``REPAIR_DESIGN``, ``ROUTE_ANTENNA_ROUTES=fifty``,
+``ROUTE_KEEP_CLOCK_GUIDES``, ``ROUTE_CRITICAL_NETS=10``, ``ROUTE_RESISTANCE_AWARE``), at eight
+threads. Its tree stage moved 5 cells off SRAMs and balanced the sinks into 4.405 to 4.877 ns (244
+delay buffers). On global routes: setup +0.035 ns and hold +0.058 ns at ss on five rounds, clk ff
+skew 0.318 ns; -0.374 ns on the fifty-round routes, with 0 overflow; 532 nets over the antenna ratio
+after the last global route. The detailed route stood at 6 violations after forty rounds, the first
+antenna round at 4 and the second at 10, all of them shorts of the same leaf net with the same history
+RAM, on met1 this time, and the stage stopped (``route: antenna round 2 left 10 router violations,
+more than the 4 before it``). The tree builder itself had put that net's buffer above the RAM, so the
+move of cells that stand on an SRAM did not touch it. (A make step started again after an edit of a
+comment in ``flow/cts.tcl`` ran the tree stage a second time for five minutes before it was stopped;
+it overwrote ``cts.log`` and ``cts_tree.odb``, and the figures above are from the first run's log.)
+
+``CTS_MOVE_OFF_MACROS = 1`` now also moves each buffer that drives registers and stands more than
+150 um from their centre to that centre, with the tree builder's dummy loads on its net. On the release
+placement (``build/flow_t7``, the tree stage alone, four threads) it moved 1 cell off an SRAM and 123
+leaf buffers; the net's buffer went to (1,986, 751) um among its registers, and balancing put the
+sinks into 4.400 to 4.889 ns with 216 delay buffers. That tree has not been routed.

@@ -1,6 +1,13 @@
 The late change on the routed base
 ==================================
 
+The release run (``runs/release.rst``: ``make signoff`` on a clean clone of commit ``5a86e2f``) ran
+the same steps on the same base in one go: ``make eco`` in 911 s and its sign-off in 2,637 s, with
+``PASS 706 cells added, removed, resized or moved, limit 1200``, ``evt_ready`` at -1.404 ns on 82
+endpoints at ss, and ``SIGNOFF OPEN eulytite_dpp_eco (not signed off): 26 passed; open: slack,
+clocks, electrical``. The record below is of the earlier run on ``build/flow_b``, whose figures are the
+same.
+
 ``make eco FLOW_BUILD=build/flow_b`` applied the late change to a copy of ``build/flow_b/final.odb``,
 the routed base of the release run (``runs/release.rst``), at commit ``0cd4f9e`` with eight threads, in
 768 s. Pins, buffering and global routing took 39 s, and detailed routing 441 s. The sign-off of

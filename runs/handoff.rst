@@ -1,6 +1,10 @@
 Hand-off views of both levels
 =============================
 
+The release run (``runs/release.rst``: ``make signoff`` on a clean clone of commit ``5a86e2f``) built
+the same views in 952 s, and ``scripts/check_handoff.py`` found every view present for both levels
+(``handoff: every view present``). The record below is of the earlier run on ``build/flow_b``.
+
 ``make handoff FLOW_BUILD=build/flow_b`` built the hand-off views of the release's base
 (``build/flow_b/final.odb``) and late change (``build/eco/final.odb``) in 911 s at four threads, at
 commit ``0cd4f9e``, beside other runs (``runs/release.rst``). The views went to

@@ -10,21 +10,23 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Release 1.0. Neither level is signed off.** The sign-off command gives
-`SIGNOFF OPEN` for both levels once the stale pending rows are removed: routing, antennas, DRC and
-LVS are clean on both, and slack, clocks and electrical stay open (`runs/release.rst`). The late change
-also misses its `evt_ready` budget. Every miss is listed in `signoff/pending` and below.
+**Release 1.0. Neither level is signed off.** One `make signoff` on a clean clone of commit
+`5a86e2f` built both levels and their hand-off views in one go, in 4 hours 2 minutes at eight threads
+(`runs/release.rst`). The sign-off command gives `SIGNOFF OPEN` for both: routing, antennas, DRC and
+LVS are clean on both, and slack, clocks and electrical stay open. The late change also misses its
+`evt_ready` budget. Every miss is listed in `signoff/pending` and below. The RTL is frozen at commit
+`c3589d5` (`runs/rtl_freeze.rst`).
 
-The figures of this release come from one `make signoff` run of a clean clone at eight threads
-(`runs/release.rst`). It started at commit `4e384fd` and stopped three times in the routing stages;
-each time the stage was fixed and the run resumed from its last saved database at the fixing commit,
-the last at `eff927b`, which holds every script that the run's later stages used. The RTL is frozen at
-commit `c3589d5` (`runs/rtl_freeze.rst`).
+The figures below are those of that run, at commit `5a86e2f`. Later commits add the settings that
+the closure trials after the release used, each off by default, and an open-net check after the
+repair stage; none of them has been through a whole `make signoff` to the end (`runs/closure.rst`,
+and "After the release" below).
 
 ## Targets and results
 
-Layout figures come from the release run (`runs/release.rst`, database `build/flow_b/final.odb`,
-scripts of commit `0cd4f9e`), the late change's from `make eco` and `make eco-signoff` on it.
+Layout figures come from the release run (`runs/release.rst`: `make signoff` on a clean clone of
+commit `5a86e2f`, database `build/flow/final.odb`), the late change's from its `make eco` and
+`make eco-signoff` steps.
 Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target (specification) | Limit | Base `eulytite_dpp` | Late change `eulytite_dpp_eco` | Run |
@@ -62,7 +64,8 @@ full-size RTL (frozen), the bit-exact reference model, which now counts the queu
 pulses hold while they wait for the energy engine, the self-checking testbench with its generated
 cases (the hold-off run compares every record one for one with the model), mutants and coverage in CI,
 the four-state reset check, the scan shift flush, the SDC of both modes, the flow from synthesis to GDS,
-the late change as a scripted stage on a copy of the routed base with its cell count, the hand-off
+the late change as a scripted stage on a copy of the routed base with its cell count, the open-net
+check of extracted parasitics (`scripts/spef_opens.py`, self-test in CI), the hand-off
 views of both levels (`make handoff`), and the integration guide (`doc/integration.rst`).
 
 On the base, the sign-off command passes routing, antennas, LVS, parasitics, equivalence with the
@@ -74,16 +77,23 @@ Open, each listed in `signoff/pending` with its figure and cause:
 
 - Setup after routing, -2.550 ns at ss on 104 endpoints. The fifty congestion rounds of the global
   route detour long nets onto met1 and met2 (one two-pin net 568 um long got 3.9 mm of guides), and the
-  timing repair had seen only the five-round routes. A critical-net global route took that loss away on
-  global routes (+0.055 ns), but its trial through detailed routing ended with 3.0 ns of clock skew, and
-  the repair after routing did not converge its detailed route (`runs/closure.rst`). Hold misses by
-  up to 0.31 ns, after the upper clock nets were routed again.
+  timing repair had seen only the five-round routes. The critical-net global route
+  (`ROUTE_CRITICAL_NETS`) took routed setup after the antenna stage from -2.523 to -1.034 ns in a
+  trial; the repair after routing did not converge its detailed route (`runs/closure.rst`). Hold
+  misses by up to 0.31 ns, after the upper clock nets were routed again.
 - The clock tree: 5.53 ns of insertion and 1.41 ns of skew at ss routed, against 3.5 and 0.6 ns, after
-  seven trees; 4.86 and 0.52 ns on global routes (`runs/cts_trunk.rst`). The routed tree has up to
+  seven trees; 4.86 and 0.52 ns on global routes (`runs/cts_trunk.rst`). The growth from global
+  routes was traced: the antenna stage's incremental routes moved rerouted upper clock nets onto met1
+  and met2 (the east hub net from 0.2 to 5.1 mm there), and the repair stage's routing of all 433
+  upper clock nets among the routed signals added more. Keeping their guides through the antenna stage
+  took the skew after it from 1.17 to 0.97 ns in a trial, and the repair stage gave it back (1.43 ns);
+  routing only the open nets there left 74 nets open (`runs/closure.rst`). The routed tree has up to
   840 ps of slew at a register clock pin at tt (a leaf buffer 490 um from its registers), and 11 port
   registers lie up to 0.76 ns from the mean arrival.
-- Slew on 4,711 pins and capacitance on 28 at ss, on nets that the routing detoured and that no repair
-  after routing mended.
+- Slew on 4,711 pins and capacitance on 28 at ss. The worst are the enables of the clock gates that the
+  tree stage clones by region, which run from one driver to clones up to 2.2 mm apart; the rest are
+  nets that the routing detoured and that no repair after routing mended. `REPAIR_DESIGN` repairs
+  them after the trees (427 buffers on the release tree), not yet routed to the end.
 - The late change misses its `evt_ready` budget by 1.404 ns routed: the pin move costs 1.95 ns against
   the base, and the ready logic behind the first inverter stays where the base put it (`runs/eco.rst`).
   The change inherits the base's other misses.
@@ -100,6 +110,32 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Timing-driven global placement is off by default, since it took 32 to 44 minutes.
 
 
+## After the release
+
+The closure trials after the release (`runs/closure.rst`) traced the routed clock skew and tried fixes
+on copies of the release databases. Each setting is a make variable whose default is the release
+run's, so that `make signoff` at the current commit runs the release's flow with the open-net check
+below added; it has not been run whole at the current commit:
+
+| Setting | What it does | Trial result |
+|---|---|---|
+| `ROUTE_CRITICAL_NETS=10`, `ROUTE_RESISTANCE_AWARE=1` | slack-aware fifty-round global route | setup after the antenna stage -2.523 to -1.034 ns (`flow_c2`) |
+| `ROUTE_KEEP_CLOCK_GUIDES=1` | puts the upper clock nets' guides back after every antenna repair | clk skew after the antenna stage 1.167 to 0.966 ns, 1.427 ns after the repair stage (`flow_t4`) |
+| `ROUTE_REPAIR_CLOCKS=open` | routes only the open nets again after routing | 74 open nets: does not work (`flow_t5`) |
+| `REPAIR_DESIGN=1` | `repair_design` after the trees, 20% margins | 3,379 slew violations found, 427 buffers; setup on global routes -0.009 ns (`flow_t3`) |
+| `ROUTE_ANTENNA_ROUTES=fifty` | diodes on the fifty-round routes before detailed routing | 887 antenna violations after detailed routing against 1,021 (run of `27609fe`) |
+| `CTS_MOVE_OFF_MACROS=1` | tree cells on an SRAM, and leaf buffers over 150 um from their registers, go to their loads' centre | against the leaf net shorted to an SRAM that stopped the run of `27609fe` and `flow_t6`; tree built, not routed (`flow_t7`) |
+
+A whole `make signoff` of commit `27609fe`, with the first five on, stopped in the antenna stage on
+that short, and so did `flow_t6`, with all six on: the tree builder itself had put the net's buffer
+above the RAM, away from its six registers. `CTS_MOVE_OFF_MACROS` now also moves leaf buffers that stand
+more than 150 um from their registers (123 on the release placement, that buffer among them); that
+tree has been built and balanced but not routed. No run has yet taken all six through routing.
+
+The project's own open-net check, `scripts/spef_opens.py`, now guards the repair stage after routing:
+it found the 11 upper clock nets that the release run's antenna stage left open without a router
+violation, and it passes on the release's repaired and final databases.
+
 ## Using the repository
 
 The tools the project needs are on the `chip` machine image: Yosys with read_slang, OpenROAD, OpenSTA,
@@ -108,7 +144,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
+| `make test` | the CI checks: model self-test, the open-net check's self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
 | `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS |
@@ -119,13 +155,13 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 `make test` is the test command that CI runs. At commit `0cd4f9e` it took 8.0 minutes on this
 machine's 15 cores from a fresh clone, with exit 0.
 
-`make signoff` has not run whole in one go. The release run (`runs/release.rst`) took, at eight
-threads: 35 minutes from synthesis through global routing, 26 minutes of detailed routing, 18 minutes
-of antenna repair, 28 minutes for the repair stage (upper clock nets routed again, antennas), fill,
-extraction and GDS, 35 minutes for the base's `signoff run`, 5 minutes for the four-state check, scan
-flush, project checks and what-if, 13 minutes for the late change and 38 minutes for its `signoff
-run`, the last two beside the base's sign-off, and 15 minutes for the hand-off views. It exits with
-an error, since the clock report fails and the sign-off is not PASS.
+`make signoff` ran whole in one go at commit `5a86e2f` (`runs/release.rst`), at eight threads, in
+4 hours 2 minutes on a machine that trial runs shared: 2 hours 4 minutes for the flow to GDS (6 minutes
+to placement, 12 for the trees and repair, 27 of global and 29 of detailed routing, 22 for the
+antenna stage, 25 for the repair stage after routing, 3 for fill, extraction and GDS), 39 minutes for
+the base's `signoff run`, 4 minutes for the four-state check, scan flush, project checks and
+what-if, 15 minutes for the late change, 44 minutes for its `signoff run` and 16 minutes for the
+hand-off views. It exits with an error, since the clock report fails and the sign-off is not PASS.
 
 `build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
 survive a fresh checkout.
