@@ -8,23 +8,26 @@ CHANNEL_MOUTH ?= 60
 PLACE_DENSITY ?= 0.40
 PLACE_PAD ?= 1
 PLACE_ROUTABILITY_DRIVEN ?= 0
-# Settings tried after the release run (runs/closure.rst); each default is the release run's
-# CTS_MOVE_OFF_MACROS = 1 moves tree cells that stand on an SRAM to the centre of their loads.
-CTS_MOVE_OFF_MACROS ?= 0
+# Settings tried after release 1.0 (runs/closure.rst). Release 1.0 ran with CTS_MOVE_OFF_MACROS = 0,
+# REPAIR_DESIGN = 0, ROUTE_CRITICAL_NETS = 0, ROUTE_RESISTANCE_AWARE = 0, ROUTE_ANTENNA_ROUTES = five
+# and ROUTE_KEEP_CLOCK_GUIDES = 0; the defaults below are the second full run's (runs/release.rst).
+# CTS_MOVE_OFF_MACROS = 1 moves tree cells that stand on an SRAM, and leaf buffers more than 150 um
+# from their registers, to the centre of their loads.
+CTS_MOVE_OFF_MACROS ?= 1
 # REPAIR_DESIGN = 1 repairs slew and capacitance after the clock trees, with these margins in percent.
-REPAIR_DESIGN ?= 0
+REPAIR_DESIGN ?= 1
 REPAIR_SLEW_MARGIN ?= 20
 REPAIR_CAP_MARGIN ?= 20
 # ROUTE_CRITICAL_NETS = 10 and ROUTE_RESISTANCE_AWARE = 1 give the signals' fifty-round global route
 # a preference for the tenth of the nets with the worst slack and a resistance-aware layer assignment.
 # On global routes they took the setup that the rounds' detours cost from -1.596 to +0.055 ns; through
 # detailed routing and the antenna stage, from -2.523 ns on 107 endpoints to -1.034 ns on 18.
-ROUTE_CRITICAL_NETS ?= 0
-ROUTE_RESISTANCE_AWARE ?= 0
+ROUTE_CRITICAL_NETS ?= 10
+ROUTE_RESISTANCE_AWARE ?= 1
 # ROUTE_ANTENNA_ROUTES = fifty puts the diodes of the global routing stage on fifty-round routes.
-ROUTE_ANTENNA_ROUTES ?= five
+ROUTE_ANTENNA_ROUTES ?= fifty
 # ROUTE_KEEP_CLOCK_GUIDES = 1 keeps the upper clock nets' guides through every antenna repair.
-ROUTE_KEEP_CLOCK_GUIDES ?= 0
+ROUTE_KEEP_CLOCK_GUIDES ?= 1
 # ROUTE_REPAIR_TIMING = 1 repairs timing on the routed database (flow/route_repair.tcl)
 ROUTE_REPAIR_TIMING ?= 0
 # ROUTE_REPAIR_CLOCKS = all routes every upper clock net again in that stage, open only the open nets
