@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 # Pass SIGNOFF_RECORD=--record to write runs/signoff.csv from the run
 SIGNOFF_RECORD ?=
 
-.PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route-detailed flow-route flow-route-repair flow-final flow-gds flow-pictures flow-signoff
+.PHONY: flow-backend flow-cts flow-repair flow-route-global flow-route-detailed flow-route flow-route-repair flow-route-eco flow-route-eco-clocks flow-final flow-gds flow-pictures flow-signoff
 
 flow-backend: $(FLOW_BUILD)/final.gds flow-pictures
 
@@ -46,10 +46,27 @@ $(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl flow/clock_rule.tcl script
 	$(OPENROAD) -log $(FLOW_BUILD)/route_repair.log flow/route_repair.tcl
 	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_repair_slow.spef --fail || { rm -f $@; exit 1; }
 
+# Timing ECO on the routed database (ROUTE_ECO = 1), from parasitics extracted in sessions of their own
+# The repair stage writes the slow and fast files; the typical one is extracted here.
+flow-route-eco: $(FLOW_BUILD)/route_eco.odb
+$(FLOW_BUILD)/route_repair_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_repair.odb
+	EXTRACT_STAGE=route_repair EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_repair_extract.log flow/extract.tcl
+$(FLOW_BUILD)/route_eco.odb: flow/route_eco.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_repair.odb $(FLOW_BUILD)/route_repair_typ.spef
+	ROUTE_ECO_INPUT=route_repair $(OPENROAD) -log $(FLOW_BUILD)/route_eco.log flow/route_eco.tcl
+# The ECO's detailed route leaves upper clock nets open without a router violation (98 in its trial),
+# as the antenna stage's does; the repair script routes them and the other upper clock nets again
+# whole, and none may stay open
+flow-route-eco-clocks: $(FLOW_BUILD)/route_eco_clocks.odb
+$(FLOW_BUILD)/route_eco_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl scripts/spef_opens.py $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco.odb
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco_slow.spef --out $(FLOW_BUILD)/reports/route_eco_opens.txt | tail -1
+	ROUTE_REPAIR_INPUT=route_eco ROUTE_REPAIR_OUTPUT=route_eco_clocks $(OPENROAD) -log $(FLOW_BUILD)/route_eco_clocks.log flow/route_repair.tcl
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco_clocks_slow.spef --fail || { rm -f $@; exit 1; }
+
 # Fill, final database, DEF and netlist
+FINISH_INPUT = $(if $(filter 1,$(ROUTE_ECO)),route_eco_clocks,route_repair)
 flow-final: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_repair.odb
-	$(OPENROAD) -log $(FLOW_BUILD)/final.log flow/finish.tcl
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/$(FINISH_INPUT).odb
+	FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/finish.tcl
 
 # KLayout technology, with LEF paths from the DEF's folder and fill on each metal's own layer
 $(FLOW_BUILD)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(FLOW_VIEWS) flow/backend.mk

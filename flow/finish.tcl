@@ -1,7 +1,8 @@
 # Eulytite-DPP finishing
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
-read_stage route_repair
+# The routed database: the repair stage's, or the timing ECO's when that stage runs (ROUTE_ECO)
+read_stage [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "route_repair"}]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl

@@ -2,7 +2,11 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/clock_rule.tcl
-read_stage route
+# The input and output stages: the antenna stage's database by default, or the timing ECO's, whose
+# detailed route leaves upper clock nets open in the same way (runs/closure.rst)
+set repair_in [expr {[info exists ::env(ROUTE_REPAIR_INPUT)] ? $::env(ROUTE_REPAIR_INPUT) : "route"}]
+set repair_out [expr {[info exists ::env(ROUTE_REPAIR_OUTPUT)] ? $::env(ROUTE_REPAIR_OUTPUT) : "route_repair"}]
+read_stage $repair_in
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
@@ -15,9 +19,9 @@ set report_dir $flow_dir/reports
 # Extraction here, in the session that writes the repaired database, left wires with non-orthogonal
 # segments in it, on which the detailed router stopped (DRT-1010).
 foreach scene {slow fast} {
-  read_spef -corner $scene $flow_dir/route_$scene.spef
+  read_spef -corner $scene $flow_dir/${repair_in}_$scene.spef
 }
-set report_stage route_repair_before
+set report_stage ${repair_out}_before
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 report_corners $report_stage
 
@@ -98,14 +102,14 @@ foreach inst [$block getInsts] {
 # step lists the nets whose extracted resistor network is in pieces (scripts/spef_opens.py).
 # ROUTE_REPAIR_CLOCKS = all routes all upper clock nets again; open routes only the open nets, since
 # rerouted whole among the routed signals the upper clock nets took more met1 and met2 (runs/closure.rst).
-set handle [open $report_dir/route_opens.txt]
+set handle [open $report_dir/${repair_in}_opens.txt]
 set open_nets [split [string trim [read $handle]] "\n"]
 close $handle
 set reroute {}
 foreach name $open_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "route_repair: no net $name from route_opens.txt"
+    error "route_repair: no net $name from ${repair_in}_opens.txt"
   }
   lappend reroute $net
 }
@@ -139,7 +143,7 @@ puts "route_repair: $changed_cells cells added, resized or moved, $removed_cells
 # Route the changed nets
 # The incremental route can mark guides congested, and the detailed router then refuses to start
 # (DRT-0352). The marks are taken off, and the detailed router's own check judges the wires.
-global_route -end_incremental -congestion_report_file $report_dir/route_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${repair_out}_congestion.rpt
 set unmarked 0
 foreach net [$block getNets] {
   set guides {}
@@ -170,7 +174,7 @@ if {[keep_clock_guides]} {
   }
 }
 clock_rule_on $block
-detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $report_dir/${repair_out}_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route_repair: detailed route ended with $violations violations"
 
@@ -184,24 +188,24 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   clock_guides_restore $block $flow_dir/clock_guides.tcl
   clock_rule_on $block
-  detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $report_dir/${repair_out}_drc.rpt -droute_end_iter 20 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route_repair: detailed route after antenna round $round ended with $violations violations"
 }
-check_antennas -report_file $report_dir/route_repair_antennas.rpt
+check_antennas -report_file $report_dir/${repair_out}_antennas.rpt
 global_connect
-write_stage route_repair
+write_stage $repair_out
 
 # Report the repaired timing on fresh extraction
 # The session's extraction corner is already defined, so the rules are read here directly.
 foreach {scene rc} {slow max fast min} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  write_spef $flow_dir/route_repair_$scene.spef
+  write_spef $flow_dir/${repair_out}_$scene.spef
 }
 foreach scene {slow fast} {
-  read_spef -corner $scene $flow_dir/route_repair_$scene.spef
+  read_spef -corner $scene $flow_dir/${repair_out}_$scene.spef
 }
-set report_stage route_repair
+set report_stage $repair_out
 source scripts/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 report_corners $report_stage
