@@ -51,6 +51,16 @@ one ``make signoff``)                                                 (tt)      
 signoff, stopped)                     (stopped)                                     round 1
 ``flow_t6`` (trial, all     1         antenna    \-       \-         \-       0     10 after     \-
 settings)                             (stopped)                                     round 2
+``5018818`` (second make    1         antenna    -2.719   -93.22     +0.081   0     0            \-
+signoff)
+``5018818`` (second make    1         final      -2.737   -103.1     -0.221   0     0, DRC and   3,803,597
+signoff)                                                             (tt)           LVS clean
+``flow_e1`` (ECO on the     1         ECO        \-       \-         \-       \-    11,239 after \-
+release database)                     (stopped)                                     4 rounds
+``flow_e2`` (ECO on the     1         ECO        -3.442   -64.40     -1.112   \-    0, 98 open   \-
+second run's database)                                                              clock nets
+``flow_e3`` (ECO and clock  1         final      -2.164   -40.89     -0.033   0     0, DRC and   3,809,198
+reroute)                                                             (tt)           LVS clean
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -79,6 +89,9 @@ Records:
   its steps and times, and its results for both levels.
 - ``eco.rst``: the late change on the release's base, with cell count, moved pins and interface timing.
 - ``handoff.rst``: the hand-off views of both levels.
-- ``final.png``: the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
+- ``closure.rst`` also has the second full run (commit ``5018818``) stage by stage, where its setup goes,
+  and the timing ECO on the routed database (``flow_e1``, ``flow_e2``, ``flow_e3``).
+- ``final.png``: the final layout of the second full run, drawn by ``scripts/layout_picture.py`` from its
+  ``build/flow/final.def``; before it, the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
   ``build/flow_b/final.def``; the release run of commit ``5a86e2f`` drew the same file byte for byte
   (``runs/release.rst``).

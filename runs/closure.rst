@@ -401,3 +401,143 @@ it overwrote ``cts.log`` and ``cts_tree.odb``, and the figures above are from th
 placement (``build/flow_t7``, the tree stage alone, four threads) it moved 1 cell off an SRAM and 123
 leaf buffers; the net's buffer went to (1,986, 751) um among its registers, and balancing put the
 sinks into 4.400 to 4.889 ns with 216 delay buffers. That tree has not been routed.
+
+The second full run, commit ``5018818``
+---------------------------------------
+
+Commit ``5018818`` made the trials' settings the flow's defaults (``CTS_MOVE_OFF_MACROS``,
+``REPAIR_DESIGN``, ``ROUTE_CRITICAL_NETS=10``, ``ROUTE_RESISTANCE_AWARE``,
+``ROUTE_ANTENNA_ROUTES=fifty``, ``ROUTE_KEEP_CLOCK_GUIDES``; ``ROUTE_REPAIR_CLOCKS=all`` and
+``ROUTE_REPAIR_TIMING=0`` as before), and a clean clone of it ran ``make signoff
+SIGNOFF_RECORD=--record`` at eight threads in ``/var/cache/eulytite-rel11`` from 02:03 on 2026-12-23
+(``runs/release.rst`` gives its steps and times). ``build/flow_t8`` ran the same settings from the
+tree stage on at the same time and ended each stage about 25 minutes earlier; its ``route_repair.odb``
+is byte for byte the full run's (``md5sum``: ``8ebdbe0a...`` for both), so the trials below that start
+from it start from the full run's routed database.
+
+The flow's own reports along the run (slow corner unless named)::
+
+    stage                              setup                      hold                  clk ss insertion / skew
+    global routes, five rounds         +0.001 ns                  +0.094 ns, ff +0.006  
+    fifty-round global routes          -1.379 ns, TNS -11.98      
+    antenna stage (route.odb)          -2.719 ns (110 endpoints)  0 fail, ff -0.019 (3) 5.013 / 0.748 ns
+    repair stage and final             -2.725 ns (111)            -0.169 (17), ff -0.148 (196)  5.312 / 1.114 ns
+
+The detailed route and each of the antenna stage's three rounds (2,796 and 3,236 diodes after the
+global stage's) ended with 0 violations; the stage left 14 upper clock nets open, which the repair
+stage routed again with the other upper clock nets (420 on the double-width rule). With the clock
+guides kept, the skew after the antenna stage was 0.748 ns, against 1.167 ns in the release run, and
+the repair stage's rerouting of all upper clock nets again took it up, to 1.114 ns.
+
+Sign-off of the base (``signoff run`` in the run, ``SIGNOFF OPEN``, 25 passed; open: slack, clocks,
+electrical), against the release run::
+
+    item                                   release (5a86e2f)          second run (5018818)
+    setup, ss                              -2.550 ns (104 endpoints)  -2.737 ns (111)
+    hold, ss / tt / ff                     -0.264 / -0.313 / -0.243   -0.203 / -0.221 / -0.173 ns (23 / 139 / 212)
+    clock slew at register pins, tt        840 ps, 286 pins           628 ps, 209 pins
+    port registers from the mean, ss       0.760 ns, 11 of 164        0.576 ns, 3 of 164
+    clk skew (sign-off's figure)           1.41 ns                    1.095 ns
+    slew, ss                               4,711 pins, 6.49 ns        4,006 pins, 4.321 ns
+    capacitance, ss                        28 pins, 1,058 fF          22 pins, 537.6 fF
+
+Routing, antennas, DRC and LVS stay clean. The worst slew is now the scan enable of a region's clock
+gate and its diode (``g_channel_gate[0].u_fe_gate.u_cell/SCE``, 4.321 ns); the worst capacitance
+misses that remain at every corner are SRAM outputs (``dout0[21]`` of ``g_memory[0].u_hist_ram``,
+125.2 fF against 27.56 fF).
+
+Where the second run's setup goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path is the release run's: from ``g_channel[0].u_front_end.sample_index[1]_reg`` to
+``g_channel[3].u_energy.marker_last[4]_reg``, -2.719 ns after the antenna stage. One stage of it,
+``wire3114/X``, takes 2.359 ns: its input net ``net3114``, from the repair buffer ``wire3115`` at
+(1,746, 1,513) um to ``wire3114`` at (2,285, 1,486) um, has a half-perimeter of 567 um and is routed
+over 3.68 mm, 1,738 um of it on met1 and 1,203 um on met2. Its guides from the fifty-round global
+route already held 2,098 um of met1 and 1,408 um of met2, before any detailed route or antenna
+repair, so the critical-net preference did not keep this net off the detour. The net is one of a chain
+of repair buffers that carry the one sample counter, which the whole block shares and flat synthesis
+keeps in channel 0's front end, to all four channels; its paths into channel 3 cross the die.
+
+The timing ECO on the routed database
+-------------------------------------
+
+``flow/route_eco.tcl`` (``make flow-route-eco``; ``ROUTE_ECO = 1`` puts it in the flow) repairs the
+routed database with the parasitics that earlier sessions extracted: ``repair_design`` with no margin,
+setup at ss on all failing endpoints, and hold at ss, tt and ff with a margin of 0.03 ns (the typical
+scene is added for the stage, with a nominal extraction from ``flow/extract.tcl``, since sign-off's worst
+hold was at tt). The clock nets and the buffers and inverters that drive them are kept from the repair;
+the clock gates' masters are excluded from resizing and no gate is cloned, since a gate's enable check
+is a setup endpoint. New and changed cells are legalized around the others, which are locked, and only
+the nets whose pins changed or moved are routed again. The stage stops with an error if the detailed
+route leaves a violation; that check has not yet been seen to fail, since every route of the stage that
+ran to its end ended clean. The check that no repair touches an upper clock net did fail once, below.
+
+Its first runs on the release database (``build/flow_e1``, four threads) stopped at the legalizer's
+padding check on a tie cell that the placement stage had put there (the stage now sets no padding, since
+it adds no tie cell), at the stage's own
+check that no repair touches an upper clock net (a pin of ``g_channel[0].u_energy.clk`` had changed),
+and then with ``RSZ-3006`` (``Failed to insert buffer before loads``), while the clock gates were still
+kept whole, since a buffer on an enable net goes before the gate. With the rules above the repair
+changed 2,915 cells (536 resized and 99 buffers from ``repair_design``, 72 resized, 4 buffers and 17
+pin swaps from the setup repair, 1,052 hold buffers) and sent 3,383 nets to be routed again; its
+detailed route stood at 35,555, 18,032, 15,787 and 11,239 violations after rounds 0 to 3, ten minutes
+a round, and was stopped.
+
+On the second run's routed database (``build/flow_e2``, six threads) the repair found 552 slew, 16
+capacitance and 24 fanout violations, 112 failing setup endpoints and 353 failing hold endpoints; it
+resized 332 cells and added 98 buffers (``repair_design``), resized 94, added 4 and swapped pins on 22
+(setup), and added 548 hold buffers: 1,772 cells changed and 1,902 nets to route again. The hold
+repair with ``scan_en`` left free found 1,272 endpoints and changed nothing, since its worst are
+``scan_en``'s own hold misses at the scan-enable pins (-1.013 ns at ``u_solver.gamma[8]_reg/SCE``),
+which both sign-off modes hold constant; the functional repair already times the shift paths into the
+SCD pins. The detailed route converged in eleven rounds (15,230, 5,187, 4,782, 935, 505, 219, 140, 97,
+36, 36, 0), and the three antenna rounds (170 and 1 diodes) each ended at 0 violations.
+
+But the route broke 98 upper clock nets without counting a violation: the stage's extraction gave
+``spef_opens: FAIL 98 of 100737 nets open``, ``clk_hub_east_net`` in 22 pieces, and a clk skew of
+2.303 ns. Detailed routing had partly ripped up nets on the double-width rule and lost their
+connectivity, as in the antenna stage (14 nets in this run) and the release run's repair (DRT-0206).
+``build/flow_e3`` therefore ran the repair script (``flow/route_repair.tcl``) on the ECO's output, which
+routed all 420 upper clock nets again whole: 0 violations and 0 open nets in the final stage's
+extraction (``spef_opens: pass 0 of 100737 nets open``). The flow's figures::
+
+    database                          setup ss              hold ss          hold ff          clk ss insertion / skew
+    second run, final                 -2.725 ns (111)       -0.169 ns (17)   -0.148 ns (196)  5.312 / 1.114 ns
+    ECO, flow_e2                      -3.442 ns (102)       -1.112 (972)     -0.487 (1,237)   98 clock nets open
+    ECO and clock reroute, flow_e3    -2.145 ns (80)        +0.052 (0)       -0.023 (30)      5.261 / 1.044 ns
+
+The make chain now runs the two as stages: ``route_eco`` lists the open nets of its extraction, and
+``route_eco_clocks`` routes them and the other upper clock nets again with the repair script
+(``ROUTE_REPAIR_INPUT``, ``ROUTE_REPAIR_OUTPUT``) and fails if any stays open.
+
+Sign-off of ``flow_e3`` on its own (``signoff run signoff/eulytite_dpp.toml -D flow=build/flow_e3 -j 8
+--out build/signoff_e3``), against the second run's::
+
+    item                                   second run (5018818)       ECO and clock reroute (flow_e3)
+    setup, ss                              -2.737 ns (111 endpoints)  -2.164 ns (81)
+    hold, ss / tt / ff                     -0.203 / -0.221 / -0.173   +0.053 / -0.033 (1) / -0.026 ns (40)
+    clock slew at register pins, tt        628 ps, 209 pins           623 ps, 213 pins
+    port registers from the mean, ss       0.576 ns, 3 of 164         0.572 ns, 3 of 164
+    clk skew (sign-off's figure)           1.095 ns                   1.021 ns
+    slew, ss                               4,006 pins, 4.321 ns       3,348 pins, 4.318 ns
+    capacitance, ss                        22 pins, 537.6 fF          9 pins, 1,545 fF on clk_hub_east/Y
+
+Its last line is ``SIGNOFF FAIL eulytite_dpp (not signed off): 26 passed; failed: record; open: slack,
+clocks, electrical``. ``record`` compares the run's figures with ``runs/signoff.csv``, which holds
+another database's (setup -2.1641 against the recorded -2.5499 ns, hold and cell area likewise); the
+other 26 checks, routing, antenna, DRC and LVS among them, pass. The worst setup path is the same
+counter path through the same detoured net, which the repair could not buffer. The hub inverter
+``clk_hub_east`` now drives 1,545 fF against its 1,454 fF limit after the second reroute of its net,
+and the scan enable of ``g_channel_gate[0].u_fe_gate.u_cell`` keeps its 4.3 ns slew: the repair found
+552 slew violations on its estimates where sign-off counts over 3,000, so most of them lie on nets that
+it did not see as violating.
+
+The make chain with ``ROUTE_ECO = 1`` (commit ``be53b46``, ``build/flow_e4``, eight threads) took a copy
+of the second run's ``route_repair.odb`` through the typical extraction, ``route_eco``,
+``route_eco_clocks`` and the final stage: its ``route_eco`` extraction listed the same 98 open nets, the
+clock reroute left none (``spef_opens: pass 0 of 100737 nets open``), and its ``final.odb`` and
+``final.def`` are byte for byte those of ``flow_e3`` (``md5sum`` ``ca173469...`` and ``cbd8afe5...``),
+so the sign-off above is that of the chain's result. Since the second run's ``route_repair.odb`` is
+itself the full run's, a ``make signoff ROUTE_ECO=1`` at that commit should reach the same database;
+no such whole run has been made.

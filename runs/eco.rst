@@ -175,3 +175,15 @@ What was not done
   ``load_slew*``) in the frozen check's exceptions. A base from another repair can need another prefix
   there, which the frozen check would then list.
 - The hold misses of the ADC bus are the base's, and no budget of the change moves them.
+
+On the later bases
+------------------
+
+The second full run (commit ``5018818``, ``runs/release.rst``) applied the same late change to its own
+base: 706 cells again (604 added, 36 removed, 66 moved), ``evt_ready`` -1.474 ns at ss on 82 of 88
+endpoints, the stream outputs +2.885 ns and the ADC bus +4.453 ns at the 6.7 ns budgets (the flow's
+interface report, ``build/eco/reports/final_interface_timing.rpt``). On the timing-ECO trial's base
+(``build/flow_e3``, ``runs/closure.rst``), ``make eco FLOW_BUILD=build/flow_e3 ECO_DIR=build/eco_e3``
+changed 708 cells and gave ``evt_ready`` -1.499 ns on 83 endpoints, the stream outputs +2.866 ns and
+the ADC bus +4.453 ns. The miss stays where this record puts it: the ready logic is left where the
+base placed it.

@@ -95,6 +95,70 @@ late interfaces' timing.
 The hand-off views of both levels (``make handoff``, 952 s): ``handoff: every view present`` for
 both (``runs/handoff.rst``).
 
+The second full run, commit ``5018818``
+---------------------------------------
+
+After the release, commit ``5018818`` made the closure trials' settings the flow's defaults
+(``runs/closure.rst``), and a clean clone of it ran ``make signoff SIGNOFF_RECORD=--record`` in
+``/var/cache/eulytite-rel11``, with ``build/`` a link to an empty folder, at eight threads and
+``SIGNOFF_JOBS = 8``, on 2026-12-23 from 02:03 (log ``eulytite-rel11.log`` beside the clone).
+``/usr/bin/time``: 3:44:55 of wall time, at most 12.1 GB resident. Its steps::
+
+    flow-backend    9029 s   synthesis to GDS and pictures, 02:03 to 04:34
+    flow-signoff    2106 s   signoff run of the base
+    fourstate          8 s   pass
+    scan-flush       150 s   pass, eight chains of 1,431 to 1,437 and 123 flops
+    project-checks    57 s   fails: the clock report's insertion and skew
+    whatif            51 s
+    eco              811 s   the late change: 706 cells (604 added, 36 removed, 66 moved)
+    eco-signoff      313 s   killed: the system ran out of memory, with two trial runs beside it
+    handoff          970 s   every view present for both levels
+
+Stage ends in ``flow-backend``: placement 02:08, clock trees 02:15, repair 02:20, global routing
+03:02, detailed routing 03:35 (0 violations), antenna stage 04:00, repair after routing 04:29, final
+database 04:31.
+
+``eco-signoff`` did not run to its end: the kernel's out-of-memory killer stopped its Python process
+(10.5 GB) while a separate sign-off run and a timing-ECO trial shared the machine; the run's make
+therefore listed ``signoff: failed steps: project-checks eco-signoff``. The step's command was run again
+alone on the same databases in the same clone afterwards (``signoff run signoff/eulytite_dpp_eco.toml
+-D flow=build/flow -D eco=build/eco -j 8 --out build/signoff/eco --record``); its result is below.
+
+Sign-off of the base, last line::
+
+    SIGNOFF OPEN eulytite_dpp (not signed off): 25 passed; open: slack, clocks, electrical; not
+    applicable: lock, frozen, rebuilt, levels, faults, record
+
+=========== ==============================================================================================
+Check       Figure (at ss_100C_1v60 unless named)
+=========== ==============================================================================================
+slack       setup -2.737 ns on 111 endpoints, from ``g_channel[0].u_front_end.sample_index[1]_reg`` to
+            ``g_channel[3].u_energy.marker_last[4]_reg``; hold -0.203 ns at ss, -0.221 ns at tt,
+            -0.173 ns at ff on 23, 139 and 212 endpoints
+clocks      clock slew at tt 628 ps at ``g_channel[2].u_energy.hist_previous[24]_reg/CLK``, 209 of 10,172
+            pins over 150 ps; port registers up to 0.576 ns from the mean arrival, 3 of 164 over 0.5 ns
+electrical  slew over on 4,006 pins, worst 4.321 ns at ``g_channel_gate[0].u_fe_gate.u_cell/SCE``;
+            capacitance over on 22 pins, worst 537.6 fF
+=========== ==============================================================================================
+
+Routing, antenna, DRC and LVS pass with no waiver, as do the other checks that passed in release 1.0.
+``runs/signoff.csv`` is the file that this run wrote, with the late change's rows from the step run
+again. The project's own checks: four-state pass (9,397
+cycles, 97 records); scan flush pass; utilization over the L 50.78%; clock report FAIL, ``clk`` 5.312 ns
+of insertion and 1.114 ns of skew at ss, 1.992 and 0.474 ns at ff.
+
+The late change on the second run's base (``make eco`` in the run: 706 cells, as in release 1.0;
+the sign-off step run again alone, 41 minutes, exit 0), last line::
+
+    SIGNOFF OPEN eulytite_dpp_eco (not signed off): 26 passed; open: slack, clocks, electrical; not
+    applicable: lock, rebuilt, levels, faults, record
+
+Frozen, equivalence, routing, antenna, DRC and LVS pass. Open: setup -2.781 ns at ss on 198 endpoints
+(the base's and ``evt_ready``'s; the flow's interface report gives ``evt_ready`` -1.474 ns on 82 of 88
+endpoints at the 6.7 ns budget, the stream outputs +2.885 ns and the ADC bus +4.453 ns), hold -0.127,
+-0.169 and -0.154 ns at ss, tt and ff; clock slew at tt 628 ps on 209 pins and 2 port registers up to
+0.539 ns from the mean; slew on 4,047 pins and capacitance on 22 at ss.
+
 The earlier release run
 -----------------------
 

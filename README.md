@@ -10,50 +10,54 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Release 1.0. Neither level is signed off.** One `make signoff` on a clean clone of commit
-`5a86e2f` built both levels and their hand-off views in one go, in 4 hours 2 minutes at eight threads
-(`runs/release.rst`). The sign-off command gives `SIGNOFF OPEN` for both: routing, antennas, DRC and
-LVS are clean on both, and slack, clocks and electrical stay open. The late change also misses its
-`evt_ready` budget. Every miss is listed in `signoff/pending` and below. The RTL is frozen at commit
-`c3589d5` (`runs/rtl_freeze.rst`).
+**Neither level is signed off.** Release 1.0 is one `make signoff` on a clean clone of commit
+`5a86e2f`, which built both levels and their hand-off views in one go in 4 hours 2 minutes
+(`runs/release.rst`). A second full `make signoff`, on a clean clone of commit `5018818` with the
+closure trials' settings as the flow's defaults, ran in 3 hours 45 minutes; its late-change sign-off
+step was killed by the out-of-memory killer and was run again alone on the same databases
+(`runs/release.rst`). The sign-off command gives `SIGNOFF OPEN` for the base in both runs: routing,
+antennas, DRC and LVS are clean, and slack, clocks and electrical stay open. Every miss is listed in
+`signoff/pending` and below. The RTL is frozen at commit `c3589d5` (`runs/rtl_freeze.rst`).
 
-The figures below are those of that run, at commit `5a86e2f`. Later commits add the settings that
-the closure trials after the release used, each off by default, and an open-net check after the
-repair stage; none of them has been through a whole `make signoff` to the end (`runs/closure.rst`,
-and "After the release" below).
+The base's figures below are the second run's, at commit `5018818`, with release 1.0's in brackets.
+A timing ECO stage on the routed database (`ROUTE_ECO = 1`, off by default, `runs/closure.rst`) was run
+after it on the second run's own routed database and signed off on its own; its figures are in the
+ECO column. Run through make from that database, it gave the same final database byte for byte; it has
+not been through a whole `make signoff`.
 
 ## Targets and results
 
-Layout figures come from the release run (`runs/release.rst`: `make signoff` on a clean clone of
-commit `5a86e2f`, database `build/flow/final.odb`), the late change's from its `make eco` and
-`make eco-signoff` steps.
-Figures that rest on the SRAMs' typical-only view are estimates.
+Figures that rest on the SRAMs' typical-only view are estimates. "Second run" is `make signoff` on a
+clean clone of `5018818` (database `build/flow/final.odb` there); "ECO trial" is `build/flow_e3`, the
+second run's `route_repair.odb` (byte for byte) through the timing ECO and the clock reroute, signed off
+with `signoff run --out build/signoff_e3`; the late change is the second run's (`make eco` in the run,
+its sign-off step run again alone), with release 1.0's in brackets.
 
-| Target (specification) | Limit | Base `eulytite_dpp` | Late change `eulytite_dpp_eco` | Run |
-|---|---|---|---|---|
-| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | same netlist | `make bench-check`, sign-off `bench` |
-| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
-| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | | sign-off `coverage` |
-| No control output unknown after reset (four-state) | pass | pass (9,397 cycles, 97 records) | | `make fourstate` |
-| Scan shift flushes every chain | pass | pass: eight chains of 1,431 to 1,437 and 123 flops on the routed netlist | | `make scan-flush` |
-| Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | +604 / -36 cells | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% (50.56% in the final layout) | | `make ci-flow`, `make project-checks` |
-| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | sign-off `size` |
-| Cells added, removed, resized or moved by the late change | at most 1,200 | | 706 | `scripts/eco_cell_count.tcl` |
-| Routing (router's violations, opens) | clean | **clean**: 0 violations, parasitics on every net | 0 violations | sign-off `routing`, `parasitics` |
-| Antennas | clean | **clean** | **clean** | sign-off `antenna` |
-| DRC, LVS | clean | DRC **clean**; LVS **clean** | DRC **clean**; LVS **clean** | sign-off `drc`, `lvs` |
-| Setup, routed and extracted, both modes | no negative slack | **-2.550 ns** at ss on 104 endpoints | **-2.547 ns** at ss on 191 endpoints | sign-off `slack` |
-| Hold, routed and extracted | no negative slack | **-0.264 ns** at ss, **-0.313 ns** at tt, **-0.243 ns** at ff | **-0.226 ns** at ss, **-0.291 ns** at tt | sign-off `slack` |
-| Late budgets: `evt_ready`, stream outputs, ADC bus at 6.7 ns | no negative slack | | `evt_ready` **-1.404 ns** (82 endpoints), outputs +2.758 ns, ADC +4.822 ns setup at ss | `runs/eco.rst` |
-| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **5.526 ns** / **1.411 ns** routed (4.860 / 0.518 ns on global routes) | **5.490 ns** / **1.369 ns** routed (tree cells frozen, upper nets routed again) | `scripts/clock_report.tcl` |
-| Clock insertion delay / skew, `clk`, ff | 3.5 ns / 0.6 ns | 2.081 ns / 0.573 ns | | `scripts/clock_report.tcl` |
-| Clock slew at register clock pins, tt | 150 ps | **840 ps** on 286 of 10,172 pins | | sign-off `clocks` |
-| Port registers from the mean clock arrival | 0.5 ns | **0.760 ns**, 11 of 164 over at ss | | sign-off `clocks` |
-| Slew / capacitance at ss | Liberty and SDC limits | **4,711 pins** over slew (worst 6.49 ns), **28** over capacitance (worst 1,058 fF) | | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.73% worst rail (13.1 mV) at 151.7 mW, typical corner (estimate) | | sign-off `ir` |
+| Target (specification) | Limit | Base, second run `5018818` [release 1.0] | Base, ECO trial | Late change `eulytite_dpp_eco`, second run [1.0] | Run |
+|---|---|---|---|---|---|
+| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | same netlist | `make bench-check`, sign-off `bench` |
+| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
+| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | | | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | | | sign-off `coverage` |
+| No control output unknown after reset (four-state) | pass | pass (9,397 cycles, 97 records) | | | `make fourstate` |
+| Scan shift flushes every chain | pass | pass: eight chains of 1,431 to 1,437 and 123 flops on the routed netlist | | | `make scan-flush` |
+| Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | | +604 / -36 cells | `runs/trial_synthesis.rst` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% (50.78% in the final layout [50.56%]) | | | `make ci-flow`, `make project-checks` |
+| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | sign-off `size` |
+| Cells added, removed, resized or moved by the late change | at most 1,200 | | | 706 (706 on the second run's base too) | `scripts/eco_cell_count.tcl` |
+| Routing (router's violations, opens) | clean | **clean**: 0 violations, parasitics on every net | **clean** | 0 violations | sign-off `routing`, `parasitics` |
+| Antennas | clean | **clean** | **clean** | **clean** | sign-off `antenna` |
+| DRC, LVS | clean | DRC **clean**; LVS **clean** | **clean**; **clean** | DRC **clean**; LVS **clean** | sign-off `drc`, `lvs` |
+| Setup, routed and extracted, both modes | no negative slack | **-2.737 ns** at ss on 111 endpoints [-2.550 on 104] | **-2.164 ns** on 81 | **-2.781 ns** at ss on 198 endpoints [-2.547 on 191] | sign-off `slack` |
+| Hold, routed and extracted | no negative slack | **-0.203 ns** at ss, **-0.221** at tt, **-0.173** at ff [-0.264, -0.313, -0.243] | +0.053 at ss, **-0.033** at tt (1 endpoint), **-0.026** at ff (40) | **-0.127** at ss, **-0.169** at tt, **-0.154** at ff [-0.226, -0.291, -0.229] | sign-off `slack` |
+| Late budgets: `evt_ready`, stream outputs, ADC bus at 6.7 ns | no negative slack | | | `evt_ready` **-1.474 ns** (82 endpoints), outputs +2.885 ns, ADC +4.453 ns setup at ss (flow's interface report) [-1.404, +2.758, +4.822] | `runs/eco.rst`, `runs/release.rst` |
+| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **5.312 ns** / **1.114 ns** routed [5.526 / 1.411]; 5.013 / 0.748 ns after the antenna stage | **5.261** / **1.044 ns** (flow's report) | **5.490 ns** / **1.369 ns** routed | `scripts/clock_report.tcl` |
+| Clock insertion delay / skew, `clk`, ff | 3.5 ns / 0.6 ns | 1.992 ns / 0.474 ns [2.081 / 0.573] | | | `scripts/clock_report.tcl` |
+| Clock slew at register clock pins, tt | 150 ps | **628 ps** on 209 of 10,172 pins [840 ps on 286] | **623 ps** on 213 | | sign-off `clocks` |
+| Port registers from the mean clock arrival | 0.5 ns | **0.576 ns**, 3 of 164 over at ss [0.760, 11] | **0.572 ns**, 3 | | sign-off `clocks` |
+| Slew / capacitance at ss | Liberty and SDC limits | **4,006 pins** over slew (worst 4.32 ns), **22** over capacitance (worst 538 fF) [4,711 and 28] | **3,348** / **9** | | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.73% worst rail (13.1 mV) at 152.0 mW, typical corner (estimate) | 0.73% | | sign-off `ir` |
 
 
 ## What is closed and what is open
@@ -75,25 +79,25 @@ and no open.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Setup after routing, -2.550 ns at ss on 104 endpoints. The fifty congestion rounds of the global
-  route detour long nets onto met1 and met2 (one two-pin net 568 um long got 3.9 mm of guides), and the
-  timing repair had seen only the five-round routes. The critical-net global route
-  (`ROUTE_CRITICAL_NETS`) took routed setup after the antenna stage from -2.523 to -1.034 ns in a
-  trial; the repair after routing did not converge its detailed route (`runs/closure.rst`). Hold
-  misses by up to 0.31 ns, after the upper clock nets were routed again.
-- The clock tree: 5.53 ns of insertion and 1.41 ns of skew at ss routed, against 3.5 and 0.6 ns, after
-  seven trees; 4.86 and 0.52 ns on global routes (`runs/cts_trunk.rst`). The growth from global
-  routes was traced: the antenna stage's incremental routes moved rerouted upper clock nets onto met1
-  and met2 (the east hub net from 0.2 to 5.1 mm there), and the repair stage's routing of all 433
-  upper clock nets among the routed signals added more. Keeping their guides through the antenna stage
-  took the skew after it from 1.17 to 0.97 ns in a trial, and the repair stage gave it back (1.43 ns);
-  routing only the open nets there left 74 nets open (`runs/closure.rst`). The routed tree has up to
-  840 ps of slew at a register clock pin at tt (a leaf buffer 490 um from its registers), and 11 port
-  registers lie up to 0.76 ns from the mean arrival.
-- Slew on 4,711 pins and capacitance on 28 at ss. The worst are the enables of the clock gates that the
-  tree stage clones by region, which run from one driver to clones up to 2.2 mm apart; the rest are
-  nets that the routing detoured and that no repair after routing mended. `REPAIR_DESIGN` repairs
-  them after the trees (427 buffers on the release tree), not yet routed to the end.
+- Setup after routing, -2.737 ns at ss on 111 endpoints in the second run (-2.550 ns in release 1.0).
+  The worst paths run from the one sample counter that the whole block shares, which flat synthesis
+  keeps in channel 0's front end, to channel 3 across the die, and one net on them, 567 um from end
+  to end, is routed over 3.68 mm, mostly on met1 and met2, as the fifty-round global route guided it;
+  the critical-net global route did not keep it off that detour. The timing ECO after routing took
+  setup to -2.164 ns on 81 endpoints and hold to -0.033 ns on one endpoint at tt and -0.026 ns on 40
+  at ff in a trial signed off on its own; the repair cannot mend the detour (`runs/closure.rst`).
+  Hold misses by up to 0.22 ns in the second run.
+- The clock tree: 5.31 ns of insertion and 1.11 ns of skew at ss routed in the second run (5.53 and
+  1.41 ns in release 1.0), against 3.5 and 0.6 ns, after seven trees (`runs/cts_trunk.rst`). With the
+  clock guides kept through the antenna stage the skew was 0.75 ns after it; the repair stage then
+  routes all upper clock nets again among the routed signals, since detailed routing leaves some of
+  them open without counting a violation (14 in the second run, 98 after the ECO's route), and the
+  skew grows (`runs/closure.rst`). Clock slew at tt is up to 628 ps on 209 register clock pins, and
+  3 port registers lie up to 0.576 ns from the mean arrival.
+- Slew on 4,006 pins and capacitance on 22 at ss in the second run. The worst is the scan enable of a
+  region's clock gate (4.32 ns); the capacitance misses that remain at every corner are SRAM outputs.
+  `repair_design` after the trees did not hold against the fifty-round route's detours, and the
+  timing ECO left 3,348 and 9.
 - The late change misses its `evt_ready` budget by 1.404 ns routed: the pin move costs 1.95 ns against
   the base, and the ready logic behind the first inverter stays where the base put it (`runs/eco.rst`).
   The change inherits the base's other misses.
@@ -113,28 +117,27 @@ Open, each listed in `signoff/pending` with its figure and cause:
 ## After the release
 
 The closure trials after the release (`runs/closure.rst`) traced the routed clock skew and tried fixes
-on copies of the release databases. Each setting is a make variable whose default is the release
-run's, so that `make signoff` at the current commit runs the release's flow with the open-net check
-below added; it has not been run whole at the current commit:
+on copies of the release databases. Commit `5018818` made these settings the flow's defaults, and the
+second full run used them all:
 
-| Setting | What it does | Trial result |
+| Setting | What it does | Result |
 |---|---|---|
-| `ROUTE_CRITICAL_NETS=10`, `ROUTE_RESISTANCE_AWARE=1` | slack-aware fifty-round global route | setup after the antenna stage -2.523 to -1.034 ns (`flow_c2`) |
-| `ROUTE_KEEP_CLOCK_GUIDES=1` | puts the upper clock nets' guides back after every antenna repair | clk skew after the antenna stage 1.167 to 0.966 ns, 1.427 ns after the repair stage (`flow_t4`) |
-| `ROUTE_REPAIR_CLOCKS=open` | routes only the open nets again after routing | 74 open nets: does not work (`flow_t5`) |
-| `REPAIR_DESIGN=1` | `repair_design` after the trees, 20% margins | 3,379 slew violations found, 427 buffers; setup on global routes -0.009 ns (`flow_t3`) |
-| `ROUTE_ANTENNA_ROUTES=fifty` | diodes on the fifty-round routes before detailed routing | 887 antenna violations after detailed routing against 1,021 (run of `27609fe`) |
-| `CTS_MOVE_OFF_MACROS=1` | tree cells on an SRAM, and leaf buffers over 150 um from their registers, go to their loads' centre | against the leaf net shorted to an SRAM that stopped the run of `27609fe` and `flow_t6`; tree built, not routed (`flow_t7`) |
+| `ROUTE_CRITICAL_NETS=10`, `ROUTE_RESISTANCE_AWARE=1` | slack-aware fifty-round global route | trial: setup after the antenna stage -2.523 to -1.034 ns (`flow_c2`); second run: -2.719 ns there, the detour above |
+| `ROUTE_KEEP_CLOCK_GUIDES=1` | puts the upper clock nets' guides back after every antenna repair | second run: clk skew after the antenna stage 0.748 ns (1.167 in release 1.0), 1.114 ns after the repair stage |
+| `REPAIR_DESIGN=1` | `repair_design` after the trees, 20% margins | routed slew misses 4,711 to 4,006, capacitance 28 to 22 |
+| `ROUTE_ANTENNA_ROUTES=fifty` | diodes on the fifty-round routes before detailed routing | every detailed route of the second run ended with 0 violations |
+| `CTS_MOVE_OFF_MACROS=1` | tree cells on an SRAM, and leaf buffers over 150 um from their registers, go to their loads' centre | the leaf net shorted to an SRAM that had stopped two runs routed clean; worst clock slew 840 to 628 ps |
 
-A whole `make signoff` of commit `27609fe`, with the first five on, stopped in the antenna stage on
-that short, and so did `flow_t6`, with all six on: the tree builder itself had put the net's buffer
-above the RAM, away from its six registers. `CTS_MOVE_OFF_MACROS` now also moves leaf buffers that stand
-more than 150 um from their registers (123 on the release placement, that buffer among them); that
-tree has been built and balanced but not routed. No run has yet taken all six through routing.
+Two settings stay off: `ROUTE_REPAIR_CLOCKS=open` (routing only the open nets again left 74 open,
+`flow_t5`) and `ROUTE_ECO`, the timing ECO on the routed database (`flow/route_eco.tcl`), followed by a
+reroute of the upper clock nets that its detailed route leaves open. On the second run's routed
+database it changed 1,772 cells, its detailed route converged in eleven rounds, and after the clock
+reroute the design had no open net; signed off on its own it gave the ECO column above. Its sign-off
+also fails the `record` check, since `runs/signoff.csv` holds the second run's figures and not this
+database's. A whole `make signoff` with it on has not been run.
 
-The project's own open-net check, `scripts/spef_opens.py`, now guards the repair stage after routing:
-it found the 11 upper clock nets that the release run's antenna stage left open without a router
-violation, and it passes on the release's repaired and final databases.
+The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
+reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
 
 ## Using the repository
 
@@ -147,7 +150,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make test` | the CI checks: model self-test, the open-net check's self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
-| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS |
+| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS; `ROUTE_ECO=1` adds the timing ECO and its clock reroute |
 | `make signoff` | the flow to GDS, `signoff run` on it and the project's own checks (four-state, scan flush, utilization, clock insertion delay and skew), the late change's what-if, the late change and its `signoff run`, and the hand-off views of both levels |
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
@@ -156,12 +159,14 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 machine's 15 cores from a fresh clone, with exit 0.
 
 `make signoff` ran whole in one go at commit `5a86e2f` (`runs/release.rst`), at eight threads, in
-4 hours 2 minutes on a machine that trial runs shared: 2 hours 4 minutes for the flow to GDS (6 minutes
-to placement, 12 for the trees and repair, 27 of global and 29 of detailed routing, 22 for the
-antenna stage, 25 for the repair stage after routing, 3 for fill, extraction and GDS), 39 minutes for
-the base's `signoff run`, 4 minutes for the four-state check, scan flush, project checks and
-what-if, 15 minutes for the late change, 44 minutes for its `signoff run` and 16 minutes for the
-hand-off views. It exits with an error, since the clock report fails and the sign-off is not PASS.
+4 hours 2 minutes on a machine that trial runs shared, and at commit `5018818` in 3 hours 45 minutes:
+2 hours 30 minutes for the flow to GDS (5 minutes to placement, 12 for the trees and repair, 42 of
+global and 33 of detailed routing, 25 for the antenna stage, 29 for the repair stage after routing, 2
+for fill and extraction), 35 minutes for the base's `signoff run`, 4 minutes for the four-state
+check, scan flush, project checks and what-if, 14 minutes for the late change, and 16 minutes for the
+hand-off views; its late change's `signoff run` was killed for want of memory after 5 minutes while
+two trial runs shared the machine, and was run again alone. It exits with an error, since the clock
+report fails and the sign-off is not PASS.
 
 `build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
 survive a fresh checkout.
