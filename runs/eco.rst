@@ -187,3 +187,11 @@ interface report, ``build/eco/reports/final_interface_timing.rpt``). On the timi
 changed 708 cells and gave ``evt_ready`` -1.499 ns on 83 endpoints, the stream outputs +2.866 ns and
 the ADC bus +4.453 ns. The miss stays where this record puts it: the ready logic is left where the
 base placed it.
+
+Signed off on its own (``signoff run signoff/eulytite_dpp_eco.toml -D flow=build/flow_e3 -D
+eco=build/eco_e3 -j 8 --out build/signoff_eco_e3``), the late change on the trial's base ends
+``SIGNOFF FAIL eulytite_dpp_eco (not signed off): 27 passed; failed: record; open: slack, clocks,
+electrical``: frozen, equivalence, routing, antenna, DRC and LVS pass, and ``record`` fails since
+``runs/signoff.csv`` holds the second run's figures. Setup -2.135 ns at ss on 171 endpoints (the
+base's counter path, with ``evt_ready``'s), hold +0.048 ns at ss, -0.036 ns at tt on 1 endpoint and
+-0.025 ns at ff; 4 port registers up to 0.584 ns from the mean; 3,391 slew and 9 capacitance misses.
