@@ -33,8 +33,11 @@ ROUTE_REPAIR_TIMING ?= 0
 # ROUTE_REPAIR_CLOCKS = all routes every upper clock net again in that stage, open only the open nets
 ROUTE_REPAIR_CLOCKS ?= all
 # ROUTE_ECO = 1 runs the timing ECO on the routed database (flow/route_eco.tcl): it repairs the
-# failing setup endpoints' percentage ROUTE_ECO_SETUP_TNS, with these margins in ns.
-ROUTE_ECO ?= 0
+# failing setup endpoints' percentage ROUTE_ECO_SETUP_TNS, with these margins in ns. On by default
+# since its trial on the second full run's routed database took sign-off setup from -2.737 to
+# -2.164 ns and hold at ss from -0.203 to +0.053 ns (runs/closure.rst); 0 ends the flow at the
+# repair stage, as the second full run did.
+ROUTE_ECO ?= 1
 ROUTE_ECO_SETUP_TNS ?= 100
 ROUTE_ECO_SETUP_MARGIN ?= 0.0
 ROUTE_ECO_HOLD_MARGIN ?= 0.03

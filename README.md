@@ -20,7 +20,7 @@ antennas, DRC and LVS are clean, and slack, clocks and electrical stay open. Eve
 `signoff/pending` and below. The RTL is frozen at commit `c3589d5` (`runs/rtl_freeze.rst`).
 
 The base's figures below are the second run's, at commit `5018818`, with release 1.0's in brackets.
-A timing ECO stage on the routed database (`ROUTE_ECO = 1`, off by default, `runs/closure.rst`) was run
+A timing ECO stage on the routed database (`ROUTE_ECO = 1`, off in that run and on by default since, `runs/closure.rst`) was run
 after it on the second run's own routed database and signed off on its own; its figures are in the
 ECO column. Run through make from that database, it gave the same final database byte for byte; it has
 not been through a whole `make signoff`.
@@ -150,7 +150,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make test` | the CI checks: model self-test, the open-net check's self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
-| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS; `ROUTE_ECO=1` adds the timing ECO and its clock reroute |
+| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS, with the timing ECO and its clock reroute (`ROUTE_ECO=0` leaves them out) |
 | `make signoff` | the flow to GDS, `signoff run` on it and the project's own checks (four-state, scan flush, utilization, clock insertion delay and skew), the late change's what-if, the late change and its `signoff run`, and the hand-off views of both levels |
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
