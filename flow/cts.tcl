@@ -294,12 +294,50 @@ set hub_loads [lsort -integer -index 0 $hub_loads]
 set half [expr {[llength $hub_loads] / 2}]
 set west_pins [lmap pair [lrange $hub_loads 0 [expr {$half - 1}]] {lindex $pair 1}]
 set east_pins [lmap pair [lrange $hub_loads $half end] {lindex $pair 1}]
-lassign [pin_centre $west_pins] west_x west_y
-[$block findInst clk_hub] setLocation [expr {round($west_x * $dbu)}] [expr {round($west_y * $dbu)}]
-lassign [pin_centre $east_pins] east_x east_y
-set east_net [add_driver clk_hub_east sky130_fd_sc_hd__clkinv_16 $trunk_net $east_pins $east_x $east_y]
-puts [format "cts: hub split, %d loads at %.0f %.0f and %d at %.0f %.0f" [llength $west_pins] $west_x $west_y \
-  [llength $east_pins] $east_x $east_y]
+# CTS_HUB_PARTS = 4 splits each half again across its longer side, onto an inverter of its own on
+# the trunk: in the second full run each half's inverter drove 1.5 pF at the slow corner once the
+# balancing buffers and the routes were on it, with 1.46 ns of slew against the 0.5 ns limit
+# (runs/closure.rst).
+proc halves {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 1}] \
+    [lmap pair [lrange $sorted $half end] {lindex $pair 1}]]
+}
+set hub_parts [expr {[info exists ::env(CTS_HUB_PARTS)] ? $::env(CTS_HUB_PARTS) : 2}]
+if {$hub_parts == 4} {
+  set hub_groups [list clk_hub {*}[halves $west_pins] clk_hub_east {*}[halves $east_pins]]
+  set hub_groups [list clk_hub [lindex $hub_groups 1] clk_hub_west2 [lindex $hub_groups 2] \
+    clk_hub_east [lindex $hub_groups 4] clk_hub_east2 [lindex $hub_groups 5]]
+} elseif {$hub_parts == 2} {
+  set hub_groups [list clk_hub $west_pins clk_hub_east $east_pins]
+} else {
+  error "cts: CTS_HUB_PARTS is 2 or 4, not $hub_parts"
+}
+foreach {name pins} $hub_groups {
+  lassign [pin_centre $pins] part_x part_y
+  if {$name eq "clk_hub"} {
+    # The first part keeps the hub inverter and its net; the others move onto new inverters
+    foreach iterm [$hub_net getITerms] {
+      if {![$iterm isOutputSignal] && $iterm ni $pins} {
+        $iterm disconnect
+      }
+    }
+    [$block findInst clk_hub] setLocation [expr {round($part_x * $dbu)}] [expr {round($part_y * $dbu)}]
+  } else {
+    add_driver $name sky130_fd_sc_hd__clkinv_16 $trunk_net $pins $part_x $part_y
+  }
+  puts [format "cts: hub part %s with %d loads at %.0f %.0f" $name [llength $pins] $part_x $part_y]
+}
 
 # Find the leaf nets of the ungated tree, below the port buffer and no clock gate
 proc ungated_leaves {net} {
@@ -349,6 +387,158 @@ foreach iterm $sram_pins {
     [$nearest getName] [expr {$nearest_distance / $dbu}]]
 }
 
+# A tree builder's dummy load drives nothing: no output of it is connected
+# The dummy loads are inverters and buffers of several kinds (bufinv_16, inv_6, clkinv_4 and others),
+# so they are told by their open outputs, not by their names.
+proc dummy_load {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# A load that is a register or an SRAM, not a tree cell or a dummy load
+# CTS_MOVE_OFF_MACROS = 1 tells the dummy loads by name, as the second full run did: a bufinv_16 or
+# inv_6 dummy then counted as a register, and a leaf buffer of channel 2's energy-engine gate stayed
+# 485 um from its registers, since the mean with its dummy fell on the history RAM. 2 tells them by
+# their open outputs, and puts a buffer whose registers' mean is on an SRAM at their medoid.
+set cts_move [expr {[info exists ::env(CTS_MOVE_OFF_MACROS)] ? $::env(CTS_MOVE_OFF_MACROS) : 0}]
+set dummy_by_output [expr {$cts_move >= 2}]
+set medoid_off_macros [expr {$cts_move >= 2}]
+proc sink_load {iterm} {
+  set inst [$iterm getInst]
+  if {[string match *clk* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {!$::dummy_by_output || ![dummy_load $inst]}]
+}
+
+# The sink among a group that is nearest to all the others in sum: a register's own place, so never on
+# an SRAM, where the group's mean can be when its registers lie on two sides of one
+proc medoid {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+  }
+  set best ""
+  set best_sum inf
+  foreach point $points {
+    lassign $point px py
+    set sum 0
+    foreach other $points {
+      lassign $other ox oy
+      set sum [expr {$sum + abs($px - $ox) + abs($py - $oy)}]
+    }
+    if {$sum < $best_sum} {
+      set best $point
+      set best_sum $sum
+    }
+  }
+  return $best
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The mean of a group of pins in database units, or their medoid where the mean is on an SRAM
+proc sink_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  if {[on_macro $x $y]} {
+    return [medoid $iterms]
+  }
+  return [list $x $y]
+}
+
+# Split each leaf net whose registers spread over more than CTS_LEAF_SPAN um between clones of its
+# buffer, one for each square of that side, each on the same input net
+# The tree builder's clusters of up to 30 sinks within 100 um came out up to 550 um wide along the
+# SRAM edges, and their registers saw up to 180 ps of clock slew at the typical corner on the routed
+# tree, against 150 ps (runs/closure.rst). A clone keeps the leaf's depth, so the tree's balance
+# stays as it was. Each buffer goes to the centre of its registers, or their medoid where that is on an
+# SRAM, and the tree's legalization below puts it on a site.
+set leaf_span [expr {[info exists ::env(CTS_LEAF_SPAN)] ? $::env(CTS_LEAF_SPAN) : 0}]
+set leaf_clones 0
+if {$leaf_span > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match *clkbuf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    # A leaf that drives tree cells too is left whole
+    set tree_loads 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] || [dummy_load [$iterm getInst]]} {
+        continue
+      }
+      if {[string match *clk* [[[$iterm getInst] getMaster] getName]]} {
+        incr tree_loads
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2 || $tree_loads > 0} {
+      continue
+    }
+    set regions [split_region $sinks $leaf_span]
+    for {set k 1} {$k < [llength $regions]} {incr k} {
+      set name "[$inst getName]_split$k"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$clone findITerm A] connect $input
+      [$clone findITerm X] connect $net
+      foreach iterm [lindex $regions $k] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [sink_centre [lindex $regions $k]] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr leaf_clones
+    }
+    if {[llength $regions] > 1} {
+      lassign [sink_centre [lindex $regions 0]] x y
+      $inst setLocation $x $y
+    }
+  }
+}
+puts "cts: $leaf_clones leaf buffer clones for leaves wider than $leaf_span um"
+
 # Move each tree cell that stands on an SRAM, and each leaf buffer far from its registers, to the
 # centre of its loads
 # The tree builder puts its buffers at its topology's points, and some fall on or beside an SRAM. A
@@ -359,21 +549,7 @@ foreach iterm $sram_pins {
 # centre of those registers when it stands more than 150 um from it; a centre on an SRAM leaves the
 # cell where it is. CTS_MOVE_OFF_MACROS = 0 leaves the cells where the tree builder put them, as in
 # the release run.
-if {[info exists ::env(CTS_MOVE_OFF_MACROS)] && $::env(CTS_MOVE_OFF_MACROS)} {
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_boxes [$inst getBBox]
-    }
-  }
-  proc on_macro {x y} {
-    foreach box $::macro_boxes {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return 1
-      }
-    }
-    return 0
-  }
+if {$cts_move} {
   set moved_off 0
   set moved_near 0
   foreach inst [$block getInsts] {
@@ -398,7 +574,7 @@ if {[info exists ::env(CTS_MOVE_OFF_MACROS)] && $::env(CTS_MOVE_OFF_MACROS)} {
       lassign [$iterm getAvgXY] found x y
       lassign $all ax ay an
       set all [list [expr {$ax + $x}] [expr {$ay + $y}] [expr {$an + 1}]]
-      if {![string match *clk* [[[$iterm getInst] getMaster] getName]]} {
+      if {[sink_load $iterm]} {
         lassign $sinks sx sy sn
         set sinks [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$sn + 1}]]
       }
@@ -411,19 +587,25 @@ if {[info exists ::env(CTS_MOVE_OFF_MACROS)] && $::env(CTS_MOVE_OFF_MACROS)} {
     if {$sn > 0} {
       set x [expr {$sx / $sn}]
       set y [expr {$sy / $sn}]
+      if {$medoid_off_macros && [on_macro $x $y]} {
+        set sink_iterms {}
+        foreach iterm [$output getITerms] {
+          if {![$iterm isOutputSignal] && [sink_load $iterm]} {
+            lappend sink_iterms $iterm
+          }
+        }
+        lassign [medoid $sink_iterms] x y
+      }
       if {abs($x - $cx) + abs($y - $cy) > 150 * $dbu && ![on_macro $x $y]} {
         $inst setLocation $x $y
         # The tree builder's dummy loads, which drive nothing, go with their buffer
         foreach iterm [$output getITerms] {
           set load [$iterm getInst]
-          if {[$iterm isOutputSignal] || ![string match *clk* [[$load getMaster] getName]]} {
+          if {[$iterm isOutputSignal]} {
             continue
           }
-          set load_output [$load findITerm Y]
-          if {$load_output eq "NULL"} {
-            set load_output [$load findITerm X]
-          }
-          if {$load_output ne "NULL" && [$load_output getNet] eq "NULL"} {
+          if {$dummy_by_output ? [dummy_load $load] :
+              [string match *clk* [[$load getMaster] getName]] && [dummy_load $load]} {
             $load setLocation $x $y
           }
         }
@@ -469,7 +651,14 @@ proc leaf_arrivals {} {
     set times [::clock_arrival::edges $vertex $edge max]
     if {[dict exists $times [list clk slow $edge]]} {
       set iterm [sta::sta_to_db_pin $pin]
-      dict lappend arrivals [[$iterm getNet] getName] [list $iterm [dict get $times [list clk slow $edge]]]
+      set time [dict get $times [list clk slow $edge]]
+      # The key by which a sink counts as early: its time, less the difference of the windows for a
+      # port register
+      set key $time
+      if {[dict exists $::port_registers [[$iterm getInst] getName]]} {
+        set key [expr {$time - ($::window - $::port_window)}]
+      }
+      dict lappend arrivals [[$iterm getNet] getName] [list $iterm $time $key]
     }
   }
   return $arrivals
@@ -525,7 +714,7 @@ proc subtree_times {net} {
   set times {}
   if {[dict exists $::arrivals [$net getName]]} {
     foreach pair [dict get $::arrivals [$net getName]] {
-      lappend times [lindex $pair 1]
+      lappend times [lrange $pair 1 2]
     }
   }
   foreach iterm [$net getITerms] {
@@ -541,8 +730,11 @@ proc subtree_times {net} {
   return $times
 }
 
+# The earliest key and the latest time of a list of {time key} pairs
 proc summary {times} {
-  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set keys [lmap pair $times {lindex $pair 1}]
+  set latest [lmap pair $times {lindex $pair 0}]
+  return [list [tcl::mathfunc::min {*}$keys] [tcl::mathfunc::max {*}$latest]]
 }
 
 # Delay the highest tree cells whose sinks all end early, descending where a subtree spans the window
@@ -554,8 +746,8 @@ proc balance {net} {
   set early {}
   if {[dict exists $::arrivals [$net getName]]} {
     foreach pair [dict get $::arrivals [$net getName]] {
-      lassign $pair iterm time
-      if {$time < $::top - $::window && $time + $::buffer_delay < $::top + $::tolerance} {
+      lassign $pair iterm time key
+      if {$key < $::top - $::window && $time + $::buffer_delay < $::top + $::tolerance} {
         lappend early $iterm
       }
     }
@@ -618,12 +810,33 @@ write_db $flow_dir/cts_tree.odb
 set window 0.45e-9
 set buffer_delay 0.35e-9
 set tolerance 0.05e-9
+# Registers on port paths must end within 0.5 ns of the mean arrival at every corner, so they are
+# balanced into a narrower window at the window's top, CTS_PORT_WINDOW ns wide (the full window when
+# unset): in the second full run three of them ended 0.57 ns before the mean on the routed tree
+# (runs/closure.rst). They are the registers at the ends of the paths from the inputs and at the
+# starts of the paths to the outputs, in the functional mode.
+set port_window [expr {[info exists ::env(CTS_PORT_WINDOW)] && $::env(CTS_PORT_WINDOW) ne "" ? \
+  $::env(CTS_PORT_WINDOW) * 1e-9 : $window}]
+set port_registers {}
+foreach {side ports} [list from [all_inputs -no_clocks] to [all_outputs]] {
+  foreach path [find_timing_paths -$side $ports -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set pin [expr {$side eq "from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+    # A port at the path's other end has no instance terminal
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict set port_registers [[$iterm getInst] getName] 1
+    }
+  }
+}
+puts [format "cts: %d registers on port paths, balanced into a window of %.2f ns" [dict size $port_registers] \
+  [expr {$port_window * 1e9}]]
 set arrivals [leaf_arrivals]
 proc all_times {} {
   set times {}
   foreach pairs [dict values $::arrivals] {
     foreach pair $pairs {
-      lappend times [lindex $pair 1]
+      lappend times [lrange $pair 1 2]
     }
   }
   return $times

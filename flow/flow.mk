@@ -14,6 +14,15 @@ PLACE_ROUTABILITY_DRIVEN ?= 0
 # CTS_MOVE_OFF_MACROS = 1 moves tree cells that stand on an SRAM, and leaf buffers more than 150 um
 # from their registers, to the centre of their loads.
 CTS_MOVE_OFF_MACROS ?= 1
+# CTS_MOVE_OFF_MACROS = 2 tells the tree builder's dummy loads by their open outputs rather than by
+# name, and puts a leaf buffer whose registers' mean is on an SRAM at their medoid.
+# CTS_LEAF_SPAN (um, 0 = off) splits each leaf net whose registers spread wider than that between
+# clones of its buffer; CTS_PORT_WINDOW (ns, empty = the full 0.45 ns window) balances the registers
+# on port paths into a narrower window; CTS_HUB_PARTS (2 or 4) is the number of hub inverters that
+# share the channels' and engines' clock gates.
+CTS_LEAF_SPAN ?= 0
+CTS_PORT_WINDOW ?=
+CTS_HUB_PARTS ?= 2
 # REPAIR_DESIGN = 1 repairs slew and capacitance after the clock trees, with these margins in percent.
 REPAIR_DESIGN ?= 1
 REPAIR_SLEW_MARGIN ?= 20
@@ -53,7 +62,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

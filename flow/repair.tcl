@@ -20,6 +20,13 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 if {$::env(REPAIR_DESIGN)} {
   estimate_parasitics -placement
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  # The scan enable's nets too, with its case analysis lifted, as in the placement stage: both modes
+  # hold scan_en constant, and repair_design passes over a constant net. The tree stage's clock gate
+  # clones join their gates' test-enable nets, and in the second full run one buffer drove 59 gates'
+  # SCE pins over 2.3 by 1.3 mm at 4.3 ns of slew (runs/closure.rst).
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Time on global routes, as the tree was balanced

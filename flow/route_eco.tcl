@@ -104,6 +104,10 @@ puts "route_eco: [llength $clock_nets] clock nets and [llength $clock_cells] clo
 clock_rule_off $block
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
+# The scan enable's nets with its case analysis lifted, since repair_design passes over a constant net
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 0 -cap_margin 0
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns $::env(ROUTE_ECO_SETUP_TNS) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
 # Hold on the shift paths too, with the enable left free: functional mode holds scan_en low, which
@@ -229,7 +233,10 @@ if {[keep_clock_guides]} {
 }
 clock_rule_on $block
 # Each round's markers are written, so that a route that does not converge shows where it stands
-detailed_route -output_drc $report_dir/route_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+# ROUTE_ECO_DRT_ITERATIONS (20 when unset) bounds its rounds; a test run with one round shows the
+# check below failing on a route that has not converged.
+set drt_iterations [expr {[info exists ::env(ROUTE_ECO_DRT_ITERATIONS)] ? $::env(ROUTE_ECO_DRT_ITERATIONS) : 20}]
+detailed_route -output_drc $report_dir/route_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $drt_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route_eco: detailed route ended with $violations violations"
 if {$violations > 0} {
