@@ -470,8 +470,16 @@ hold was at tt). The clock nets and the buffers and inverters that drive them ar
 the clock gates' masters are excluded from resizing and no gate is cloned, since a gate's enable check
 is a setup endpoint. New and changed cells are legalized around the others, which are locked, and only
 the nets whose pins changed or moved are routed again. The stage stops with an error if the detailed
-route leaves a violation; that check has not yet been seen to fail, since every route of the stage that
-ran to its end ended clean. The check that no repair touches an upper clock net did fail once, below.
+route leaves a violation. That check was seen to fail on purpose: the stage's script with the round
+bound of commit ``510f505`` but not yet its scan-enable repair ran on a byte-identical copy of the second full run's
+``route_repair.odb`` (``build/eco_neg``, four threads) with ``ROUTE_ECO_DRT_ITERATIONS = 1``, one
+detailed-route round, and ended::
+
+    route_eco: detailed route ended with 5187 violations
+    Error: route_eco.tcl, 240 route_eco: 5187 router violations left
+    exit status 1
+
+The check that no repair touches an upper clock net did fail once, below.
 
 Its first runs on the release database (``build/flow_e1``, four threads) stopped at the legalizer's
 padding check on a tie cell that the placement stage had put there (the stage now sets no padding, since
@@ -541,3 +549,82 @@ clock reroute left none (``spef_opens: pass 0 of 100737 nets open``), and its ``
 so the sign-off above is that of the chain's result. Since the second run's ``route_repair.odb`` is
 itself the full run's, a ``make signoff ROUTE_ECO=1`` at that commit should reach the same database;
 no such whole run has been made.
+
+Where the clock slew, the port registers and the slew misses come from
+-----------------------------------------------------------------------
+
+Read on the signed-off ECO trial (``build/flow_e3/final.odb`` and ``build/signoff_e3``'s timing
+reports, ``build/ana3/clkdrv.py``, ``slewnets.py``), before the third attempt below.
+
+Clock slew at tt: the 213 register clock pins over 150 ps hang on 17 leaf nets. Nine of them are
+leaves of the engines' and front ends' region gates with 6 to 14 registers, half-perimeters of 560 to
+951 um and buffers 300 to 650 um from their registers; the worst, ``clknet_3_2__leaf_`` of channel
+2's ``u_energy_gate.u_cell_region1``, has its ``clkbuf_16`` at y = 1,235 um above the history RAM and
+its nine registers at y = 757 to 765 um below it, 1.8 mm of wire, 623 ps. The tree stage's move to
+the registers (``CTS_MOVE_OFF_MACROS = 1``) was meant for this very buffer and did not happen: it told
+the tree builder's dummy loads by the ``clk`` in their names, and this leaf's dummy is a
+``bufinv_16``, so the dummy counted as a register, the mean moved onto the RAM, and a mean on an SRAM
+leaves the buffer where it is. Of the 762 dummy loads on leaf nets in the second run's tree
+stage (``cts.odb``, ``build/ana3/farleaf.py``), 264 (``bufinv_16``, ``inv_6``, ``inv_8``, ``inv_12``,
+``inv_16``) have no ``clk`` in their names. Two other far leaves have
+their registers on both sides of an SRAM, so that their mean lies on it. The other eight nets are
+leaves of the ungated tree with 21 to 32 registers spread 213 to 551 um along SRAM edges, at 150 to
+180 ps; they carry about 150 of the 213 pins.
+
+Port registers: ``u_regfile.access_addr[3]_reg`` and two others end 0.572 ns before the mean of all
+register arrivals at ss, against 0.5 ns; the tree stage balanced all sinks into one 0.45 ns window
+below the latest, with no narrower one for the registers on port paths.
+
+Slew at ss: the 3,523 pins in the report lie on 699 nets. 61 of them carry scan-enable pins (664
+pins): the worst, ``net15180``, is one ``buf_16`` that drives the SCE pins of 59 clock gates and 58
+diodes over 2.3 by 1.3 mm, at 4.3 ns. The tree stage's region clones of the gates join their gates'
+test-enable nets after the placement stage has repaired them, and the repair after the trees passed
+over them: both modes hold ``scan_en`` constant, and ``repair_design`` does not repair a constant
+net (the placement stage already lifts the case analysis for this, the later repairs did not). The
+trunk and the two hub nets carry 200 more: each hub inverter drives about 1.5 pF once the balancing
+buffers and the routes are on it, at 1.46 ns of slew. The rest are data nets with 20 to 30 loads
+behind repair buffers.
+
+The third attempt at clock slew and port registers (``flow_c3``)
+-----------------------------------------------------------------
+
+Commit ``510f505`` put the fixes for the causes above into the flow behind settings, and
+``build/flow_c3`` ran ``make flow-backend`` at eight threads from a copy of the second full run's
+placement (``place.odb`` and the stages before it, the same as commit ``d73aa53``'s) with
+``CTS_MOVE_OFF_MACROS=2 CTS_LEAF_SPAN=250 CTS_PORT_WINDOW=0.25 CTS_HUB_PARTS=4``, 3 h 17 min from the
+tree stage to the final database:
+
+- dummy loads told by their open outputs, and a leaf buffer whose registers' mean lies on an SRAM put at
+  their medoid (133 leaf buffers moved, 123 in the second run);
+- 91 leaf buffer clones for leaves whose registers spread wider than 250 um;
+- 241 registers on port paths balanced into a 0.25 ns window at the top of the 0.45 ns one;
+- four hub inverters of 20 loads each in place of two of 40;
+- ``repair_design`` of the scan enable's nets with the case analysis lifted after the trees (28
+  buffers in 20 nets) and in the timing ECO.
+
+Stage by stage against the second run: skew at ss 0.517 ns on global routes (0.506), 0.799 after the
+antenna stage (0.748), 0.938 after the repair stage (1.114), 1.025 after the ECO's clock reroute (1.044);
+setup at ss -3.949 ns on 22 endpoints after the repair stage (-2.725 on 111), -3.226 ns on 11 after the
+ECO and clock reroute. The worst path is the same counter path, now detoured on another of its nets
+(``wire2416`` to ``wire2415``, 3.47 ns, where ``net3114`` now takes 0.71 ns): the cells on it are
+where the same placement put them, and the fifty-round route detours one long net of the chain or
+another.
+
+Sign-off on its own (``signoff run signoff/eulytite_dpp.toml -D flow=build/flow_c3 -j 6 --out
+build/signoff_c3``), against the third full run's::
+
+    item                                   third run (d73aa53)        clock trial (flow_c3)
+    setup, ss                              -2.164 ns (81 endpoints)   -3.237 ns (11), 15.57 ns in all (40.89)
+    hold, ss / tt / ff                     +0.053 / -0.033 / -0.026   pass / -0.058 (15) / -0.069 ns (145)
+    clock slew at register pins, tt        623 ps, 213 pins           151.6 ps, 61 pins
+    port registers from the mean, ss       0.572 ns, 3 of 164         0.432 ns, 0 of 164 (pass at every corner)
+    slew, ss                               3,348 pins, 4.318 ns       3,079 pins, 4.529 ns on wire2415/A
+    capacitance, ss                        9 pins                     51 pins, all SRAM outputs, up to 117.1 fF
+
+Its last line is ``SIGNOFF FAIL eulytite_dpp (not signed off): 26 passed; failed: record; open: slack,
+clocks, electrical``; ``record`` fails since ``runs/signoff.csv`` holds the third run's setup. Routing,
+antennas, DRC and LVS pass. The port registers are closed by the trial; the clock slew misses by 1.6 ps
+on 61 pins (``mem_addr[3]_reg/CLK`` the worst), from 623 ps. The worst setup is worse and the
+capacitance misses on SRAM outputs grew from 9 to 51; neither was traced in this session. The trial's
+settings are not the flow's defaults, and no whole run has used them. Layout picture:
+``runs/final_clock_trial.png``.

@@ -167,3 +167,34 @@ clone of commit ``4e384fd`` and stopped three times in the routing stages; each 
 fixed and the run went on from its last saved database at the fixing commit, and the repair after
 routing was then taken without its timing repair (commit ``0cd4f9e``) in ``build/flow_b``. The run
 above replaces it; its figures are the same.
+
+The third full run, commit ``d73aa53``
+--------------------------------------
+
+Commit ``d73aa53`` made the timing ECO on the routed database (``ROUTE_ECO = 1``) a default stage, and a
+clean clone of it ran ``make signoff SIGNOFF_RECORD=--record`` in ``/var/cache/eulytite-rel12``, with
+``build/`` a link to an empty folder, at eight threads and ``SIGNOFF_JOBS = 8``, on 2026-12-23 from
+07:39 (log ``eulytite-rel12.log`` beside the clone). ``/usr/bin/time``: 4:43:27 of wall time, at most
+15.0 GB resident. For most of its length it shared the machine with the clock trial ``flow_c3``
+(eight threads) and, for half an hour, a four-thread negative test (``runs/closure.rst``). Its steps::
+
+    flow-backend   10755 s   synthesis to GDS and pictures, with route_eco and route_eco_clocks
+    flow-signoff    1953 s   signoff run of the base: SIGNOFF OPEN, 25 passed; open slack, clocks, electrical
+    fourstate          8 s   pass
+    scan-flush       153 s   pass
+    project-checks    57 s   failed: the clock report (insertion 5.261 ns, skew 1.044 ns at ss)
+    whatif            52 s   pass
+    eco             1039 s   late change, 708 cells (limit 1,200)
+    eco-signoff     2134 s   SIGNOFF OPEN eulytite_dpp_eco, 26 passed; open slack, clocks, electrical
+    handoff          857 s   hand-off views of both levels
+
+Its ``route_eco`` stage changed the same 1,772 cells as the trial on the second run's routed database,
+and its ``final.odb`` is byte for byte that of ``build/flow_e3`` (``md5sum`` ``ca173469...``), so the
+whole make chain reproduces the ECO trial. Sign-off of the base (``build/signoff/full``): setup -2.164 ns
+at ss on 81 endpoints; hold +0.053 ns at ss, -0.033 ns at tt on 1 endpoint, -0.026 ns at ff on 40;
+clock slew at tt 623 ps on 213 register clock pins; port registers 0.572 ns from the mean at ss, 3 of
+164 over; slew over the limit on 3,348 pins and capacitance on 9 at ss; routing, antennas, DRC and LVS
+clean; utilization over the L 50.85%. The late change: 708 cells, ``evt_ready`` -1.499 ns at ss on
+83 endpoints (flow's interface report), setup -2.135 ns at ss on 171 endpoints and hold -0.036 ns at tt
+and -0.025 ns at ff in its sign-off. The run wrote ``runs/signoff.csv`` (``--record``) and the layout
+picture ``runs/final.png``.

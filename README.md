@@ -19,21 +19,25 @@ step was killed by the out-of-memory killer and was run again alone on the same 
 antennas, DRC and LVS are clean, and slack, clocks and electrical stay open. Every miss is listed in
 `signoff/pending` and below. The RTL is frozen at commit `c3589d5` (`runs/rtl_freeze.rst`).
 
-The base's figures below are the second run's, at commit `5018818`, with release 1.0's in brackets.
-A timing ECO stage on the routed database (`ROUTE_ECO = 1`, off in that run and on by default since, `runs/closure.rst`) was run
-after it on the second run's own routed database and signed off on its own; its figures are in the
-ECO column. Run through make from that database, it gave the same final database byte for byte; it has
-not been through a whole `make signoff`.
+The base's figures below are the second run's, at commit `5018818`, with release 1.0's in brackets,
+and the third run's. A third full `make signoff`, on a clean clone of commit `d73aa53` with the timing
+ECO on the routed database on by default (`ROUTE_ECO = 1`), ran in 4 hours 43 minutes and gave
+`SIGNOFF OPEN` for both levels (`runs/release.rst`); its final database is byte for byte the ECO trial's
+(`build/flow_e3`), so the third-run column holds both. A clock trial after it (`build/flow_c3`, commit
+`510f505`'s settings from the same placement, `runs/closure.rst`) closed the port registers and took the
+clock slew to 151.6 ps on 61 pins, at a worse setup; its settings are not the defaults yet. The
+figures in this README come from those runs, recorded at commit `510f505` and after.
 
 ## Targets and results
 
 Figures that rest on the SRAMs' typical-only view are estimates. "Second run" is `make signoff` on a
-clean clone of `5018818` (database `build/flow/final.odb` there); "ECO trial" is `build/flow_e3`, the
-second run's `route_repair.odb` (byte for byte) through the timing ECO and the clock reroute, signed off
-with `signoff run --out build/signoff_e3`; the late change is the second run's (`make eco` in the run,
-its sign-off step run again alone), with release 1.0's in brackets.
+clean clone of `5018818` (database `build/flow/final.odb` there); "third run" is `make signoff` on a
+clean clone of `d73aa53`, whose final database is byte for byte the ECO trial `build/flow_e3` (the
+second run's `route_repair.odb` through the timing ECO and the clock reroute); the late change is the
+second run's (`make eco` in the run, its sign-off step run again alone), with release 1.0's in brackets;
+the third run's late change is in `runs/release.rst` (708 cells, `evt_ready` -1.499 ns).
 
-| Target (specification) | Limit | Base, second run `5018818` [release 1.0] | Base, ECO trial | Late change `eulytite_dpp_eco`, second run [1.0] | Run |
+| Target (specification) | Limit | Base, second run `5018818` [release 1.0] | Base, third run `d73aa53` (ECO on) | Late change `eulytite_dpp_eco`, second run [1.0] | Run |
 |---|---|---|---|---|---|
 | Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | same netlist | `make bench-check`, sign-off `bench` |
 | Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
@@ -60,6 +64,20 @@ its sign-off step run again alone), with release 1.0's in brackets.
 | Static IR drop per rail | 3% | 0.73% worst rail (13.1 mV) at 152.0 mW, typical corner (estimate) | 0.73% | | sign-off `ir` |
 
 
+Clock trial `build/flow_c3` (the third run's placement, `CTS_MOVE_OFF_MACROS=2 CTS_LEAF_SPAN=250
+CTS_PORT_WINDOW=0.25 CTS_HUB_PARTS=4`, scan-enable repair after the trees; `signoff run --out
+build/signoff_c3`, `SIGNOFF FAIL` on `record` only, since the recorded figures are the third run's):
+
+| Target | Limit | Third run | Clock trial |
+|---|---|---|---|
+| Clock slew at register clock pins, tt | 150 ps | 623 ps on 213 pins | **151.6 ps** on 61 pins |
+| Port registers from the mean clock arrival | 0.5 ns | 0.572 ns, 3 of 164 | 0.432 ns, none over, at every corner |
+| Setup at ss | no negative slack | -2.164 ns on 81 endpoints | **-3.237 ns** on 11 |
+| Hold at ss / tt / ff | no negative slack | +0.053 / -0.033 / -0.026 ns | pass / **-0.058** / **-0.069** ns |
+| Slew / capacitance at ss | Liberty and SDC limits | 3,348 / 9 pins | 3,079 / 51 pins (SRAM outputs) |
+| Clock insertion / skew, ss (project report) | 3.5 / 0.6 ns | 5.261 / 1.044 ns | 5.374 / 1.025 ns |
+| Routing, antennas, DRC, LVS | clean | clean | clean |
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the
@@ -79,7 +97,7 @@ and no open.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Setup after routing, -2.737 ns at ss on 111 endpoints in the second run (-2.550 ns in release 1.0).
+- Setup after routing, -2.164 ns at ss on 81 endpoints in the third run (-2.737 ns on 111 in the second, -2.550 ns in release 1.0).
   The worst paths run from the one sample counter that the whole block shares, which flat synthesis
   keeps in channel 0's front end, to channel 3 across the die, and one net on them, 567 um from end
   to end, is routed over 3.68 mm, mostly on met1 and met2, as the fifty-round global route guided it;
@@ -92,10 +110,12 @@ Open, each listed in `signoff/pending` with its figure and cause:
   clock guides kept through the antenna stage the skew was 0.75 ns after it; the repair stage then
   routes all upper clock nets again among the routed signals, since detailed routing leaves some of
   them open without counting a violation (14 in the second run, 98 after the ECO's route), and the
-  skew grows (`runs/closure.rst`). Clock slew at tt is up to 628 ps on 209 register clock pins, and
-  3 port registers lie up to 0.576 ns from the mean arrival.
-- Slew on 4,006 pins and capacitance on 22 at ss in the second run. The worst is the scan enable of a
-  region's clock gate (4.32 ns); the capacitance misses that remain at every corner are SRAM outputs.
+  skew grows (`runs/closure.rst`). Clock slew at tt is up to 623 ps on 213 register clock pins, and
+  3 port registers lie up to 0.572 ns from the mean arrival in the third run; the clock trial
+  `flow_c3` (third attempt) closed the port registers and left 61 pins at up to 151.6 ps.
+- Slew on 3,348 pins and capacitance on 9 at ss in the third run (4,006 and 22 in the second). The worst is the scan enable of a
+  region's clock gate (4.32 ns), a constant net that the repair after the trees passed over (repaired
+  in the clock trial); the capacitance misses that remain at every corner are SRAM outputs.
   `repair_design` after the trees did not hold against the fifty-round route's detours, and the
   timing ECO left 3,348 and 9.
 - The late change misses its `evt_ready` budget by 1.404 ns routed: the pin move costs 1.95 ns against
@@ -128,13 +148,12 @@ second full run used them all:
 | `ROUTE_ANTENNA_ROUTES=fifty` | diodes on the fifty-round routes before detailed routing | every detailed route of the second run ended with 0 violations |
 | `CTS_MOVE_OFF_MACROS=1` | tree cells on an SRAM, and leaf buffers over 150 um from their registers, go to their loads' centre | the leaf net shorted to an SRAM that had stopped two runs routed clean; worst clock slew 840 to 628 ps |
 
-Two settings stay off: `ROUTE_REPAIR_CLOCKS=open` (routing only the open nets again left 74 open,
-`flow_t5`) and `ROUTE_ECO`, the timing ECO on the routed database (`flow/route_eco.tcl`), followed by a
-reroute of the upper clock nets that its detailed route leaves open. On the second run's routed
-database it changed 1,772 cells, its detailed route converged in eleven rounds, and after the clock
-reroute the design had no open net; signed off on its own it gave the ECO column above. Its sign-off
-also fails the `record` check, since `runs/signoff.csv` holds the second run's figures and not this
-database's. A whole `make signoff` with it on has not been run.
+`ROUTE_REPAIR_CLOCKS=open` stays off (routing only the open nets again left 74 open, `flow_t5`).
+`ROUTE_ECO`, the timing ECO on the routed database (`flow/route_eco.tcl`) followed by a reroute of the
+upper clock nets that its detailed route leaves open, is on by default since commit `d73aa53`; the third
+full run used it and reached the ECO trial's database byte for byte. Its route check was seen to fail on
+a one-round route (`runs/closure.rst`). The clock trial's settings (`CTS_MOVE_OFF_MACROS=2`,
+`CTS_LEAF_SPAN`, `CTS_PORT_WINDOW`, `CTS_HUB_PARTS`) stay off by default until a whole run has used them.
 
 The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
 reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
