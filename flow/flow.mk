@@ -13,19 +13,25 @@ PLACE_ROUTABILITY_DRIVEN ?= 0
 # and ROUTE_KEEP_CLOCK_GUIDES = 0; the defaults below are the second full run's (runs/release.rst).
 # CTS_MOVE_OFF_MACROS = 1 moves tree cells that stand on an SRAM, and leaf buffers more than 150 um
 # from their registers, to the centre of their loads.
-CTS_MOVE_OFF_MACROS ?= 1
 # CTS_MOVE_OFF_MACROS = 2 tells the tree builder's dummy loads by their open outputs rather than by
 # name, and puts a leaf buffer whose registers' mean is on an SRAM at their medoid.
 # CTS_LEAF_SPAN (um, 0 = off) splits each leaf net whose registers spread wider than that between
 # clones of its buffer; CTS_PORT_WINDOW (ns, empty = the full 0.45 ns window) balances the registers
 # on port paths into a narrower window; CTS_HUB_PARTS (2 or 4) is the number of hub inverters that
 # share the channels' and engines' clock gates.
-CTS_LEAF_SPAN ?= 0
-CTS_PORT_WINDOW ?=
-CTS_HUB_PARTS ?= 2
+# The third full run used 1, 0, empty and 2. The clock trial flow_c3 (runs/closure.rst) used 2, 250,
+# 0.25 and 4 and closed the port registers (0.432 ns against 0.5) and took the clock slew from 623 to
+# 151.6 ps on 61 pins; the defaults are its settings, with leaves split from 200 um.
+CTS_MOVE_OFF_MACROS ?= 2
+CTS_LEAF_SPAN ?= 200
+CTS_PORT_WINDOW ?= 0.25
+CTS_HUB_PARTS ?= 4
 # REPAIR_DESIGN = 1 repairs slew and capacitance after the clock trees, with these margins in percent.
+# Routed with a slew margin of 20, 3,079 pins stayed over the 0.5 ns limit at ss in the clock trial,
+# about three fifths of them by less than 0.2 ns, where the routes' detours and the antenna diodes add load to
+# nets repaired on placement estimates; the margin is 50 since.
 REPAIR_DESIGN ?= 1
-REPAIR_SLEW_MARGIN ?= 20
+REPAIR_SLEW_MARGIN ?= 50
 REPAIR_CAP_MARGIN ?= 20
 # ROUTE_CRITICAL_NETS = 10 and ROUTE_RESISTANCE_AWARE = 1 give the signals' fifty-round global route
 # a preference for the tenth of the nets with the worst slack and a resistance-aware layer assignment.

@@ -289,13 +289,30 @@ module eulytite_dpp #(
 
   // Channels
   for (genvar c = 0; c < 4; c++) begin : g_channel
+    // Each channel counts the samples in a copy of sample_index of its own, placed with its units,
+    // so that the paths from the count into the channel do not start at one register that the whole
+    // block shares. The copy has sample_index's clock, reset and increment, so it equals sample_index
+    // in every cycle; keep stops synthesis from merging the copies.
+    (* keep *) logic [TIME_BITS-1:0] channel_index;
+    logic channel_start;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        channel_index <= '1;
+      end else begin
+        channel_index <= channel_index + 1'b1;
+      end
+    end
+
+    assign channel_start = channel_enable[c] & ~channel_run[c] & (channel_index[9:0] == 10'h3ff);
+
     dpp_front_end u_front_end (
       .clk             (fe_clk[c]),
       .rst             (rst),
       .adc_sample      (adc_data[14*c +: 14]),
       .adc_overrange   (adc_or[c]),
-      .sample_index    (sample_index),
-      .channel_clear   (channel_clear[c]),
+      .sample_index    (channel_index),
+      .channel_clear   (channel_start),
       .channel_run     (channel_run[c]),
       .pole_shift1     (pole_shift1),
       .pole_shift2     (pole_shift2),
@@ -323,8 +340,8 @@ module eulytite_dpp #(
     dpp_scheduler u_scheduler (
       .clk             (clk),
       .rst             (rst),
-      .sample_index    (sample_index),
-      .channel_clear   (channel_clear[c]),
+      .sample_index    (channel_index),
+      .channel_clear   (channel_start),
       .channel_run     (channel_run[c]),
       .veto            (veto_q),
       .veto_low        (veto_low),
@@ -351,7 +368,7 @@ module eulytite_dpp #(
     dpp_energy #(.LANES(LANES), .CHANNEL(c)) u_energy (
       .clk             (energy_clk[c]),
       .rst             (rst),
-      .channel_clear   (channel_clear[c]),
+      .channel_clear   (channel_start),
       .hist_wptr       (hist_wptr[c]),
       .job_valid       (job_valid[c]),
       .job_ready       (job_ready[c]),
