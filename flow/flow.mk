@@ -55,7 +55,10 @@ ROUTE_REPAIR_CLOCKS ?= all
 ROUTE_ECO ?= 1
 ROUTE_ECO_SETUP_TNS ?= 100
 ROUTE_ECO_SETUP_MARGIN ?= 0.0
-ROUTE_ECO_HOLD_MARGIN ?= 0.03
+# The hold margin is 0.1 ns since the clock reroute after the ECO (route_eco_clocks) moved fast-corner
+# hold by up to 0.08 ns against the ECO's repair: in the clock trial the repair stage's -0.081 ns, repaired
+# to a 0.03 ns margin, came back as -0.052 ns after the reroute and -0.069 ns at sign-off.
+ROUTE_ECO_HOLD_MARGIN ?= 0.1
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design; set 1 to use it.
 PLACE_TIMING_DRIVEN ?= 0
