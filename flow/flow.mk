@@ -60,8 +60,11 @@ ROUTE_ECO_SETUP_MARGIN ?= 0.0
 # to a 0.03 ns margin, came back as -0.052 ns after the reroute and -0.069 ns at sign-off.
 ROUTE_ECO_HOLD_MARGIN ?= 0.1
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
-# placed timing met the target after repair_design; set 1 to use it.
-PLACE_TIMING_DRIVEN ?= 0
+# placed timing met the target after repair_design in the one-lane trial. The plain placement of the
+# netlist with a sample count copy in each channel placed channel 3's front-end logic from x = 231 to
+# 2,557 um, at -3.929 ns of placed setup (the third full run's plain placement: -1.380 ns), so the
+# placement is timing-driven since; CI's short flow stays plain.
+PLACE_TIMING_DRIVEN ?= 1
 
 # Tools and views
 PDK_ROOT ?= /opt/pdk
