@@ -28,10 +28,12 @@ CTS_PORT_WINDOW ?= 0.25
 CTS_HUB_PARTS ?= 4
 # REPAIR_DESIGN = 1 repairs slew and capacitance after the clock trees, with these margins in percent.
 # Routed with a slew margin of 20, 3,079 pins stayed over the 0.5 ns limit at ss in the clock trial,
-# about three fifths of them by less than 0.2 ns, where the routes' detours and the antenna diodes add load to
-# nets repaired on placement estimates; the margin is 50 since.
+# about three fifths of them by less than 0.2 ns, where the routes' detours and the antenna diodes add
+# load to nets repaired on placement estimates. repair_design stopped with a segmentation fault at its
+# first pass with margins of 50 and 40 on the tree stage's database of commit 7407a81, and ran at 30;
+# the margin is 30 since.
 REPAIR_DESIGN ?= 1
-REPAIR_SLEW_MARGIN ?= 50
+REPAIR_SLEW_MARGIN ?= 30
 REPAIR_CAP_MARGIN ?= 20
 # ROUTE_CRITICAL_NETS = 10 and ROUTE_RESISTANCE_AWARE = 1 give the signals' fifty-round global route
 # a preference for the tenth of the nets with the worst slack and a resistance-aware layer assignment.

@@ -61,6 +61,10 @@ release database)                     (stopped)                                 
 second run's database)                                                              clock nets
 ``flow_e3`` (ECO and clock  1         final      -2.164   -40.89     -0.033   0     0, DRC and   3,809,198
 reroute)                                                             (tt)           LVS clean
+``d73aa53`` (third make     1         final      -2.164   -40.89     -0.033   0     0, DRC and   3,809,198
+signoff, ECO on)                                                     (tt)           LVS clean
+``flow_c3`` (clock trial)   1         final      -3.237   -15.57     -0.069   0     0, DRC and   3,812,245
+                                                                     (ff)           LVS clean
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -91,7 +95,12 @@ Records:
 - ``handoff.rst``: the hand-off views of both levels.
 - ``closure.rst`` also has the second full run (commit ``5018818``) stage by stage, where its setup goes,
   and the timing ECO on the routed database (``flow_e1``, ``flow_e2``, ``flow_e3``).
-- ``final.png``: the final layout of the second full run, drawn by ``scripts/layout_picture.py`` from its
+- ``closure.rst`` also has the causes of the clock slew, port-register and slew misses, and the clock
+  trial ``flow_c3``; ``release.rst`` the third full run (commit ``d73aa53``).
+- ``final_clock_trial.png``: the final layout of the clock trial ``flow_c3``, drawn by
+  ``scripts/layout_picture.py`` from ``build/flow_c3/final.def``.
+- ``final.png``: the final layout of the third full run (commit ``d73aa53``), drawn by
+  ``scripts/layout_picture.py`` from its ``build/flow/final.def``; before it, the final layout of the second full run, drawn by ``scripts/layout_picture.py`` from its
   ``build/flow/final.def``; before it, the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
   ``build/flow_b/final.def``; the release run of commit ``5a86e2f`` drew the same file byte for byte
   (``runs/release.rst``).
