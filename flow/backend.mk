@@ -62,8 +62,21 @@ $(FLOW_BUILD)/route_eco_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl sc
 	ROUTE_REPAIR_INPUT=route_eco ROUTE_REPAIR_OUTPUT=route_eco_clocks $(OPENROAD) -log $(FLOW_BUILD)/route_eco_clocks.log flow/route_repair.tcl
 	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco_clocks_slow.spef --fail || { rm -f $@; exit 1; }
 
+# A second round of the timing ECO (ROUTE_ECO_ROUNDS = 2) on the first round's database after its clock
+# reroute, with its own clock reroute: the repairs of the first round are made on the parasitics from
+# before it, and the buffers that it inserts are sized on nets without extracted parasitics.
+flow-route-eco2: $(FLOW_BUILD)/route_eco2_clocks.odb
+$(FLOW_BUILD)/route_eco_clocks_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_eco_clocks.odb
+	EXTRACT_STAGE=route_eco_clocks EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_eco_clocks_extract.log flow/extract.tcl
+$(FLOW_BUILD)/route_eco2.odb: flow/route_eco.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco_clocks.odb $(FLOW_BUILD)/route_eco_clocks_typ.spef
+	ROUTE_ECO_INPUT=route_eco_clocks ROUTE_ECO_OUTPUT=route_eco2 $(OPENROAD) -log $(FLOW_BUILD)/route_eco2.log flow/route_eco.tcl
+$(FLOW_BUILD)/route_eco2_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl scripts/spef_opens.py $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco2.odb
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco2_slow.spef --out $(FLOW_BUILD)/reports/route_eco2_opens.txt | tail -1
+	ROUTE_REPAIR_INPUT=route_eco2 ROUTE_REPAIR_OUTPUT=route_eco2_clocks $(OPENROAD) -log $(FLOW_BUILD)/route_eco2_clocks.log flow/route_repair.tcl
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco2_clocks_slow.spef --fail || { rm -f $@; exit 1; }
+
 # Fill, final database, DEF and netlist
-FINISH_INPUT = $(if $(filter 1,$(ROUTE_ECO)),route_eco_clocks,route_repair)
+FINISH_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(if $(filter 2,$(ROUTE_ECO_ROUNDS)),route_eco2_clocks,route_eco_clocks),route_repair)
 flow-final: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/$(FINISH_INPUT).odb
 	FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/finish.tcl

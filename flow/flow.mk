@@ -61,6 +61,10 @@ ROUTE_ECO_SETUP_MARGIN ?= 0.0
 # hold by up to 0.08 ns against the ECO's repair: in the clock trial the repair stage's -0.081 ns, repaired
 # to a 0.03 ns margin, came back as -0.052 ns after the reroute and -0.069 ns at sign-off.
 ROUTE_ECO_HOLD_MARGIN ?= 0.1
+# ROUTE_ECO_ROUNDS = 2 runs the ECO a second time, on the first round's database after its clock reroute,
+# with a reroute of its own (flow/backend.mk). The trial build/flow_e5 (runs/closure.rst) ran it on the
+# fourth full run's databases; no whole run has used it, so the default stays one round.
+ROUTE_ECO_ROUNDS ?= 1
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design in the one-lane trial. The plain placement of the
 # netlist with a sample count copy in each channel placed channel 3's front-end logic from x = 231 to
@@ -76,7 +80,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export ROUTE_ECO_ROUNDS CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

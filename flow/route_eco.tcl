@@ -17,6 +17,9 @@ read_liberty $typ_lib
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/clock_rule.tcl
 set eco_in $::env(ROUTE_ECO_INPUT)
+# The output stage: route_eco, or route_eco2 for the second round (ROUTE_ECO_ROUNDS = 2), which reads
+# the first round's database after its clock reroute
+set eco_out [expr {[info exists ::env(ROUTE_ECO_OUTPUT)] ? $::env(ROUTE_ECO_OUTPUT) : "route_eco"}]
 read_stage $eco_in
 define_scene typ -mode [sta::cmd_mode] -liberty [list sky130_fd_sc_hd__tt_025C_1v80 {*}$macro_lib_names]
 set scenes {slow typ fast}
@@ -47,9 +50,9 @@ proc eco_summary {label} {
       puts [format "route_eco: %s %s %-5s WNS %.3f ns, %d failing endpoints" $label $scene $check $wns [llength $ends]]
     }
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $::report_dir/route_eco_${label}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $::report_dir/${::eco_out}_${label}_electrical.rpt
   set count 0
-  set handle [open $::report_dir/route_eco_${label}_electrical.rpt]
+  set handle [open $::report_dir/${::eco_out}_${label}_electrical.rpt]
   foreach line [split [read $handle] \n] {
     if {[regexp {\(VIOLATED\)} $line]} {
       incr count
@@ -195,7 +198,7 @@ foreach net [dict values $changed_nets] {
   }
 }
 puts "route_eco: $changed_cells cells added, resized or moved, $removed_cells removed, [dict size $changed_nets] nets to route again"
-set handle [open $report_dir/route_eco_changes.txt w]
+set handle [open $report_dir/${eco_out}_changes.txt w]
 puts $handle "changed_cells $changed_cells"
 puts $handle "removed_cells $removed_cells"
 puts $handle "rerouted_nets [dict size $changed_nets]"
@@ -204,7 +207,7 @@ close $handle
 # Route the changed nets
 # Congestion marks on the new guides stop the detailed router (DRT-0352); they are taken off, as in
 # the repair stage, and the detailed router's own check judges the wires.
-global_route -end_incremental -congestion_report_file $report_dir/route_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_out}_congestion.rpt
 set unmarked 0
 foreach net [$block getNets] {
   set guides {}
@@ -236,7 +239,7 @@ clock_rule_on $block
 # ROUTE_ECO_DRT_ITERATIONS (20 when unset) bounds its rounds; a test run with one round shows the
 # check below failing on a route that has not converged.
 set drt_iterations [expr {[info exists ::env(ROUTE_ECO_DRT_ITERATIONS)] ? $::env(ROUTE_ECO_DRT_ITERATIONS) : 20}]
-detailed_route -output_drc $report_dir/route_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $drt_iterations -verbose 1
+detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -drc_report_iter_step 1 -droute_end_iter $drt_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route_eco: detailed route ended with $violations violations"
 if {$violations > 0} {
@@ -254,27 +257,27 @@ for {set round 1} {$round <= 3} {incr round} {
     clock_guides_restore $block $flow_dir/clock_guides.tcl
   }
   clock_rule_on $block
-  detailed_route -output_drc $report_dir/route_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -droute_end_iter 20 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route_eco: detailed route after antenna round $round ended with $violations violations"
   if {$violations > 0} {
     error "route_eco: $violations router violations left after antenna round $round"
   }
 }
-check_antennas -report_file $report_dir/route_eco_antennas.rpt
+check_antennas -report_file $report_dir/${eco_out}_antennas.rpt
 global_connect
-write_stage route_eco
+write_stage $eco_out
 
 # Report the repaired timing on fresh extraction, after the database is written
 foreach {scene rc} {slow max typ nom fast min} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  write_spef $flow_dir/route_eco_$scene.spef
+  write_spef $flow_dir/${eco_out}_$scene.spef
 }
 foreach scene $scenes {
-  read_spef -corner $scene $flow_dir/route_eco_$scene.spef
+  read_spef -corner $scene $flow_dir/${eco_out}_$scene.spef
 }
 eco_summary after
-set report_stage route_eco
+set report_stage $eco_out
 source scripts/clock_report.tcl
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 report_corners $report_stage

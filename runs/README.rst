@@ -65,6 +65,17 @@ reroute)                                                             (tt)       
 signoff, ECO on)                                                     (tt)           LVS clean
 ``flow_c3`` (clock trial)   1         final      -3.237   -15.57     -0.069   0     0, DRC and   3,812,245
                                                                      (ff)           LVS clean
+``7407a81`` (make           1         placement  -3.929   -31.96     \-       \-    \-           \-
+signoff, plain placement,
+stopped)
+``6825269`` (fourth make    1         fifty-     +0.061   0.00       \-       2     \-           \-
+signoff)                              round
+                                      global
+                                      route
+``6825269`` (fourth make    1         final      -0.632   -0.654     -0.037   0     0, DRC and   3,797,546
+signoff)                                                             (ff)           LVS clean
+``flow_e5`` (second ECO     1         final      +0.005   0.00       +0.076   0     0, DRC and   3,800,978
+round, trial)                                                        (ff)           LVS clean
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -97,10 +108,14 @@ Records:
   and the timing ECO on the routed database (``flow_e1``, ``flow_e2``, ``flow_e3``).
 - ``closure.rst`` also has the causes of the clock slew, port-register and slew misses, and the clock
   trial ``flow_c3``; ``release.rst`` the third full run (commit ``d73aa53``).
+- ``closure.rst`` and ``release.rst`` also have the fourth full run (commits ``7fbb6fd`` and
+  ``6825269``) and the second ECO round ``flow_e5``; ``rtl_freeze.rst`` the one RTL change after the
+  freeze.
 - ``final_clock_trial.png``: the final layout of the clock trial ``flow_c3``, drawn by
   ``scripts/layout_picture.py`` from ``build/flow_c3/final.def``.
-- ``final.png``: the final layout of the third full run (commit ``d73aa53``), drawn by
-  ``scripts/layout_picture.py`` from its ``build/flow/final.def``; before it, the final layout of the second full run, drawn by ``scripts/layout_picture.py`` from its
+- ``final.png``: the final layout of the fourth full run (commit ``6825269``), drawn by
+  ``scripts/layout_picture.py`` from its ``build/flow/final.def``; before it, that of the third full run
+  (commit ``d73aa53``), and before that the final layout of the second full run, drawn by ``scripts/layout_picture.py`` from its
   ``build/flow/final.def``; before it, the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
   ``build/flow_b/final.def``; the release run of commit ``5a86e2f`` drew the same file byte for byte
   (``runs/release.rst``).

@@ -3,34 +3,34 @@ eulytite_dpp,bench_busy_from_ns,722232
 eulytite_dpp,bench_busy_to_ns,1.39088e+06
 eulytite_dpp,bench_solve_cycles,33306
 eulytite_dpp,bench_trigger_latency,9
-eulytite_dpp,cell_area_um2,981670
+eulytite_dpp,cell_area_um2,970018
 eulytite_dpp,core_area_um2,8.17171e+06
 eulytite_dpp,die_area_um2,8.54596e+06
 eulytite_dpp,excepted_endpoints,316
 eulytite_dpp,exceptions,14
-eulytite_dpp,hold_slack_ns,-0.033367
+eulytite_dpp,hold_slack_ns,-0.037174
 eulytite_dpp,max_delays_ns,13.333
 eulytite_dpp,period_ns,13.333
-eulytite_dpp,power_mw,152.01
-eulytite_dpp,setup_slack_ns,-2.16407
-eulytite_dpp,synth_cells,81483
-eulytite_dpp,timed_endpoints,42154
-eulytite_dpp,wire_length_um,6.7592e+06
+eulytite_dpp,power_mw,153.26
+eulytite_dpp,setup_slack_ns,-0.632028
+eulytite_dpp,synth_cells,82550
+eulytite_dpp,timed_endpoints,42732
+eulytite_dpp,wire_length_um,5.83016e+06
 eulytite_dpp_eco,bench_busy_from_ns,722232
 eulytite_dpp_eco,bench_busy_to_ns,1.39088e+06
 eulytite_dpp_eco,bench_solve_cycles,33306
 eulytite_dpp_eco,bench_trigger_latency,9
-eulytite_dpp_eco,cell_area_um2,986083
+eulytite_dpp_eco,cell_area_um2,973854
 eulytite_dpp_eco,core_area_um2,8.17171e+06
 eulytite_dpp_eco,die_area_um2,8.54596e+06
-eulytite_dpp_eco,eco_cells,369
+eulytite_dpp_eco,eco_cells,454
 eulytite_dpp_eco,excepted_endpoints,316
 eulytite_dpp_eco,exceptions,14
-eulytite_dpp_eco,hold_slack_ns,-0.035717
+eulytite_dpp_eco,hold_slack_ns,-0.01919
 eulytite_dpp_eco,max_delays_ns,13.333
 eulytite_dpp_eco,period_ns,13.333
-eulytite_dpp_eco,power_mw,152.049
-eulytite_dpp_eco,setup_slack_ns,-2.13498
-eulytite_dpp_eco,synth_cells,100742
-eulytite_dpp_eco,timed_endpoints,42154
-eulytite_dpp_eco,wire_length_um,6.87534e+06
+eulytite_dpp_eco,power_mw,153.303
+eulytite_dpp_eco,setup_slack_ns,-2.9526
+eulytite_dpp_eco,synth_cells,107471
+eulytite_dpp_eco,timed_endpoints,42732
+eulytite_dpp_eco,wire_length_um,5.95685e+06

@@ -16,13 +16,16 @@ gds = "$eco/final.gds"
 
 # Frozen since the routed base: ports, logic, the clock tree, every cell's place, the outline, the
 # other pins and the supply straps on met5. The stream pins move, and the change moves the stream's
-# port buffers (input*, output*) and deletes the base's repair buffers (wire*, load_slew*) that led
-# to the east edge. Antenna diodes are no part of this check.
+# port buffers (output*) and deletes the base's repair buffers (wire*, and on the fourth full run's base
+# max_cap63774, max_cap63777 and place61874) that led to the east edge. The base's repair names these
+# buffers anew in each run, and this check also fails on a listed name that matches no change, so the
+# list names those of the base that the release's late change is made on. Antenna diodes are no part
+# of this check.
 [frozen]
 start = "$flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["evt_ready", "evt_valid", "evt_data*", "input*", "output*", "wire*", "load_slew*"]
+except = ["evt_ready", "evt_valid", "evt_data*", "output*", "wire*", "max_cap63774", "max_cap63777", "place61874"]
 reason = "the late change moves the event stream's pins to the north edge and buffers their routes anew"
 
 # At most 1,200 cells added, removed, resized or moved, antenna diodes aside

@@ -10,79 +10,66 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Neither level is signed off.** Release 1.0 is one `make signoff` on a clean clone of commit
-`5a86e2f`, which built both levels and their hand-off views in one go in 4 hours 2 minutes
-(`runs/release.rst`). A second full `make signoff`, on a clean clone of commit `5018818` with the
-closure trials' settings as the flow's defaults, ran in 3 hours 45 minutes; its late-change sign-off
-step was killed by the out-of-memory killer and was run again alone on the same databases
-(`runs/release.rst`). The sign-off command gives `SIGNOFF OPEN` for the base in both runs: routing,
-antennas, DRC and LVS are clean, and slack, clocks and electrical stay open. Every miss is listed in
-`signoff/pending` and below. The RTL is frozen at commit `c3589d5` (`runs/rtl_freeze.rst`).
+**Neither level is signed off.** The figures below come from the fourth full `make signoff`, on a
+clean clone of commit `7fbb6fd` brought to commit `6825269` before its repair stage (below), recorded
+at commit `6825269` and after; earlier runs are in `runs/release.rst` and `runs/closure.rst`. The base
+gives `SIGNOFF OPEN`: 25 checks pass, routing, antennas, DRC and LVS among them, and slack, clocks and
+electrical stay open. The late change's sign-off gave `SIGNOFF FAIL` in the run, on its `[frozen]`
+check, since the base's repair names the buffers that the change deletes anew in each run; with those
+names listed in `signoff/eulytite_dpp_eco.toml` (this commit) its sign-off on the run's databases gives
+the result in the table. Every miss is listed in `signoff/pending` and below.
 
-The base's figures below are the second run's, at commit `5018818`, with release 1.0's in brackets,
-and the third run's. A third full `make signoff`, on a clean clone of commit `d73aa53` with the timing
-ECO on the routed database on by default (`ROUTE_ECO = 1`), ran in 4 hours 43 minutes and gave
-`SIGNOFF OPEN` for both levels (`runs/release.rst`); its final database is byte for byte the ECO trial's
-(`build/flow_e3`), so the third-run column holds both. A clock trial after it (`build/flow_c3`, commit
-`510f505`'s settings from the same placement, `runs/closure.rst`) closed the port registers and took the
-clock slew to 151.6 ps on 61 pins, at a worse setup; its settings are not the defaults yet. The
-figures in this README come from those runs, recorded at commit `510f505` and after.
+What the fourth run changed (`runs/closure.rst`, "The fourth full run"): each channel counts samples
+in a copy of its own (`runs/rtl_freeze.rst`), since 80 of the third run's 81 failing setup endpoints
+started at the one shared count; global placement is timing-driven; the clock trial's tree settings
+are the defaults; the slew margin after the trees is 30% and the timing ECO's hold margin 0.1 ns.
+Setup went from -2.164 ns on 81 endpoints to -0.632 ns on 2, and the port registers closed. The run
+started as a clean clone of `7fbb6fd`; its repair stage crashed in `repair_design` at the slew margin
+of 50% then in the flow, so the clone was brought to `6825269` (the margin at 30%, no other change) and
+`make signoff` went on from its tree-stage database, whose inputs that commit does not change.
+
+A second round of the timing ECO (`ROUTE_ECO_ROUNDS=2`, added in this commit, off by default) on a copy
+of the run's final routed database (trial `build/flow_e5`, six threads) closed setup and hold at every
+corner in sign-off; no whole run has used it yet.
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only view are estimates. "Second run" is `make signoff` on a
-clean clone of `5018818` (database `build/flow/final.odb` there); "third run" is `make signoff` on a
-clean clone of `d73aa53`, whose final database is byte for byte the ECO trial `build/flow_e3` (the
-second run's `route_repair.odb` through the timing ECO and the clock reroute); the late change is the
-second run's (`make eco` in the run, its sign-off step run again alone), with release 1.0's in brackets;
-the third run's late change is in `runs/release.rst` (708 cells, `evt_ready` -1.499 ns).
+Figures that rest on the SRAMs' typical-only view are estimates. "Fourth run": `make signoff` as
+above (`/var/cache/eulytite-rel14`, database `build/flow/final.odb` there); "third run": `make
+signoff` on a clean clone of `d73aa53` (`runs/release.rst`); "trial": the second ECO round
+`build/flow_e5` signed off alone (`signoff run --out build/signoff_e5`), which gives `SIGNOFF FAIL` on
+`slack` only because nothing fails under the pending row for slack (`remove the row`) and on `record`,
+since the recorded figures are the fourth run's; clocks and electrical stay open there.
 
-| Target (specification) | Limit | Base, second run `5018818` [release 1.0] | Base, third run `d73aa53` (ECO on) | Late change `eulytite_dpp_eco`, second run [1.0] | Run |
-|---|---|---|---|---|---|
-| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | same netlist | `make bench-check`, sign-off `bench` |
-| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
-| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | | | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | | | sign-off `coverage` |
-| No control output unknown after reset (four-state) | pass | pass (9,397 cycles, 97 records) | | | `make fourstate` |
-| Scan shift flushes every chain | pass | pass: eight chains of 1,431 to 1,437 and 123 flops on the routed netlist | | | `make scan-flush` |
-| Planned size | about 38,000 cells | 77,803 logic cells (0.61 mm² with scan flops) | | +604 / -36 cells | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% (50.78% in the final layout [50.56%]) | | | `make ci-flow`, `make project-checks` |
-| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | sign-off `size` |
-| Cells added, removed, resized or moved by the late change | at most 1,200 | | | 706 (706 on the second run's base too) | `scripts/eco_cell_count.tcl` |
-| Routing (router's violations, opens) | clean | **clean**: 0 violations, parasitics on every net | **clean** | 0 violations | sign-off `routing`, `parasitics` |
-| Antennas | clean | **clean** | **clean** | **clean** | sign-off `antenna` |
-| DRC, LVS | clean | DRC **clean**; LVS **clean** | **clean**; **clean** | DRC **clean**; LVS **clean** | sign-off `drc`, `lvs` |
-| Setup, routed and extracted, both modes | no negative slack | **-2.737 ns** at ss on 111 endpoints [-2.550 on 104] | **-2.164 ns** on 81 | **-2.781 ns** at ss on 198 endpoints [-2.547 on 191] | sign-off `slack` |
-| Hold, routed and extracted | no negative slack | **-0.203 ns** at ss, **-0.221** at tt, **-0.173** at ff [-0.264, -0.313, -0.243] | +0.053 at ss, **-0.033** at tt (1 endpoint), **-0.026** at ff (40) | **-0.127** at ss, **-0.169** at tt, **-0.154** at ff [-0.226, -0.291, -0.229] | sign-off `slack` |
-| Late budgets: `evt_ready`, stream outputs, ADC bus at 6.7 ns | no negative slack | | | `evt_ready` **-1.474 ns** (82 endpoints), outputs +2.885 ns, ADC +4.453 ns setup at ss (flow's interface report) [-1.404, +2.758, +4.822] | `runs/eco.rst`, `runs/release.rst` |
-| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **5.312 ns** / **1.114 ns** routed [5.526 / 1.411]; 5.013 / 0.748 ns after the antenna stage | **5.261** / **1.044 ns** (flow's report) | **5.490 ns** / **1.369 ns** routed | `scripts/clock_report.tcl` |
-| Clock insertion delay / skew, `clk`, ff | 3.5 ns / 0.6 ns | 1.992 ns / 0.474 ns [2.081 / 0.573] | | | `scripts/clock_report.tcl` |
-| Clock slew at register clock pins, tt | 150 ps | **628 ps** on 209 of 10,172 pins [840 ps on 286] | **623 ps** on 213 | | sign-off `clocks` |
-| Port registers from the mean clock arrival | 0.5 ns | **0.576 ns**, 3 of 164 over at ss [0.760, 11] | **0.572 ns**, 3 | | sign-off `clocks` |
-| Slew / capacitance at ss | Liberty and SDC limits | **4,006 pins** over slew (worst 4.32 ns), **22** over capacitance (worst 538 fF) [4,711 and 28] | **3,348** / **9** | | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.73% worst rail (13.1 mV) at 152.0 mW, typical corner (estimate) | 0.73% | | sign-off `ir` |
-
-
-Clock trial `build/flow_c3` (the third run's placement, `CTS_MOVE_OFF_MACROS=2 CTS_LEAF_SPAN=250
-CTS_PORT_WINDOW=0.25 CTS_HUB_PARTS=4`, scan-enable repair after the trees; `signoff run --out
-build/signoff_c3`, `SIGNOFF FAIL` on `record` only, since the recorded figures are the third run's):
-
-| Target | Limit | Third run | Clock trial |
-|---|---|---|---|
-| Clock slew at register clock pins, tt | 150 ps | 623 ps on 213 pins | **151.6 ps** on 61 pins |
-| Port registers from the mean clock arrival | 0.5 ns | 0.572 ns, 3 of 164 | 0.432 ns, none over, at every corner |
-| Setup at ss | no negative slack | -2.164 ns on 81 endpoints | **-3.237 ns** on 11 |
-| Hold at ss / tt / ff | no negative slack | +0.053 / -0.033 / -0.026 ns | pass / **-0.058** / **-0.069** ns |
-| Slew / capacitance at ss | Liberty and SDC limits | 3,348 / 9 pins | 3,079 / 51 pins (SRAM outputs) |
-| Clock insertion / skew, ss (project report) | 3.5 / 0.6 ns | 5.261 / 1.044 ns | 5.374 / 1.025 ns |
-| Routing, antennas, DRC, LVS | clean | clean | clean |
+| Target (specification) | Limit | Base, fourth run `6825269` | Base, third run `d73aa53` | Trial `flow_e5` (second ECO round) | Late change, fourth run | Run |
+|---|---|---|---|---|---|---|
+| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | pass | same netlist | `make bench-check`, sign-off `bench` |
+| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | 9 | | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
+| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | 33,306 | | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same | | | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | same | | | sign-off `coverage` |
+| No control output unknown after reset (four-state) | pass | pass (9,397 cycles, 97 records) | pass | | | `make fourstate` |
+| Scan shift flushes every chain | pass | pass | pass | | | `make scan-flush` |
+| Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | 77,803 logic cells at synthesis | | | `runs/trial_synthesis.rst` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.70% in the final layout | 50.85% final | | | `make ci-flow`, `make project-checks` |
+| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | same | sign-off `size` |
+| Cells added, removed, resized or moved by the late change | at most 1,200 | | | | 454 (sign-off's count, diodes aside); 856 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
+| Routing, antennas | clean | **clean** | **clean** | **clean** | **clean** | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | **clean**; **clean** | **clean**; **clean** | **clean**; **clean** | **clean**; **clean** | sign-off `drc`, `lvs` |
+| Setup, routed and extracted, both modes | no negative slack | **-0.632 ns** at ss on 2 endpoints | -2.164 ns on 81 | +0.005 ns at ss, none failing | **-2.953 ns** on 34 (`evt_ready`) | sign-off `slack` |
+| Hold, routed and extracted | no negative slack | pass at ss and tt, **-0.037 ns** at ff on 30 | +0.053 / -0.033 / -0.026 ns | pass at every corner | **-0.019 ns** at ff on 9 | sign-off `slack` |
+| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | | **-2.887 ns** at ss on 32 endpoints (flow's interface report) | `make eco` |
+| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.695** / **0.943 ns** routed; 4.711 / 0.604 ns on global routes | 5.261 / 1.044 ns | 4.683 / 0.932 ns | frozen tree | `scripts/clock_report.tcl` |
+| Clock slew at register clock pins, tt | 150 ps | **241.4 ps** on 4 of 10,311 pins | 623 ps on 213 | 240.7 ps on 4 | frozen tree | sign-off `clocks` |
+| Port registers from the mean clock arrival | 0.5 ns | 0.498 ns at ss, none over at any corner | 0.572 ns, 3 over | | | sign-off `clocks` |
+| Slew / capacitance at ss | Liberty and SDC limits | **2,645** / **23** pins | 3,348 / 9 | 2,436 / 15 | the base's | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.3 mW, typical corner (estimate) | 0.73% | | | sign-off `ir` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the
 implementation plan (`doc/implementation.rst`), the design review table (`doc/design_review.rst`), the
-full-size RTL (frozen), the bit-exact reference model, which now counts the queue slots that decided
+full-size RTL (frozen, with one change after the freeze: `runs/rtl_freeze.rst`), the bit-exact reference model, which now counts the queue slots that decided
 pulses hold while they wait for the energy engine, the self-checking testbench with its generated
 cases (the hold-off run compares every record one for one with the model), mutants and coverage in CI,
 the four-state reset check, the scan shift flush, the SDC of both modes, the flow from synthesis to GDS,
@@ -97,30 +84,27 @@ and no open.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Setup after routing, -2.164 ns at ss on 81 endpoints in the third run (-2.737 ns on 111 in the second, -2.550 ns in release 1.0).
-  The worst paths run from the one sample counter that the whole block shares, which flat synthesis
-  keeps in channel 0's front end, to channel 3 across the die, and one net on them, 567 um from end
-  to end, is routed over 3.68 mm, mostly on met1 and met2, as the fifty-round global route guided it;
-  the critical-net global route did not keep it off that detour. The timing ECO after routing took
-  setup to -2.164 ns on 81 endpoints and hold to -0.033 ns on one endpoint at tt and -0.026 ns on 40
-  at ff in a trial signed off on its own; the repair cannot mend the detour (`runs/closure.rst`).
-  Hold misses by up to 0.22 ns in the second run.
-- The clock tree: 5.31 ns of insertion and 1.11 ns of skew at ss routed in the second run (5.53 and
-  1.41 ns in release 1.0), against 3.5 and 0.6 ns, after seven trees (`runs/cts_trunk.rst`). With the
-  clock guides kept through the antenna stage the skew was 0.75 ns after it; the repair stage then
-  routes all upper clock nets again among the routed signals, since detailed routing leaves some of
-  them open without counting a violation (14 in the second run, 98 after the ECO's route), and the
-  skew grows (`runs/closure.rst`). Clock slew at tt is up to 623 ps on 213 register clock pins, and
-  3 port registers lie up to 0.572 ns from the mean arrival in the third run; the clock trial
-  `flow_c3` (third attempt) closed the port registers and left 61 pins at up to 151.6 ps.
-- Slew on 3,348 pins and capacitance on 9 at ss in the third run (4,006 and 22 in the second). The worst is the scan enable of a
-  region's clock gate (4.32 ns), a constant net that the repair after the trees passed over (repaired
-  in the clock trial); the capacitance misses that remain at every corner are SRAM outputs.
-  `repair_design` after the trees did not hold against the fifty-round route's detours, and the
-  timing ECO left 3,348 and 9.
-- The late change misses its `evt_ready` budget by 1.404 ns routed: the pin move costs 1.95 ns against
-  the base, and the ready logic behind the first inverter stays where the base put it (`runs/eco.rst`).
-  The change inherits the base's other misses.
+- Setup after routing, -0.632 ns at ss on 2 endpoints in the fourth run (-2.164 ns on 81 in the third,
+  -2.737 ns on 111 in the second): an SRAM half-cycle capture, `acor_p1_rdata[5]_reg`, behind a
+  `clkbuf_1` that the timing ECO inserted on a net it saw without extracted parasitics (260 fF, 4.8 ns
+  of slew routed), and `scan_in[0]` into a front-end register's scan input (-0.022 ns). Hold -0.037 ns
+  at ff on 30 endpoints; ss and tt pass. The second ECO round (trial `flow_e5`) closed both at every
+  corner on a copy of the run's database, at six threads; it is not the flow's default yet.
+- The clock tree: 4.695 ns of insertion and 0.943 ns of skew at ss routed (4.711 and 0.604 ns on global
+  routes), against 3.5 and 0.6 ns, after seven trees (`runs/cts_trunk.rst`) and the trial's settings.
+  The skew grows through the antenna stage and the reroute of all upper clock nets, which detailed
+  routing leaves partly open without counting a violation (`runs/closure.rst`). Clock slew at tt is
+  241.4 ps on 4 register clock pins of one leaf (623 ps on 213 pins in the third run); the port
+  registers are closed (0.498 ns at ss).
+- Slew on 2,645 pins and capacitance on 23 at ss (3,348 and 9 in the third run). The worst slew is a
+  net with an antenna diode at 4.8 ns; the capacitance misses are two of the ECO's undersized buffers
+  and SRAM outputs whose 30 um nets the fifty-round global route detours. The slew margin after the
+  trees could not go above 30%: `repair_design` stops with a segmentation fault at 40 and 50.
+- The late change misses its `evt_ready` budget by 2.887 ns at ss on the fourth run's base (1.499 ns on
+  the third run's): the pin moves to the north edge and the ready logic behind it stays where the base
+  put it (`runs/eco.rst`). The change inherits the base's other misses.
+- The late change's `[frozen]` exceptions name the base's repair buffers that it deletes; their names
+  change with each base, and the check failed in the run until this commit listed them.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
   (`runs/trial_synthesis.rst`).
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
@@ -131,7 +115,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Power-up requires `rst_n` to stay low until `cfg_rst_n` has acted (interface description, Resets).
 - The event output has one clock gate per FIFO row (16 beyond the plan's list), because the flow keeps
   enable flops out of synthesis.
-- Timing-driven global placement is off by default, since it took 32 to 44 minutes.
+- Timing-driven global placement is on by default since commit `7fbb6fd` (16 minutes in the fourth run); CI's short flow places plainly.
 
 
 ## After the release
@@ -153,7 +137,9 @@ second full run used them all:
 upper clock nets that its detailed route leaves open, is on by default since commit `d73aa53`; the third
 full run used it and reached the ECO trial's database byte for byte. Its route check was seen to fail on
 a one-round route (`runs/closure.rst`). The clock trial's settings (`CTS_MOVE_OFF_MACROS=2`,
-`CTS_LEAF_SPAN`, `CTS_PORT_WINDOW`, `CTS_HUB_PARTS`) stay off by default until a whole run has used them.
+`CTS_LEAF_SPAN`, `CTS_PORT_WINDOW`, `CTS_HUB_PARTS`) are the defaults since commit `52320a2`, and the
+fourth full run used them, with leaves split from 200 um; `ROUTE_ECO_ROUNDS=2`, a second ECO round, is
+off by default until a whole run has used it.
 
 The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
 reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
@@ -177,6 +163,9 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 `make test` is the test command that CI runs. At commit `0cd4f9e` it took 8.0 minutes on this
 machine's 15 cores from a fresh clone, with exit 0.
 
+The fourth full run (`runs/release.rst`) took 2 hours 13 minutes for the flow from the repair stage to
+GDS (its first clone had placed and built the trees in 24 minutes), 36 minutes for the base's `signoff
+run`, 12 minutes for the late change and 38 minutes for its `signoff run`, at eight threads.
 `make signoff` ran whole in one go at commit `5a86e2f` (`runs/release.rst`), at eight threads, in
 4 hours 2 minutes on a machine that trial runs shared, and at commit `5018818` in 3 hours 45 minutes:
 2 hours 30 minutes for the flow to GDS (5 minutes to placement, 12 for the trees and repair, 42 of
