@@ -224,9 +224,9 @@ stage at 17:00 (log ``eulytite-rel14b.log``). Its steps::
     whatif            63 s   pass
     eco              721 s   late change
     eco-signoff     2299 s   SIGNOFF FAIL eulytite_dpp_eco: failed frozen; open slack, clocks, electrical
-    handoff                  hand-off views of both levels
+    handoff         1010 s   hand-off views of both levels
 
-The flow's own reports along the run (slow corner unless named)::
+The make target ended with exit status 2, since ``project-checks`` and ``eco-signoff`` failed. The flow's own reports along the run (slow corner unless named)::
 
     stage                              setup                      hold                  clk ss insertion / skew
     placement (timing-driven)          +0.456 ns                  
@@ -250,5 +250,8 @@ endpoints in the flow's interface report, 454 cells in sign-off's count (856 wit
 names (``max_cap63774``, ``max_cap63777``, ``place61874``) the exceptions did not list, and on two
 listed patterns (``input*``, ``load_slew*``) that matched no change on this base; the exceptions now
 name them, and the late change's sign-off was run again on the run's databases (``signoff run
-signoff/eulytite_dpp_eco.toml ... --out build/signoff_eco14``, below). The run wrote
+signoff/eulytite_dpp_eco.toml -D flow=... -D eco=... -j 8 --out build/signoff_eco14`` on the run's
+``build/flow`` and ``build/eco``): ``SIGNOFF OPEN eulytite_dpp_eco (not signed off): 28 passed; open:
+slack, clocks, electrical``, ``frozen`` passing (10 of 10 items), with the setup, hold, clock and
+electrical figures above unchanged. The run wrote
 ``runs/signoff.csv`` (``--record``) and the layout picture ``runs/final.png``.

@@ -16,8 +16,9 @@ at commit `6825269` and after; earlier runs are in `runs/release.rst` and `runs/
 gives `SIGNOFF OPEN`: 25 checks pass, routing, antennas, DRC and LVS among them, and slack, clocks and
 electrical stay open. The late change's sign-off gave `SIGNOFF FAIL` in the run, on its `[frozen]`
 check, since the base's repair names the buffers that the change deletes anew in each run; with those
-names listed in `signoff/eulytite_dpp_eco.toml` (this commit) its sign-off on the run's databases gives
-the result in the table. Every miss is listed in `signoff/pending` and below.
+names listed in `signoff/eulytite_dpp_eco.toml` its sign-off on the run's databases (`--out
+build/signoff_eco14`) gives `SIGNOFF OPEN eulytite_dpp_eco`: 28 passed, `frozen` among them; open slack,
+clocks and electrical. Every miss is listed in `signoff/pending` and below.
 
 What the fourth run changed (`runs/closure.rst`, "The fourth full run"): each channel counts samples
 in a copy of its own (`runs/rtl_freeze.rst`), since 80 of the third run's 81 failing setup endpoints
@@ -28,7 +29,7 @@ started as a clean clone of `7fbb6fd`; its repair stage crashed in `repair_desig
 of 50% then in the flow, so the clone was brought to `6825269` (the margin at 30%, no other change) and
 `make signoff` went on from its tree-stage database, whose inputs that commit does not change.
 
-A second round of the timing ECO (`ROUTE_ECO_ROUNDS=2`, added in this commit, off by default) on a copy
+A second round of the timing ECO (`ROUTE_ECO_ROUNDS=2`, added in commit `7195ad5`, off by default) on a copy
 of the run's final routed database (trial `build/flow_e5`, six threads) closed setup and hold at every
 corner in sign-off; no whole run has used it yet.
 
