@@ -105,7 +105,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
   the third run's): the pin moves to the north edge and the ready logic behind it stays where the base
   put it (`runs/eco.rst`). The change inherits the base's other misses.
 - The late change's `[frozen]` exceptions name the base's repair buffers that it deletes; their names
-  change with each base, and the check failed in the run until this commit listed them.
+  change with each base, and the check failed in the run until commit `7195ad5` listed them.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
   (`runs/trial_synthesis.rst`).
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
