@@ -62,9 +62,11 @@ ROUTE_ECO_SETUP_MARGIN ?= 0.0
 # to a 0.03 ns margin, came back as -0.052 ns after the reroute and -0.069 ns at sign-off.
 ROUTE_ECO_HOLD_MARGIN ?= 0.1
 # ROUTE_ECO_ROUNDS = 2 runs the ECO a second time, on the first round's database after its clock reroute,
-# with a reroute of its own (flow/backend.mk). The trial build/flow_e5 (runs/closure.rst) ran it on the
-# fourth full run's databases; no whole run has used it, so the default stays one round.
-ROUTE_ECO_ROUNDS ?= 1
+# with a reroute of its own (flow/backend.mk). The first round sizes its buffers on nets without extracted
+# parasitics and its clock reroute moves the arrivals; the second reads both from its own extraction. The
+# trial build/flow_e5 (runs/closure.rst) on the fourth full run's databases passed setup and hold at every
+# corner in sign-off, against -0.632 ns of setup and -0.037 ns of hold after one round.
+ROUTE_ECO_ROUNDS ?= 2
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design in the one-lane trial. The plain placement of the
 # netlist with a sample count copy in each channel placed channel 3's front-end logic from x = 231 to
