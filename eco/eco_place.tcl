@@ -279,7 +279,7 @@ puts "eco: [expr {[llength $stream_names] - 1}] outputs rebuilt, $repeater_count
 
 # Rebuild evt_ready from its pin to the first cell past the base's repeaters
 # The port buffer moves under the pin and drives that cell through repeaters down the corridor.
-# The base's repeaters between them are deleted, and the ready logic stays where it is.
+# The base's repeaters between them are deleted.
 set ready_net [[$block findBTerm evt_ready] getNet]
 if {[llength [net_loads $ready_net]] != 1 || ![is_repeater [[lindex [net_loads $ready_net] 0] getInst]]} {
   error "eco: evt_ready has no single port buffer"
@@ -304,12 +304,163 @@ if {$net ne $buffer_net} {
   $ready_target connect $buffer_net
   sweep_unloaded $net
 }
+
+# Move the ready logic's first cell beside the gates that it drives
+# The base placed it at the old pin on the east edge, several hundred um from those gates. A buffer
+# that it drives alone moves with it.
+set entry_cells [list [$ready_target getInst]]
+set entry_net [[signal_pin [$ready_target getInst] OUTPUT] getNet]
+set entry_loads [net_loads $entry_net]
+if {[llength $entry_loads] == 1 && [is_repeater [[lindex $entry_loads 0] getInst]] &&
+    ![is_inverter [[lindex $entry_loads 0] getInst]]} {
+  lappend entry_cells [[lindex $entry_loads 0] getInst]
+  set entry_net [[signal_pin [lindex $entry_cells end] OUTPUT] getNet]
+  set entry_loads [net_loads $entry_net]
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach load $entry_loads {
+  lassign [location [$load getInst]] load_x load_y
+  set sum_x [expr {$sum_x + $load_x}]
+  set sum_y [expr {$sum_y + $load_y}]
+}
+set target_x [expr {$sum_x / [llength $entry_loads]}]
+set target_y [expr {$sum_y / [llength $entry_loads]}]
+foreach inst $entry_cells {
+  move_cell $inst $target_x $target_y
+}
+puts [format "eco: ready logic entry %s moved to %.1f %.1f um" [join [lmap inst $entry_cells {$inst getName}] ", "] \
+  $target_x $target_y]
+
 set x [dict get $pin_places evt_ready]
 move_cell $ready_buffer $x $buffer_y
-lassign [location [$ready_target getInst]] target_x target_y
 set ready_repeaters [buffer_path $ready_target \
   [list [list $x $buffer_y] [list $x $target_y] [list $target_x $target_y]] evt_ready]
 puts "eco: evt_ready through [$ready_buffer getName] and $ready_repeaters repeaters to [[$ready_target getInst] getName]"
+
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] ne "CORE" || [regexp {^sky130_fd_sc_hd__(s?df|s?dl|edf)} [$master getName]]}]
+}
+
+# Find a net's tree of non-inverting buffers: the buffers, the other loads and the depth
+proc buffer_tree {net} {
+  set buffers {}
+  set sinks {}
+  set depth 0
+  foreach load [net_loads $net] {
+    set inst [$load getInst]
+    if {[is_repeater $inst] && ![is_inverter $inst]} {
+      lassign [buffer_tree [[signal_pin $inst OUTPUT] getNet]] below_buffers below_sinks below_depth
+      lappend buffers $inst {*}$below_buffers
+      lappend sinks {*}$below_sinks
+      set depth [expr {max($depth, $below_depth + 1)}]
+    } else {
+      lappend sinks $load
+    }
+  }
+  return [list $buffers $sinks $depth]
+}
+
+# Split load pins into groups of at most group_size, halving each group across its longer side
+proc split_groups {pins group_size} {
+  if {[llength $pins] <= $group_size} {
+    return [list $pins]
+  }
+  set places {}
+  foreach pin $pins {
+    lappend places [list $pin {*}[location [$pin getInst]]]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set places [lsort -real -index [expr {$width >= $height ? 1 : 2}] $places]
+  set half [expr {[llength $places] / 2}]
+  set first [lmap place [lrange $places 0 [expr {$half - 1}]] {lindex $place 0}]
+  set second [lmap place [lrange $places $half end] {lindex $place 0}]
+  return [concat [split_groups $first $group_size] [split_groups $second $group_size]]
+}
+
+# Replace the deep buffer trees in the ready logic by one level of buffers
+# The base's repair chained up to seven buffers in series to reach the stream registers' load
+# enables, about 3 ns at ss. Every tree below a logic cell of the ready path that is more than two
+# buffers deep is deleted, and each group of at most 12 of its loads gets its own buffer at the
+# group's centre, driven straight from the logic cell.
+set tree_size 12
+set tree_cell [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set tree_count 0
+set tree_buffers 0
+set visited [dict create]
+set frontier [list $entry_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    lassign [buffer_tree $net] buffers sinks depth
+    if {$depth > 2} {
+      incr tree_count
+      foreach sink $sinks {
+        $sink disconnect
+      }
+      foreach buffer $buffers {
+        set buffer_out [[signal_pin $buffer OUTPUT] getNet]
+        foreach iterm [$buffer_out getITerms] {
+          if {[is_diode [$iterm getInst]]} {
+            lappend removed_cells [[$iterm getInst] getName]
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        lappend removed_cells [$buffer getName]
+        lappend detached_nets [$buffer_out getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_out
+      }
+      foreach group [split_groups $sinks $tree_size] {
+        incr tree_buffers
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+          lassign [location [$sink getInst]] sink_x sink_y
+          set sum_x [expr {$sum_x + $sink_x}]
+          set sum_y [expr {$sum_y + $sink_y}]
+        }
+        set name "eco_ready_tree_$tree_buffers"
+        set buffer [odb::dbInst_create $block $tree_cell $name]
+        set group_net [odb::dbNet_create $block "${name}_out"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        foreach sink $group {
+          $sink connect $group_net
+        }
+        move_cell $buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        dict set changed_cells $name added
+      }
+
+      # Size the tree's driver for the new buffers and the wire between them
+      set root [[net_driver $net] getInst]
+      if {[is_inverter $root]} {
+        $root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
+        dict set changed_cells [$root getName] resized
+      }
+      puts "eco: ready tree below [$root getName]: [llength $buffers] buffers,\
+        depth $depth, replaced by [llength [split_groups $sinks $tree_size]] buffers for [llength $sinks] loads"
+    }
+
+    # Go on through the logic to the registers
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      if {![is_sequential $inst] && [[signal_pin $inst OUTPUT] getNet] ne "NULL"} {
+        lappend next [[signal_pin $inst OUTPUT] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+puts "eco: $tree_count ready trees rebuilt with $tree_buffers buffers"
 
 # Collect every net whose pins changed or moved
 proc collect_changed_nets {} {

@@ -625,6 +625,38 @@ if {$cts_move} {
   puts "cts: $moved_off tree cells on SRAMs and $moved_near leaf buffers far from their registers moved to the centre of their loads"
 }
 
+# Put every dummy load beside the driver of its net
+# The leaf clones move their original buffer to the centre of its first region, and that buffer's dummy
+# loads stayed where the tree builder put them. In the fourth full run's tree 28 dummies stood more than
+# 100 um from their driver, up to 538 um, and one leaf of channel 1's energy-engine gate carried 535 um
+# of wire to a bufinv_16 dummy on the far side of a history RAM, with 241 ps of clock slew at tt on its
+# four registers. CTS_MOVE_OFF_MACROS = 3 moves them.
+if {$cts_move >= 3} {
+  set dummies_moved 0
+  foreach inst [$block getInsts] {
+    if {![dummy_load $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lassign [$inst getLocation] load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) > 50 * $dbu} {
+          $inst setLocation $x $y
+          incr dummies_moved
+        }
+      }
+    }
+  }
+  puts "cts: $dummies_moved dummy loads moved beside their drivers"
+}
+
 # Legalize the tree's buffers
 detailed_placement
 

@@ -14,7 +14,8 @@ PLACE_ROUTABILITY_DRIVEN ?= 0
 # CTS_MOVE_OFF_MACROS = 1 moves tree cells that stand on an SRAM, and leaf buffers more than 150 um
 # from their registers, to the centre of their loads.
 # CTS_MOVE_OFF_MACROS = 2 tells the tree builder's dummy loads by their open outputs rather than by
-# name, and puts a leaf buffer whose registers' mean is on an SRAM at their medoid.
+# name, and puts a leaf buffer whose registers' mean is on an SRAM at their medoid. 3 also puts every
+# dummy load beside its net's driver (flow/cts.tcl).
 # CTS_LEAF_SPAN (um, 0 = off) splits each leaf net whose registers spread wider than that between
 # clones of its buffer; CTS_PORT_WINDOW (ns, empty = the full 0.45 ns window) balances the registers
 # on port paths into a narrower window; CTS_HUB_PARTS (2 or 4) is the number of hub inverters that
