@@ -461,6 +461,7 @@ while {[llength $frontier]} {
   set frontier $next
 }
 puts "eco: $tree_count ready trees rebuilt with $tree_buffers buffers"
+puts "eco: base cells deleted: [lsort $removed_cells]"
 
 # Collect every net whose pins changed or moved
 proc collect_changed_nets {} {
