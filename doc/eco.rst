@@ -39,9 +39,14 @@ What the script does
 
 Each output's port buffer moves under its pin and takes its input from the output register's net,
 with ``buf_8`` repeaters at most 400 um apart up the corridor. The base's repeaters that led the
-signal to the east edge are deleted. ``evt_ready`` keeps its logic where it is: its port buffer moves
-under the pin and drives the first inverter of the ready path through repeaters down the corridor and
-the gap between the third and fourth memory columns. A ``diode_2`` sits beside every input that a
+signal to the east edge are deleted. ``evt_ready``'s port buffer moves under the pin and drives the
+first inverter of the ready path through repeaters down the corridor. That inverter, which the base
+places at the old pin on the east edge, moves with a buffer that it drives alone to the gates that they
+drive. Every buffer tree in the ready path that is more than two buffers deep is replaced by one level
+of ``buf_8`` cells, each beside a group of at most 12 of its loads, and an inverter that drives such a
+tree is sized to ``inv_16``. Because the base's repair names its buffers anew in each run, the frozen
+check's exceptions must name the base cells that the change moves, sizes or deletes (the log line
+``eco: base cells deleted``). A ``diode_2`` sits beside every input that a
 changed net reaches over more than 100 um, so that the long new wires keep to the antenna rule. The changed cells are legalized
 with every other cell locked, and only the changed nets are routed again. The clock tree, the macros,
 the power grid, every other pin and every register stay as they are, so each interface keeps its cycle

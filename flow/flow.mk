@@ -22,8 +22,9 @@ PLACE_ROUTABILITY_DRIVEN ?= 0
 # share the channels' and engines' clock gates.
 # The third full run used 1, 0, empty and 2. The clock trial flow_c3 (runs/closure.rst) used 2, 250,
 # 0.25 and 4 and closed the port registers (0.432 ns against 0.5) and took the clock slew from 623 to
-# 151.6 ps on 61 pins; the defaults are its settings, with leaves split from 200 um.
-CTS_MOVE_OFF_MACROS ?= 2
+# 151.6 ps on 61 pins; the defaults are its settings, with leaves split from 200 um. The trial flow_c4
+# with 3 took the clock slew at tt after the routing repair from 239.4 ps on 4 registers to 146.4 ps.
+CTS_MOVE_OFF_MACROS ?= 3
 CTS_LEAF_SPAN ?= 200
 CTS_PORT_WINDOW ?= 0.25
 CTS_HUB_PARTS ?= 4

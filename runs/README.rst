@@ -76,6 +76,11 @@ signoff)                              round
 signoff)                                                             (ff)           LVS clean
 ``flow_e5`` (second ECO     1         final      +0.005   0.00       +0.076   0     0, DRC and   3,800,978
 round, trial)                                                        (ff)           LVS clean
+``b675a16`` (fifth make     1         final      +0.005   0.00       +0.076   0     0, DRC and   3,800,978
+signoff, two ECO rounds)                                             (ff)           LVS clean
+``flow_c4`` (clock trial,   1         repair     -0.361   -0.95      -0.095   \-    \-           \-
+dummy loads, stopped)                 after                          (ff)
+                                      routing
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -113,8 +118,12 @@ Records:
   freeze.
 - ``final_clock_trial.png``: the final layout of the clock trial ``flow_c3``, drawn by
   ``scripts/layout_picture.py`` from ``build/flow_c3/final.def``.
-- ``final.png``: the final layout of the fourth full run (commit ``6825269``), drawn by
-  ``scripts/layout_picture.py`` from its ``build/flow/final.def``; before it, that of the third full run
+- ``closure.rst`` and ``release.rst`` also have the fifth full run (commit ``b675a16``), where its slew
+  misses and its clock-slew leaf come from, and the clock trial ``flow_c4``; ``eco.rst`` the late
+  change with its ready logic rebuilt (commit ``df59f35``).
+- ``final.png``: the final layout of the fifth full run (commit ``b675a16``), drawn by
+  ``scripts/layout_picture.py`` from its ``build/flow/final.def``; before it, that of the fourth full
+  run (commit ``6825269``), and before that of the third full run
   (commit ``d73aa53``), and before that the final layout of the second full run, drawn by ``scripts/layout_picture.py`` from its
   ``build/flow/final.def``; before it, the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
   ``build/flow_b/final.def``; the release run of commit ``5a86e2f`` drew the same file byte for byte

@@ -176,6 +176,63 @@ What was not done
   there, which the frozen check would then list.
 - The hold misses of the ADC bus are the base's, and no budget of the change moves them.
 
+The ready logic rebuilt
+-----------------------
+
+On the fourth full run's base the late change missed ``evt_ready``'s budget by 2.887 ns. Read on the
+change's global routes of the fifth run's base (``build/ana6/ready_cone.tcl``), the path had two
+causes. The ready logic's first inverter (``_099222_``) and its buffer stayed at the old pin on the east
+edge, at y = 843 um, so the new route ran from the north pin down the corridor and east to the old pin,
+2,450 um, and then 650 um back to the gates that they drive at y = 1,250 um. Below the inverter
+``_099236_``, which forms the load enable of the stream registers, the base's repair had chained seven
+buffers in series (``place56185`` to ``place56190`` and ``load_slew62573``), each with 9 to 25 loads
+along the register rows: about 3.2 ns at ss.
+
+Commit ``d5f2670`` changes ``eco/eco_place.tcl``. The first cell of the ready logic, with a buffer
+that it drives alone, moves to the centre of the gates they drive, and the pin's repeaters lead
+there. Every buffer tree in the ready logic's cone that is more than two buffers deep is deleted, its
+loads are split in halves across the longer side until each group has at most 12, and each group
+gets a ``buf_8`` at its centre, driven from the tree's own driver, which is sized to ``inv_16``.
+On the fifth run's base this rebuilt one tree (12 buffers, 145 loads) with 16 buffers::
+
+    eco: ready logic entry _099222_, place62003 moved to 3244.6 1249.8 um
+    eco: evt_ready through wire63791 and 4 repeaters to _099222_
+    eco: ready tree below _099236_: 12 buffers, depth 7, replaced by 16 buffers for 145 loads
+    eco: 421 antenna diodes beside long changed nets' inputs
+    eco_route: detailed route ended with 0 violations
+    PASS 911 cells added, removed, resized or moved, limit 1200
+
+``make eco FLOW_BUILD=/var/cache/eulytite-rel15-build/flow ECO_DIR=build/eco15`` at commit
+``df59f35``, eight threads, on the fifth full run's routed base, against the same run's own ``make eco``
+at ``b675a16`` on that base (``reports/final_interface_timing.rpt`` of each, worst path at ss):
+
+=========================== ======================================= ===================================
+``evt_ready`` at ss         commit ``b675a16`` (the fifth run's)     commit ``df59f35``
+=========================== ======================================= ===================================
+setup slack at 6.7 ns       -2.860 ns, 31 of 88 endpoints failing    +0.261 ns, none failing
+pin to last repeater        2.155 ns, 6 repeaters                    1.617 ns, 4 repeaters
+last repeater to register   5.855 ns                                 3.668 ns
+hold at ff                  +0.792 ns                                +0.450 ns
+=========================== ======================================= ===================================
+
+The worst path now ends at ``u_event_out.fifo_empty_reg`` through the FIFO count logic. The change
+counts 911 cells with its antenna diodes (``scripts/eco_cell_count.tcl``; 855 with the script at
+``b675a16``). The frozen check's exceptions name the moved, resized and deleted base cells.
+
+The sign-off of this change (``make eco-signoff ... ECO_DIR=build/eco15``) has no verdict. The first
+run was killed by the kernel for want of memory while three sign-off runs shared the machine, and the
+second (``build/signoff_eco15b``, four jobs) was stopped for the same reason after 20 groups; a third
+(``--only goals,routing,macros,ir,rtl,frozen``, ``build/signoff_eco15c``) ran the remaining quick
+groups. Equivalence with the base, the frozen check (10 of 10 items), placement, routing, antennas,
+parasitics, crossings, the grid, IR drop, macros, corners, the SDC audit, constrained paths and
+exceptions pass, and sign-off counts 484 changed cells (at most 1,200). Setup misses by 0.013 ns at ss
+on one endpoint, ``scan_in[0]`` into ``g_channel[0].u_front_end.sample_in[1]_reg/SCD``, a base path that
+passes at +0.0045 ns in the base's sign-off and that the change does not touch: its reroute of the
+upper clock nets moves the clock arrivals. ``evt_ready`` passes at +0.209 ns, and hold passes at every
+corner (+0.077 ns at ff). Clocks and electrical are the base's. DRC, LVS, gate simulation and mutants
+were not run on this database; ``goals`` failed in the third run only because its other figures belong
+to groups that were left out.
+
 On the later bases
 ------------------
 

@@ -255,3 +255,58 @@ signoff/eulytite_dpp_eco.toml -D flow=... -D eco=... -j 8 --out build/signoff_ec
 slack, clocks, electrical``, ``frozen`` passing (10 of 10 items), with the setup, hold, clock and
 electrical figures above unchanged. The run wrote
 ``runs/signoff.csv`` (``--record``) and the layout picture ``runs/final.png``.
+
+The fifth full run, commit ``b675a16``
+--------------------------------------
+
+Commit ``b675a16`` made the second timing-ECO round the default (``ROUTE_ECO_ROUNDS = 2``, trial
+``flow_e5`` in ``runs/closure.rst``), the one change against the fourth run's flow. A clean clone of it
+ran ``make signoff SIGNOFF_RECORD=--record`` in ``/var/cache/eulytite-rel15``, with ``build/`` a link
+to an empty folder, at eight threads, from 21:55 on 2026-12-23 (log ``eulytite-rel15.log`` beside the
+clone), in one go, with no stage restarted. For most of its length it shared the machine with the
+clock trial ``flow_c4`` (six threads) and the late change's run at commit ``df59f35``
+(``runs/eco.rst``). Its steps::
+
+    flow-backend   12195 s   synthesis to GDS and pictures, with two ECO rounds and their clock reroutes
+    flow-signoff    2649 s   signoff run of the base: SIGNOFF FAIL on the stale slack row; open clocks, electrical
+    fourstate          8 s   pass
+    scan-flush       196 s   SCAN FLUSH PASS
+    project-checks    61 s   failed: the clock report (insertion 4.683 ns, skew 0.932 ns at ss)
+    whatif            59 s   pass
+    eco              789 s   late change at b675a16
+    eco-signoff              running when this record was written
+    handoff                  not yet started when this record was written
+
+Its stages up to the first ECO round's clock reroute gave the fourth run's figures, since their inputs
+are the same and the thread count is pinned; the second round changed the same 1,362 cells as the
+trial ``flow_e5``. The flow's reports (slow corner unless named)::
+
+    stage                              setup                      hold                     clk ss insertion / skew
+    repair after the trees             -0.021 ns (1 endpoint)     +0.011, ff -0.013
+    global routes, five rounds         +0.071 ns                  +0.093 ns
+    repair stage (route_repair.odb)    -0.533 ns (4)              +0.064, ff -0.078 (95)   4.583 / 0.813 ns
+    first ECO round and reroute        -0.628 ns (1)              +0.292, ff -0.010 (4)
+    second ECO round and reroute       +0.062 ns                  +0.356, ff +0.088        4.683 / 0.932 ns
+
+Sign-off of the base (``build/signoff/full``) ended ``SIGNOFF FAIL eulytite_dpp (not signed off): 25
+passed; failed: slack; open: clocks, electrical``. ``slack`` failed only on the pending row, "nothing
+fails under the pending row eulytite_dpp:slack: remove the row": setup and hold pass in both modes at
+every corner, the worst setup +0.0045 ns at ss (``scan_in[0]`` into
+``g_channel[0].u_front_end.sample_in[1]_reg/SCD``) and the worst hold +0.076 ns at ff. The row is
+removed. Clock slew at tt 240.71 ps on 4 of 10,311 register clock pins (one leaf,
+``runs/closure.rst``); port registers closed; slew over the limit on 2,436 pins at ss (494 at tt, 78 at
+ff) and capacitance on 15 at ss, worst ``wire67507/X`` at 176.8 fF, a ``clkbuf_1`` of the ECO;
+routing, antennas, DRC and LVS clean; IR drop 0.72% at 153.3 mW. The project's checks: four-state
+and scan flush pass, utilization over the L 50.74%, the clock report fails (insertion 4.683 ns, skew
+0.932 ns at ss). The run wrote ``runs/signoff.csv`` (``--record``) and the layout picture
+``runs/final.png``.
+
+The run's late change (``make eco`` at ``b675a16``, the ready logic left where the base put it) gave
+``evt_ready`` -2.860 ns at ss on 31 of 88 endpoints in the flow's interface report and 855 cells with
+the antenna diodes. At commit ``df59f35`` the late change was run again on the run's base with its
+ready logic rebuilt (``runs/eco.rst``): +0.261 ns.
+
+A sign-off of the base on the run's databases with the pending row removed (``signoff run ... --out
+build/signoff_rel15``) was started and then stopped, to leave memory for the late change's sign-off
+after the kernel had killed a first one for want of memory. No whole sign-off run with the corrected
+list was made; the verdict rests on the run above, in which every other item stands as listed.

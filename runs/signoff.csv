@@ -3,19 +3,19 @@ eulytite_dpp,bench_busy_from_ns,722232
 eulytite_dpp,bench_busy_to_ns,1.39088e+06
 eulytite_dpp,bench_solve_cycles,33306
 eulytite_dpp,bench_trigger_latency,9
-eulytite_dpp,cell_area_um2,970018
+eulytite_dpp,cell_area_um2,973450
 eulytite_dpp,core_area_um2,8.17171e+06
 eulytite_dpp,die_area_um2,8.54596e+06
 eulytite_dpp,excepted_endpoints,316
 eulytite_dpp,exceptions,14
-eulytite_dpp,hold_slack_ns,-0.037174
+eulytite_dpp,hold_slack_ns,0.07635
 eulytite_dpp,max_delays_ns,13.333
 eulytite_dpp,period_ns,13.333
-eulytite_dpp,power_mw,153.26
-eulytite_dpp,setup_slack_ns,-0.632028
+eulytite_dpp,power_mw,153.292
+eulytite_dpp,setup_slack_ns,0.00454
 eulytite_dpp,synth_cells,82550
 eulytite_dpp,timed_endpoints,42732
-eulytite_dpp,wire_length_um,5.83016e+06
+eulytite_dpp,wire_length_um,5.83263e+06
 eulytite_dpp_eco,bench_busy_from_ns,722232
 eulytite_dpp_eco,bench_busy_to_ns,1.39088e+06
 eulytite_dpp_eco,bench_solve_cycles,33306

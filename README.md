@@ -10,61 +10,52 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Neither level is signed off.** The figures below come from the fourth full `make signoff`, on a
-clean clone of commit `7fbb6fd` brought to commit `6825269` before its repair stage (below), recorded
-at commit `6825269` and after; earlier runs are in `runs/release.rst` and `runs/closure.rst`. The base
-gives `SIGNOFF OPEN`: 25 checks pass, routing, antennas, DRC and LVS among them, and slack, clocks and
-electrical stay open. The late change's sign-off gave `SIGNOFF FAIL` in the run, on its `[frozen]`
-check, since the base's repair names the buffers that the change deletes anew in each run; with those
-names listed in `signoff/eulytite_dpp_eco.toml` its sign-off on the run's databases (`--out
-build/signoff_eco14`) gives `SIGNOFF OPEN eulytite_dpp_eco`: 28 passed, `frozen` among them; open slack,
-clocks and electrical. Every miss is listed in `signoff/pending` and below.
+**Neither level is signed off.** The base's figures below come from the fifth full `make signoff`,
+one run in one go on a clean clone of commit `b675a16` (`runs/release.rst`, "The fifth full run"),
+recorded at commit `df59f35` and after. Setup and hold now pass in both modes at every corner, after
+the timing ECO's second round became the default. The base's sign-off gave `SIGNOFF FAIL` in the run
+only because the pending row for slack had nothing left under it, and that row is removed; clocks and
+electrical stay open, and the project's clock report fails. The late change was run again at commit
+`df59f35` on the run's routed base with its ready logic rebuilt (`runs/eco.rst`), which takes
+`evt_ready` from -2.887 ns to +0.261 ns routed. Its sign-off has no verdict: the kernel killed the first run for want of memory, the second (`build/signoff_eco15b`) was stopped for the same reason, and a third ran only the remaining quick groups (`--only`, `build/signoff_eco15c`). Across them every group run passes, equivalence and the frozen check among them, except slack (one base path at -0.013 ns, listed), clocks and electrical (the base's); DRC, LVS, gate simulation and mutants were not run on it. Every miss is listed in
+`signoff/pending` and below.
 
-What the fourth run changed (`runs/closure.rst`, "The fourth full run"): each channel counts samples
-in a copy of its own (`runs/rtl_freeze.rst`), since 80 of the third run's 81 failing setup endpoints
-started at the one shared count; global placement is timing-driven; the clock trial's tree settings
-are the defaults; the slew margin after the trees is 30% and the timing ECO's hold margin 0.1 ns.
-Setup went from -2.164 ns on 81 endpoints to -0.632 ns on 2, and the port registers closed. The run
-started as a clean clone of `7fbb6fd`; its repair stage crashed in `repair_design` at the slew margin
-of 50% then in the flow, so the clone was brought to `6825269` (the margin at 30%, no other change) and
-`make signoff` went on from its tree-stage database, whose inputs that commit does not change.
-
-A second round of the timing ECO (`ROUTE_ECO_ROUNDS=2`, added in commit `7195ad5`, off by default) on a copy
-of the run's final routed database (trial `build/flow_e5`, six threads) closed setup and hold at every
-corner in sign-off; no whole run has used it yet.
+Since that run, commit `d5f2670` and the commit that records it add `CTS_MOVE_OFF_MACROS=3` as the
+default, which puts the tree builder's dummy loads beside their drivers. The trial `flow_c4` with it
+read 146.4 ps of clock slew at tt after the routing repair, against 239.4 ps in the run, with the
+flow's extraction (`runs/closure.rst`); no whole run or sign-off has used it.
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only view are estimates. "Fourth run": `make signoff` as
-above (`/var/cache/eulytite-rel14`, database `build/flow/final.odb` there); "third run": `make
-signoff` on a clean clone of `d73aa53` (`runs/release.rst`); "trial": the second ECO round
-`build/flow_e5` signed off alone (`signoff run --out build/signoff_e5`), which gives `SIGNOFF FAIL` on
-`slack` only because nothing fails under the pending row for slack (`remove the row`) and on `record`,
-since the recorded figures are the fourth run's; clocks and electrical stay open there.
+Figures that rest on the SRAMs' typical-only view are estimates. "Fifth run": `make signoff` on a
+clean clone of `b675a16` (`/var/cache/eulytite-rel15`, database `build/flow/final.odb` there, sign-off
+`build/signoff/full`); "fourth run": `make signoff` on a clone of `7fbb6fd` brought to `6825269`
+before its repair stage (`runs/release.rst`); "late change": `make eco` at commit `df59f35` on the
+fifth run's routed base (`build/eco15`) and its sign-off (`build/signoff_eco15b`).
 
-| Target (specification) | Limit | Base, fourth run `6825269` | Base, third run `d73aa53` | Trial `flow_e5` (second ECO round) | Late change, fourth run | Run |
-|---|---|---|---|---|---|---|
-| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | pass | same netlist | `make bench-check`, sign-off `bench` |
-| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | 9 | | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
-| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | 33,306 | | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same | | | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | same | | | sign-off `coverage` |
-| No control output unknown after reset (four-state) | pass | pass (9,397 cycles, 97 records) | pass | | | `make fourstate` |
-| Scan shift flushes every chain | pass | pass | pass | | | `make scan-flush` |
-| Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | 77,803 logic cells at synthesis | | | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.70% in the final layout | 50.85% final | | | `make ci-flow`, `make project-checks` |
-| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | same | sign-off `size` |
-| Cells added, removed, resized or moved by the late change | at most 1,200 | | | | 454 (sign-off's count, diodes aside); 856 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
-| Routing, antennas | clean | **clean** | **clean** | **clean** | **clean** | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | **clean**; **clean** | **clean**; **clean** | **clean**; **clean** | **clean**; **clean** | sign-off `drc`, `lvs` |
-| Setup, routed and extracted, both modes | no negative slack | **-0.632 ns** at ss on 2 endpoints | -2.164 ns on 81 | +0.005 ns at ss, none failing | **-2.953 ns** on 34 (`evt_ready`) | sign-off `slack` |
-| Hold, routed and extracted | no negative slack | pass at ss and tt, **-0.037 ns** at ff on 30 | +0.053 / -0.033 / -0.026 ns | pass at every corner | **-0.019 ns** at ff on 9 | sign-off `slack` |
-| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | | **-2.887 ns** at ss on 32 endpoints (flow's interface report) | `make eco` |
-| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.695** / **0.943 ns** routed; 4.711 / 0.604 ns on global routes | 5.261 / 1.044 ns | 4.683 / 0.932 ns | frozen tree | `scripts/clock_report.tcl` |
-| Clock slew at register clock pins, tt | 150 ps | **241.4 ps** on 4 of 10,311 pins | 623 ps on 213 | 240.7 ps on 4 | frozen tree | sign-off `clocks` |
-| Port registers from the mean clock arrival | 0.5 ns | 0.498 ns at ss, none over at any corner | 0.572 ns, 3 over | | | sign-off `clocks` |
-| Slew / capacitance at ss | Liberty and SDC limits | **2,645** / **23** pins | 3,348 / 9 | 2,436 / 15 | the base's | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.3 mW, typical corner (estimate) | 0.73% | | | sign-off `ir` |
+| Target (specification) | Limit | Base, fifth run `b675a16` | Base, fourth run `6825269` | Late change, `df59f35` on the fifth run's base | Run |
+|---|---|---|---|---|---|
+| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | same netlist | `make bench-check`, sign-off `bench` |
+| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | 9 | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
+| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | 33,306 | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same | | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | same | | sign-off `coverage` |
+| No control output unknown after reset (four-state) | pass | pass (9,397 cycles, 97 records) | pass | | `make fourstate` |
+| Scan shift flushes every chain | pass | pass | pass | | `make scan-flush` |
+| Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | same | | `runs/trial_synthesis.rst` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.74% in the final layout | 50.70% final | | `make ci-flow`, `make project-checks` |
+| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | sign-off `size` |
+| Cells added, removed, resized or moved by the late change | at most 1,200 | | | 484 (sign-off's count, diodes aside); 911 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
+| Routing, antennas | clean | **clean** | **clean** | **clean**; **clean** | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | **clean**; **clean** | **clean**; **clean** | not run (stopped for want of memory) | sign-off `drc`, `lvs` |
+| Setup, routed and extracted, both modes | no negative slack | **+0.0045 ns** at ss, none failing | -0.632 ns on 2 endpoints | **-0.013 ns** at ss on 1 endpoint (`scan_in[0]`, a path of the base); `evt_ready` +0.209 ns | sign-off `slack` |
+| Hold, routed and extracted | no negative slack | **+0.076 ns** at ff, none failing at any corner | -0.037 ns at ff on 30 | +0.077 ns at ff, none failing at any corner | sign-off `slack` |
+| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | **+0.261 ns** at ss (flow's interface report; -2.887 ns on the fourth run's base) | `make eco` |
+| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.683** / **0.932 ns** routed | 4.695 / 0.943 ns | frozen tree | `scripts/clock_report.tcl` |
+| Clock slew at register clock pins, tt | 150 ps | **240.71 ps** on 4 of 10,311 pins (one leaf) | 241.4 ps on 4 | frozen tree | sign-off `clocks` |
+| Port registers from the mean clock arrival | 0.5 ns | 0.496 ns at ss, none over at any corner | 0.498 ns at ss | as the base (the frozen tree) | sign-off `clocks` |
+| Slew / capacitance at ss | Liberty and SDC limits | **2,436** / **15** pins | 2,645 / 23 | the base's (open) | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.3 mW, typical corner (estimate) | 0.72% | | sign-off `ir` |
 
 ## What is closed and what is open
 
@@ -78,34 +69,34 @@ the late change as a scripted stage on a copy of the routed base with its cell c
 check of extracted parasitics (`scripts/spef_opens.py`, self-test in CI), the hand-off
 views of both levels (`make handoff`), and the integration guide (`doc/integration.rst`).
 
-On the base, the sign-off command passes routing, antennas, LVS, parasitics, equivalence with the
+On the base, the sign-off command passes routing, antennas, DRC, LVS, parasitics, equivalence with the
 synthesized netlist and the RTL, gate simulation, crossings, placement, macros, the power grid, IR drop,
-corners, the SDC audit, constrained paths and exceptions. The detailed route converges to no violation
-and no open.
+corners, the SDC audit, constrained paths and exceptions, and in the fifth run setup and hold in both
+modes at every corner, whose check failed there only on its stale pending row. The detailed route
+converges to no violation and no open.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Setup after routing, -0.632 ns at ss on 2 endpoints in the fourth run (-2.164 ns on 81 in the third,
-  -2.737 ns on 111 in the second): an SRAM half-cycle capture, `acor_p1_rdata[5]_reg`, behind a
-  `clkbuf_1` that the timing ECO inserted on a net it saw without extracted parasitics (260 fF, 4.8 ns
-  of slew routed), and `scan_in[0]` into a front-end register's scan input (-0.022 ns). Hold -0.037 ns
-  at ff on 30 endpoints; ss and tt pass. The second ECO round (trial `flow_e5`) closed both at every
-  corner on a copy of the run's database, at six threads; it is not the flow's default yet.
-- The clock tree: 4.695 ns of insertion and 0.943 ns of skew at ss routed (4.711 and 0.604 ns on global
-  routes), against 3.5 and 0.6 ns, after seven trees (`runs/cts_trunk.rst`) and the trial's settings.
-  The skew grows through the antenna stage and the reroute of all upper clock nets, which detailed
-  routing leaves partly open without counting a violation (`runs/closure.rst`). Clock slew at tt is
-  241.4 ps on 4 register clock pins of one leaf (623 ps on 213 pins in the third run); the port
-  registers are closed (0.498 ns at ss).
-- Slew on 2,645 pins and capacitance on 23 at ss (3,348 and 9 in the third run). The worst slew is a
-  net with an antenna diode at 4.8 ns; the capacitance misses are two of the ECO's undersized buffers
-  and SRAM outputs whose 30 um nets the fifty-round global route detours. The slew margin after the
-  trees could not go above 30%: `repair_design` stops with a segmentation fault at 40 and 50.
-- The late change misses its `evt_ready` budget by 2.887 ns at ss on the fourth run's base (1.499 ns on
-  the third run's): the pin moves to the north edge and the ready logic behind it stays where the base
-  put it (`runs/eco.rst`). The change inherits the base's other misses.
-- The late change's `[frozen]` exceptions name the base's repair buffers that it deletes; their names
-  change with each base, and the check failed in the run until commit `7195ad5` listed them.
+- The clock tree: 4.683 ns of insertion and 0.932 ns of skew at ss routed in the fifth run, against
+  3.5 and 0.6 ns, after seven trees (`runs/cts_trunk.rst`) and the clock trial's settings. The skew
+  grows through the antenna stage and the reroute of all upper clock nets, which detailed routing
+  leaves partly open without counting a violation (`runs/closure.rst`). Clock slew at tt is 240.71 ps
+  on 4 register clock pins of one leaf, whose net runs 535 um across a history RAM to a dummy load of
+  the tree builder; `CTS_MOVE_OFF_MACROS=3` (trial `flow_c4`) fixes that leaf but no whole run has used
+  it. The port registers are closed (0.496 ns at ss).
+- Slew on 2,436 pins and capacitance on 15 at ss in the fifth run (2,645 and 23 in the fourth). The pins
+  include antenna diodes on the same nets. The violating nets are placement repair buffers whose 500 to
+  700 um nets are routed two to three times as long around the SRAMs, which `repair_design` buffers
+  along the pins' Steiner tree without the detour, and the timing ECO's own `clkbuf_1` buffers, sized
+  while their new nets had no parasitics (worst 176.8 fF, 3.2 ns of slew downstream). The slew margin
+  after the trees could not go above 30%: `repair_design` stops with a segmentation fault at 40 and 50.
+- The late change at commit `df59f35`: setup -0.013 ns at ss on one endpoint, `scan_in[0]` into a
+  front-end register's scan input, a path of the base that passes there at +0.0045 ns; the change routes
+  the base's upper clock nets again, which moves the clock arrivals. `evt_ready` passes (+0.209 ns in
+  sign-off) since the ready logic is rebuilt. Its sign-off is incomplete (above): DRC, LVS, gate
+  simulation and mutants were not run on it. The change inherits the base's clock and electrical misses.
+- The late change's `[frozen]` exceptions name the base cells that it moves, sizes or deletes. The
+  base's repair names its buffers anew in each run, so the list holds for the fifth run's base only.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
   (`runs/trial_synthesis.rst`).
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
@@ -139,8 +130,10 @@ upper clock nets that its detailed route leaves open, is on by default since com
 full run used it and reached the ECO trial's database byte for byte. Its route check was seen to fail on
 a one-round route (`runs/closure.rst`). The clock trial's settings (`CTS_MOVE_OFF_MACROS=2`,
 `CTS_LEAF_SPAN`, `CTS_PORT_WINDOW`, `CTS_HUB_PARTS`) are the defaults since commit `52320a2`, and the
-fourth full run used them, with leaves split from 200 um; `ROUTE_ECO_ROUNDS=2`, a second ECO round, is
-off by default until a whole run has used it.
+fourth full run used them, with leaves split from 200 um. `ROUTE_ECO_ROUNDS=2`, a second ECO round on
+the first round's rerouted database, is the default since commit `b675a16`, and the fifth full run
+closed setup and hold with it. `CTS_MOVE_OFF_MACROS=3` is the default since the record of the trial
+`flow_c4`; no whole run has used it yet.
 
 The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
 reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
@@ -156,7 +149,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make test` | the CI checks: model self-test, the open-net check's self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
-| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS, with the timing ECO and its clock reroute (`ROUTE_ECO=0` leaves them out) |
+| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS, with two rounds of the timing ECO, each followed by a clock reroute (`ROUTE_ECO=0` leaves them out, `ROUTE_ECO_ROUNDS=1` runs one) |
 | `make signoff` | the flow to GDS, `signoff run` on it and the project's own checks (four-state, scan flush, utilization, clock insertion delay and skew), the late change's what-if, the late change and its `signoff run`, and the hand-off views of both levels |
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
