@@ -12,12 +12,12 @@ on a copy of the routed base.
 
 **Neither level is signed off.** The base's figures below come from the fifth full `make signoff`,
 one run in one go on a clean clone of commit `b675a16` (`runs/release.rst`, "The fifth full run"),
-recorded at commit `df59f35` and after. Setup and hold now pass in both modes at every corner, after
+and the late change's from its run at commit `df59f35` on that run's base. Setup and hold now pass in both modes at every corner, after
 the timing ECO's second round became the default. The base's sign-off gave `SIGNOFF FAIL` in the run
 only because the pending row for slack had nothing left under it, and that row is removed; clocks and
 electrical stay open, and the project's clock report fails. The late change was run again at commit
 `df59f35` on the run's routed base with its ready logic rebuilt (`runs/eco.rst`), which takes
-`evt_ready` from -2.887 ns to +0.261 ns routed. Its sign-off has no verdict: the kernel killed the first run for want of memory, the second (`build/signoff_eco15b`) was stopped for the same reason, and a third ran only the remaining quick groups (`--only`, `build/signoff_eco15c`). Across them every group run passes, equivalence and the frozen check among them, except slack (one base path at -0.013 ns, listed), clocks and electrical (the base's); DRC, LVS, gate simulation and mutants were not run on it. Every miss is listed in
+`evt_ready` from -2.860 ns (the run's own late change) to +0.261 ns routed. Its sign-off has no verdict: the kernel killed the first run for want of memory, the second (`build/signoff_eco15b`) was stopped for the same reason, and a third ran only the remaining quick groups (`--only`, `build/signoff_eco15c`). Across them every group run passes, equivalence and the frozen check among them, except slack (one base path at -0.013 ns, listed), clocks and electrical (the base's); DRC, LVS, gate simulation and mutants were not run on it. Every miss is listed in
 `signoff/pending` and below.
 
 Since that run, commit `d5f2670` and the commit that records it add `CTS_MOVE_OFF_MACROS=3` as the
@@ -50,7 +50,7 @@ fifth run's routed base (`build/eco15`) and its sign-off (`build/signoff_eco15b`
 | DRC, LVS | clean | **clean**; **clean** | **clean**; **clean** | not run (stopped for want of memory) | sign-off `drc`, `lvs` |
 | Setup, routed and extracted, both modes | no negative slack | **+0.0045 ns** at ss, none failing | -0.632 ns on 2 endpoints | **-0.013 ns** at ss on 1 endpoint (`scan_in[0]`, a path of the base); `evt_ready` +0.209 ns | sign-off `slack` |
 | Hold, routed and extracted | no negative slack | **+0.076 ns** at ff, none failing at any corner | -0.037 ns at ff on 30 | +0.077 ns at ff, none failing at any corner | sign-off `slack` |
-| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | **+0.261 ns** at ss (flow's interface report; -2.887 ns on the fourth run's base) | `make eco` |
+| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | **+0.261 ns** at ss (flow's interface report; -2.860 ns with the script at `b675a16` on the same base) | `make eco` |
 | Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.683** / **0.932 ns** routed | 4.695 / 0.943 ns | frozen tree | `scripts/clock_report.tcl` |
 | Clock slew at register clock pins, tt | 150 ps | **240.71 ps** on 4 of 10,311 pins (one leaf) | 241.4 ps on 4 | frozen tree | sign-off `clocks` |
 | Port registers from the mean clock arrival | 0.5 ns | 0.496 ns at ss, none over at any corner | 0.498 ns at ss | as the base (the frozen tree) | sign-off `clocks` |
@@ -157,7 +157,10 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 `make test` is the test command that CI runs. At commit `0cd4f9e` it took 8.0 minutes on this
 machine's 15 cores from a fresh clone, with exit 0.
 
-The fourth full run (`runs/release.rst`) took 2 hours 13 minutes for the flow from the repair stage to
+The fifth full run (`runs/release.rst`) took 3 hours 23 minutes for the flow from synthesis to GDS,
+with two ECO rounds, while a six-thread trial shared the machine, 44 minutes for the base's `signoff
+run`, 5 minutes for the four-state check, scan flush, project checks and what-if, and 13 minutes for
+the late change, at eight threads. The fourth full run took 2 hours 13 minutes for the flow from the repair stage to
 GDS (its first clone had placed and built the trees in 24 minutes), 36 minutes for the base's `signoff
 run`, 12 minutes for the late change and 38 minutes for its `signoff run`, at eight threads.
 `make signoff` ran whole in one go at commit `5a86e2f` (`runs/release.rst`), at eight threads, in
