@@ -274,8 +274,8 @@ clock trial ``flow_c4`` (six threads) and the late change's run at commit ``df59
     project-checks    61 s   failed: the clock report (insertion 4.683 ns, skew 0.932 ns at ss)
     whatif            59 s   pass
     eco              789 s   late change at b675a16
-    eco-signoff              running when this record was written
-    handoff                  not yet started when this record was written
+    eco-signoff     2704 s   SIGNOFF OPEN eulytite_dpp_eco, 26 passed; open slack, clocks, electrical
+    handoff                  running when this record was written
 
 Its stages up to the first ECO round's clock reroute gave the fourth run's figures, since their inputs
 are the same and the thread count is pinned; the second round changed the same 1,362 cells as the
@@ -303,8 +303,11 @@ and scan flush pass, utilization over the L 50.74%, the clock report fails (inse
 
 The run's late change (``make eco`` at ``b675a16``, the ready logic left where the base put it) gave
 ``evt_ready`` -2.860 ns at ss on 31 of 88 endpoints in the flow's interface report and 855 cells with
-the antenna diodes. At commit ``df59f35`` the late change was run again on the run's base with its
-ready logic rebuilt (``runs/eco.rst``): +0.261 ns.
+the antenna diodes, and its sign-off (``build/signoff/eco``) ``SIGNOFF OPEN eulytite_dpp_eco (not signed
+off): 26 passed; open: slack, clocks, electrical``, with setup -2.94 ns at ss on 32 endpoints from
+``evt_ready``, hold +0.078 ns, 454 cells in sign-off's count and ``frozen`` passing; ``runs/signoff.csv``
+holds these figures for the late change. At commit ``df59f35`` the late change was run again on the
+run's base with its ready logic rebuilt (``runs/eco.rst``): +0.261 ns.
 
 A sign-off of the base on the run's databases with the pending row removed (``signoff run ... --out
 build/signoff_rel15``) was started and then stopped, to leave memory for the late change's sign-off

@@ -20,17 +20,17 @@ eulytite_dpp_eco,bench_busy_from_ns,722232
 eulytite_dpp_eco,bench_busy_to_ns,1.39088e+06
 eulytite_dpp_eco,bench_solve_cycles,33306
 eulytite_dpp_eco,bench_trigger_latency,9
-eulytite_dpp_eco,cell_area_um2,973854
+eulytite_dpp_eco,cell_area_um2,977284
 eulytite_dpp_eco,core_area_um2,8.17171e+06
 eulytite_dpp_eco,die_area_um2,8.54596e+06
 eulytite_dpp_eco,eco_cells,454
 eulytite_dpp_eco,excepted_endpoints,316
 eulytite_dpp_eco,exceptions,14
-eulytite_dpp_eco,hold_slack_ns,-0.01919
+eulytite_dpp_eco,hold_slack_ns,0.077684
 eulytite_dpp_eco,max_delays_ns,13.333
 eulytite_dpp_eco,period_ns,13.333
-eulytite_dpp_eco,power_mw,153.303
-eulytite_dpp_eco,setup_slack_ns,-2.9526
-eulytite_dpp_eco,synth_cells,107471
+eulytite_dpp_eco,power_mw,153.331
+eulytite_dpp_eco,setup_slack_ns,-2.94
+eulytite_dpp_eco,synth_cells,108080
 eulytite_dpp_eco,timed_endpoints,42732
-eulytite_dpp_eco,wire_length_um,5.95685e+06
+eulytite_dpp_eco,wire_length_um,5.95935e+06
