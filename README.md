@@ -15,7 +15,8 @@ one run in one go on a clean clone of commit `b675a16` (`runs/release.rst`, "The
 and the late change's from its run at commit `df59f35` on that run's base. Setup and hold now pass in both modes at every corner, after
 the timing ECO's second round became the default. The base's sign-off gave `SIGNOFF FAIL` in the run
 only because the pending row for slack had nothing left under it, and that row is removed; clocks and
-electrical stay open, and the project's clock report fails. The late change was run again at commit
+electrical stay open, and the project's clock report fails. The run's own late change (its script at
+`b675a16`) gave `SIGNOFF OPEN eulytite_dpp_eco` with `evt_ready` at -2.94 ns. The late change was run again at commit
 `df59f35` on the run's routed base with its ready logic rebuilt (`runs/eco.rst`), which takes
 `evt_ready` from -2.860 ns (the run's own late change) to +0.261 ns routed. Its sign-off has no verdict: the kernel killed the first run for want of memory, the second (`build/signoff_eco15b`) was stopped for the same reason, and a third ran only the remaining quick groups (`--only`, `build/signoff_eco15c`). Across them every group run passes, equivalence and the frozen check among them, except slack (one base path at -0.013 ns, listed), clocks and electrical (the base's); DRC, LVS, gate simulation and mutants were not run on it. Every miss is listed in
 `signoff/pending` and below.
