@@ -51,7 +51,7 @@ $(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl flow/clock_rule.tcl script
 flow-route-eco: $(FLOW_BUILD)/route_eco.odb
 $(FLOW_BUILD)/route_repair_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_repair.odb
 	EXTRACT_STAGE=route_repair EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_repair_extract.log flow/extract.tcl
-$(FLOW_BUILD)/route_eco.odb: flow/route_eco.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_repair.odb $(FLOW_BUILD)/route_repair_typ.spef
+$(FLOW_BUILD)/route_eco.odb: flow/route_eco.tcl flow/detour_buffers.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_repair.odb $(FLOW_BUILD)/route_repair_typ.spef
 	ROUTE_ECO_INPUT=route_repair $(OPENROAD) -log $(FLOW_BUILD)/route_eco.log flow/route_eco.tcl
 # The ECO's detailed route leaves upper clock nets open without a router violation (98 in its trial),
 # as the antenna stage's does; the repair script routes them and the other upper clock nets again
@@ -68,7 +68,7 @@ $(FLOW_BUILD)/route_eco_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl sc
 flow-route-eco2: $(FLOW_BUILD)/route_eco2_clocks.odb
 $(FLOW_BUILD)/route_eco_clocks_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_eco_clocks.odb
 	EXTRACT_STAGE=route_eco_clocks EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_eco_clocks_extract.log flow/extract.tcl
-$(FLOW_BUILD)/route_eco2.odb: flow/route_eco.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco_clocks.odb $(FLOW_BUILD)/route_eco_clocks_typ.spef
+$(FLOW_BUILD)/route_eco2.odb: flow/route_eco.tcl flow/detour_buffers.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco_clocks.odb $(FLOW_BUILD)/route_eco_clocks_typ.spef
 	ROUTE_ECO_INPUT=route_eco_clocks ROUTE_ECO_OUTPUT=route_eco2 $(OPENROAD) -log $(FLOW_BUILD)/route_eco2.log flow/route_eco.tcl
 $(FLOW_BUILD)/route_eco2_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl scripts/spef_opens.py $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco2.odb
 	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco2_slow.spef --out $(FLOW_BUILD)/reports/route_eco2_opens.txt | tail -1

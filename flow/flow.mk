@@ -69,6 +69,14 @@ ROUTE_ECO_HOLD_MARGIN ?= 0.1
 # trial build/flow_e5 (runs/closure.rst) on the fourth full run's databases passed setup and hold at every
 # corner in sign-off, against -0.632 ns of setup and -0.037 ns of hold after one round.
 ROUTE_ECO_ROUNDS ?= 2
+# ROUTE_ECO_DETOUR_PITCH > 0 has each ECO round buffer the nets that miss a slew or capacitance limit
+# along their shortest path through the rows, a buf_8 at most this many um apart (flow/detour_buffers.tcl);
+# 0 leaves them to repair_design, which buffers along the Steiner tree across the SRAMs. On at 400 um
+# since the fifth full run's sign-off traced 1,850 of its 2,608 slew pins at ss to repair buffers' nets
+# routed 1.5 to 2 times their half-perimeter (runs/closure.rst). In the trial build/flow_d1 (the trial
+# flow_c4's routed database), the first round buffered 365 of 405 failing nets with 677 buf_8, and
+# repair_design then found 166 slew misses, against 356 in the fifth full run's first round.
+ROUTE_ECO_DETOUR_PITCH ?= 400
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design in the one-lane trial. The plain placement of the
 # netlist with a sample count copy in each channel placed channel 3's front-end logic from x = 231 to
@@ -84,7 +92,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export ROUTE_ECO_ROUNDS CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export ROUTE_ECO_ROUNDS ROUTE_ECO_DETOUR_PITCH CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

@@ -106,12 +106,25 @@ foreach object [concat $clock_nets $clock_cells] {
 puts "route_eco: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells kept from the repair"
 clock_rule_off $block
 global_route -start_incremental
+# Buffers along the detours of the nets that miss a slew or capacitance limit in the extracted
+# parasitics (ROUTE_ECO_DETOUR_PITCH, in um; 0 leaves them to repair_design alone), ahead of
+# repair_design, which buffers along the pins' Steiner tree across the SRAMs (flow/detour_buffers.tcl)
+set detour_pitch [expr {[info exists ::env(ROUTE_ECO_DETOUR_PITCH)] ? $::env(ROUTE_ECO_DETOUR_PITCH) : 0}]
+set detour_added {}
+if {$detour_pitch > 0} {
+  source $::env(FLOW_SCRIPTS)/detour_buffers.tcl
+  set detour_added [detour_buffers $block slow $detour_pitch sky130_fd_sc_hd__buf_8 ${eco_out}_detour_ \
+    $report_dir/${eco_out}_detour_violators.rpt]
+}
 repair_design -slew_margin 0 -cap_margin 0
 # The scan enable's nets with its case analysis lifted, since repair_design passes over a constant net
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns $::env(ROUTE_ECO_SETUP_TNS) -skip_gate_cloning -verbose
+# With detour buffers in, the setup repair removes no buffer, since removing one of them brings the
+# slew miss back
+set removal [expr {[llength $detour_added] > 0 ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns $::env(ROUTE_ECO_SETUP_TNS) -skip_gate_cloning {*}$removal -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
 # Hold on the shift paths too, with the enable left free: functional mode holds scan_en low, which
 # hides each flop's path from its neighbour in the chain
