@@ -7,8 +7,10 @@
 # parasitics, finds the shortest path from its driver to its farthest load through the placement
 # rows on a grid (the SRAMs and the notch are no rows), and puts buffers along that path, so that no
 # stretch is longer than the pitch. Each load is driven from the last buffer before it on the path
-# that lies nearest to it. The nets' antenna diodes are removed; the antenna repair after the
-# detailed route adds the ones that the new wires need.
+# that lies nearest to it, and so is each antenna diode, which stands beside the load that it
+# protects. (Destroying the diodes instead made the antenna repair after the detailed route stop with a
+# segmentation fault in its trial.) The antenna repair after the detailed route adds the diodes that
+# the new wires need.
 # The grid is ::detour::step um; a cell is free when its centre lies in a row and outside every
 # macro's box widened by the halo.
 
@@ -226,11 +228,13 @@ proc detour_buffers {block scene pitch buffer_cell prefix report} {
     }
     set driver NULL
     set loads {}
-    set diodes {}
+    set diodes 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[string match *diode* [[$inst getMaster] getName]]} {
-        lappend diodes $inst
+        # An antenna diode stands beside the load that it protects, and goes with it
+        lappend loads $iterm
+        incr diodes
       } elseif {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
@@ -316,11 +320,12 @@ proc detour_buffers {block scene pitch buffer_cell prefix report} {
       }
       lappend stages $best
     }
-    # Remove the net's antenna diodes, then put in the chain
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-      dict incr stats diodes
+    # A net whose loads all stay with the driver is left as it is
+    if {[tcl::mathfunc::max {*}$stages] == 0} {
+      dict incr stats short
+      continue
     }
+    dict incr stats diodes $diodes
     incr serial
     set current [$net getName]
     for {set s 1} {$s <= [llength $points]} {incr s} {
@@ -354,7 +359,7 @@ proc detour_buffers {block scene pitch buffer_cell prefix report} {
     }
     dict incr stats buffered
   }
-  puts "detour: [dict get $stats nets] nets with a miss at $scene: [dict get $stats buffered] buffered with [llength $added] ${buffer_cell} at a pitch of $pitch um, [dict get $stats diodes] antenna diodes removed; left: [dict get $stats clock] clock or constant, [dict get $stats kept] kept, [dict get $stats no_driver] without a cell driver, [dict get $stats short] shorter than the first stretch, [dict get $stats no_path] without a path in the rows"
+  puts "detour: [dict get $stats nets] nets with a miss at $scene: [dict get $stats buffered] buffered with [llength $added] ${buffer_cell} at a pitch of $pitch um, [dict get $stats diodes] antenna diodes on them driven like loads; left: [dict get $stats clock] clock or constant, [dict get $stats kept] kept, [dict get $stats no_driver] without a cell driver, [dict get $stats short] shorter than the first stretch, [dict get $stats no_path] without a path in the rows"
   return $added
 }
 
