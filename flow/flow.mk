@@ -74,8 +74,10 @@ ROUTE_ECO_ROUNDS ?= 2
 # 0 leaves them to repair_design, which buffers along the Steiner tree across the SRAMs. On at 400 um
 # since the fifth full run's sign-off traced 1,850 of its 2,608 slew pins at ss to repair buffers' nets
 # routed 1.5 to 2 times their half-perimeter (runs/closure.rst). In the trial build/flow_d1 (the trial
-# flow_c4's routed database), the first round buffered 365 of 405 failing nets with 677 buf_8, and
-# repair_design then found 166 slew misses, against 356 in the fifth full run's first round.
+# flow_c4's routed database), the first round buffered 365 of 405 failing nets with 680 buf_8, and the
+# flow's count of slew, capacitance and fanout misses at ss after the second round was 281, against
+# 2,121 in the fifth full run, with setup and hold met in the final stage; its sign-off counted 562 slew
+# pins at ss, 478 of them on the clock's upper nets, against 2,436.
 ROUTE_ECO_DETOUR_PITCH ?= 400
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design in the one-lane trial. The plain placement of the

@@ -81,6 +81,10 @@ signoff, two ECO rounds)                                             (ff)       
 ``flow_c4`` (clock trial,   1         repair     -0.361   -0.95      -0.095   \-    \-           \-
 dummy loads, stopped)                 after                          (ff)
                                       routing
+``9fca512`` (sixth make    1         antenna    \-       \-         \-       \-    \-           \-
+signoff, stopped)                     (stopped)
+``flow_d1`` (detour         1         final      +0.049   0.00       +0.088   0     0, DRC and   3,806,446
+buffers, trial)                                                      (ff)           LVS clean
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -121,6 +125,10 @@ Records:
 - ``closure.rst`` and ``release.rst`` also have the fifth full run (commit ``b675a16``), where its slew
   misses and its clock-slew leaf come from, and the clock trial ``flow_c4``; ``eco.rst`` the late
   change with its ready logic rebuilt (commit ``df59f35``).
+- ``final_trial_d1.png``: the final layout of the trial ``flow_d1`` (the detour buffers and
+  ``CTS_MOVE_OFF_MACROS=3`` on the fifth run's placement), drawn by ``scripts/layout_picture.py`` from
+  ``build/flow_d1/final.def``; ``closure.rst`` has the trial and its sign-off, ``release.rst`` the
+  stopped sixth full run.
 - ``final.png``: the final layout of the fifth full run (commit ``b675a16``), drawn by
   ``scripts/layout_picture.py`` from its ``build/flow/final.def``; before it, that of the fourth full
   run (commit ``6825269``), and before that of the third full run

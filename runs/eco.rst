@@ -252,3 +252,26 @@ electrical``: frozen, equivalence, routing, antenna, DRC and LVS pass, and ``rec
 ``runs/signoff.csv`` holds the second run's figures. Setup -2.135 ns at ss on 171 endpoints (the
 base's counter path, with ``evt_ready``'s), hold +0.048 ns at ss, -0.036 ns at tt on 1 endpoint and
 -0.025 ns at ff; 4 port registers up to 0.584 ns from the mean; 3,391 slew and 9 capacitance misses.
+
+On the trial ``flow_d1``'s base
+-------------------------------
+
+``make eco FLOW_BUILD=build/flow_d1 ECO_DIR=build/eco_d1 FLOW_THREADS=6`` at commit ``884598d`` ran the
+late change on the final database of the trial ``flow_d1`` (``runs/closure.rst``), whose placement is the
+fifth run's. The ready logic's rebuild found the same cone (``evt_ready`` through ``wire63791`` and 4
+repeaters to ``_099222_``; a tree of 12 buffers at depth 7 below ``_099236_`` replaced by 16 buffers for
+145 loads) and deleted the same named base cells as on the fifth run's base, so the ``[frozen]``
+exceptions held unchanged. The flow's interface report gives ``evt_ready`` +0.228 ns at ss (the base
+under the late budgets: -1.171 ns on 13 endpoints), the stream outputs +2.765 ns and the ADC bus
++4.164 ns; ``scripts/eco_cell_count.tcl`` counts 912 cells with the diodes.
+
+Its sign-off (``make eco-signoff FLOW_BUILD=build/flow_d1 ECO_DIR=build/eco_d1
+ECO_SIGNOFF_OUT=build/signoff_eco_d1 SIGNOFF_JOBS=4``, 42 minutes at four jobs) ended ``SIGNOFF FAIL
+eulytite_dpp_eco (not signed off): 29 passed; failed: record; open: electrical``. ``record`` fails
+since ``runs/signoff.csv`` holds the fifth run's late change (``eco_cells`` 454 and setup -2.94 ns
+recorded, 484 and +0.046 ns here); this trial was not recorded. Everything else passes: frozen,
+equivalence, gate simulation, mutants, routing, antennas, DRC, LVS, clocks, and slack in both modes
+(setup +0.046 ns at ss, ``evt_ready`` +0.191 ns, hold +0.086 ns at ff), with 484 changed cells against
+1,200. Electrical is open: 596 slew pins at ss against the base's 562, the 34 more mostly on the
+rebuilt ready tree's root net (an ``inv_16`` driving 16 ``buf_8`` over about 1.3 mm, 0.756 ns at the
+first buffer), and the base's SRAM output at 30.46 fF.

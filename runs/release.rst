@@ -313,3 +313,17 @@ A sign-off of the base on the run's databases with the pending row removed (``si
 build/signoff_rel15``) was started and then stopped, to leave memory for the late change's sign-off
 after the kernel had killed a first one for want of memory. No whole sign-off run with the corrected
 list was made; the verdict rests on the run above, in which every other item stands as listed.
+
+A sixth full run, stopped
+-------------------------
+
+A clean clone of commit ``9fca512`` (the detour buffers, ``runs/closure.rst``) started ``make signoff
+SIGNOFF_RECORD=--record`` in ``/var/cache/eulytite-rel16`` at eight threads at 03:46 on 2026-12-24,
+beside the trial ``flow_d1``. The trial found that the first version of the detour buffers made the
+ECO's antenna repair crash, and the clone was brought to commit ``884598d``, which mends it, during
+its global route, before its ECO stage. It was stopped at 06:16 during its antenna stage
+(``route.odb``), since it could not end in the time available: with the trial beside it, each stage ran
+at about half the fifth run's speed, and its global route took 72 minutes against 16 (387 of the
+global router's extra iterations against 147; the trial ``flow_c4``'s global route, with the same tree
+settings, took 57 minutes). It has no result. The figures of this record come from the trial
+``flow_d1`` and its sign-off.

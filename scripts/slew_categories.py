@@ -21,6 +21,11 @@ if db is None or db.getChip() is None:
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
+# Pins whose own limit lies below SLEW_LIMIT_FLOOR (ns, 0.1 when unset) are left out and counted: the
+# SRAMs' address and mask inputs keep their view's 0.04 ns in OpenSTA's report, while the sign-off
+# configuration ([[timing.macro_pin]]) holds them to the SDC's 0.5 ns.
+floor = float(os.environ.get('SLEW_LIMIT_FLOOR', '0.1'))
+left_out = set()
 section = None
 pins = {}
 with open(os.environ['SLEW_REPORT']) as handle:
@@ -31,7 +36,10 @@ with open(os.environ['SLEW_REPORT']) as handle:
             section = 'other'
         match = re.match(r'^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)', line)
         if match and section == 'slew':
-            pins[match.group(1)] = float(match.group(3))
+            if float(match.group(2)) < floor:
+                left_out.add(match.group(1))
+            else:
+                pins[match.group(1)] = float(match.group(3))
 if not pins:
     sys.exit('slew_categories: no violating slew pin read from %s' % os.environ['SLEW_REPORT'])
 
@@ -79,7 +87,8 @@ for name in pins:
 if unread:
     sys.exit('slew_categories: %d pins not found in the database, first %s' % (len(unread), unread[0]))
 
-print('slew_categories: %d violating pins (%d of them antenna diodes) on %d nets' % (len(pins), diode_pins, len(nets)))
+print('slew_categories: %d violating pins (%d of them antenna diodes) on %d nets; %d pins with a limit under %g ns left out'
+      % (len(pins), diode_pins, len(nets), len(left_out), floor))
 print('%-26s %6s %5s %9s %9s  %s' % ('kind', 'pins', 'nets', 'hpwl um', 'wire um', 'driver masters'))
 for kind, count in kinds.most_common():
     rows = []

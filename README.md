@@ -10,53 +10,60 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Neither level is signed off.** The base's figures below come from the fifth full `make signoff`,
-one run in one go on a clean clone of commit `b675a16` (`runs/release.rst`, "The fifth full run"),
-and the late change's from its run at commit `df59f35` on that run's base. Setup and hold now pass in both modes at every corner, after
-the timing ECO's second round became the default. The base's sign-off gave `SIGNOFF FAIL` in the run
-only because the pending row for slack had nothing left under it, and that row is removed; clocks and
-electrical stay open, and the project's clock report fails. The run's own late change (its script at
-`b675a16`) gave `SIGNOFF OPEN eulytite_dpp_eco` with `evt_ready` at -2.94 ns. The late change was run again at commit
-`df59f35` on the run's routed base with its ready logic rebuilt (`runs/eco.rst`), which takes
-`evt_ready` from -2.860 ns (the run's own late change) to +0.261 ns routed. Its sign-off has no verdict: the kernel killed the first run for want of memory, the second (`build/signoff_eco15b`) was stopped for the same reason, and a third ran only the remaining quick groups (`--only`, `build/signoff_eco15c`). Across them every group run passes, equivalence and the frozen check among them, except slack (one base path at -0.013 ns, listed), clocks and electrical (the base's); DRC, LVS, gate simulation and mutants were not run on it. Every miss is listed in
-`signoff/pending` and below.
+**Neither level is signed off.** The newest figures come from the trial `flow_d1`, the flow of commit
+`884598d` (the tree stage's `CTS_MOVE_OFF_MACROS=3` and the timing ECO's detour buffers) run from the
+fifth full run's placement to GDS, and its sign-off (`runs/closure.rst`, "Buffers along the detours").
+It is a trial, not a `make signoff` from a clean clone: its stages from the trees to the routing repair
+ran at six threads (trial `flow_c4`), the rest at eight. Its sign-off ended `SIGNOFF FAIL` only on the
+stale pending row for clocks, which clock slew (145.72 ps at worst at tt) and the port registers now
+pass, and that row is removed; a second run of the clocks and electrical groups with the corrected list
+(`--only`) passes clocks and leaves electrical open. Setup (+0.049 ns at ss) and hold (+0.088 ns at ff)
+pass in both modes at every corner, and DRC and LVS are clean. Electrical stays open (slew on 562 pins
+at ss, 478 of them on the clock's upper nets; capacitance on one SRAM output), and the project's clock
+report fails (insertion 4.594 ns, skew 0.819 ns at ss). The late change on the trial's base
+(`build/eco_d1`, commit `884598d`) ends `SIGNOFF FAIL eulytite_dpp_eco` only on `record`, since `runs/signoff.csv` holds the fifth
+run's late change; electrical is open as on the base, and every other check passes, `evt_ready` at
++0.191 ns and the frozen check among them (`runs/eco.rst`). Every miss is
+listed in `signoff/pending` and below.
 
-Since that run, commit `d5f2670` and the commit that records it add `CTS_MOVE_OFF_MACROS=3` as the
-default, which puts the tree builder's dummy loads beside their drivers. The trial `flow_c4` with it
-read 146.4 ps of clock slew at tt after the routing repair, against 239.4 ps in the run, with the
-flow's extraction (`runs/closure.rst`); no whole run or sign-off has used it.
+The fifth full run (`runs/release.rst`, "The fifth full run"), one `make signoff` in one go on a clean
+clone of commit `b675a16`, is the last whole run: setup and hold passed there too, clocks and
+electrical were open (2,436 slew pins). A sixth, on a clean clone of commit `9fca512`, was stopped in
+its antenna stage, as it could not end in the time available (`runs/release.rst`).
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only view are estimates. "Fifth run": `make signoff` on a
+Figures that rest on the SRAMs' typical-only view are estimates. "Trial `flow_d1`": the flow of commit
+`884598d` from the fifth run's placement (`build/flow_d1`, sign-off `build/signoff_d1`, and
+`build/signoff_d1b` for clocks and electrical with the corrected list); "fifth run": `make signoff` on a
 clean clone of `b675a16` (`/var/cache/eulytite-rel15`, database `build/flow/final.odb` there, sign-off
-`build/signoff/full`); "fourth run": `make signoff` on a clone of `7fbb6fd` brought to `6825269`
-before its repair stage (`runs/release.rst`); "late change": `make eco` at commit `df59f35` on the
-fifth run's routed base (`build/eco15`) and its sign-off (`build/signoff_eco15b`).
+`build/signoff/full`); "late change": `make eco` at commit `884598d` on the trial's base
+(`build/eco_d1`) and its sign-off (`build/signoff_eco_d1`). Project checks (four-state, scan flush,
+utilization over the L) were not run on the trial; its synthesized netlist is the fifth run's.
 
-| Target (specification) | Limit | Base, fifth run `b675a16` | Base, fourth run `6825269` | Late change, `df59f35` on the fifth run's base | Run |
+| Target (specification) | Limit | Base, trial `flow_d1` (flow of `884598d`) | Base, fifth run `b675a16` | Late change, `884598d` on the trial's base | Run |
 |---|---|---|---|---|---|
 | Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | same netlist | `make bench-check`, sign-off `bench` |
 | Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | 9 | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
 | Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | 33,306 | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same | | sign-off `mutants` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same | pass, 2 of 2 items | sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | same | | sign-off `coverage` |
-| No control output unknown after reset (four-state) | pass | pass (9,397 cycles, 97 records) | pass | | `make fourstate` |
-| Scan shift flushes every chain | pass | pass | pass | | `make scan-flush` |
+| No control output unknown after reset (four-state) | pass | not run (the fifth run's netlist) | pass (9,397 cycles, 97 records) | | `make fourstate` |
+| Scan shift flushes every chain | pass | not run | pass | | `make scan-flush` |
 | Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | same | | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.74% in the final layout | 50.70% final | | `make ci-flow`, `make project-checks` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; not run on the final layout (sign-off's own figure 46.58%) | 50.74% in the final layout | | `make ci-flow`, `make project-checks` |
 | Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | sign-off `size` |
-| Cells added, removed, resized or moved by the late change | at most 1,200 | | | 484 (sign-off's count, diodes aside); 911 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
+| Cells added, removed, resized or moved by the late change | at most 1,200 | | | 484 (sign-off's count, diodes aside); 912 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
 | Routing, antennas | clean | **clean** | **clean** | **clean**; **clean** | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | **clean**; **clean** | **clean**; **clean** | not run (stopped for want of memory) | sign-off `drc`, `lvs` |
-| Setup, routed and extracted, both modes | no negative slack | **+0.0045 ns** at ss, none failing | -0.632 ns on 2 endpoints | **-0.013 ns** at ss on 1 endpoint (`scan_in[0]`, a path of the base); `evt_ready` +0.209 ns | sign-off `slack` |
-| Hold, routed and extracted | no negative slack | **+0.076 ns** at ff, none failing at any corner | -0.037 ns at ff on 30 | +0.077 ns at ff, none failing at any corner | sign-off `slack` |
-| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | **+0.261 ns** at ss (flow's interface report; -2.860 ns with the script at `b675a16` on the same base) | `make eco` |
-| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.683** / **0.932 ns** routed | 4.695 / 0.943 ns | frozen tree | `scripts/clock_report.tcl` |
-| Clock slew at register clock pins, tt | 150 ps | **240.71 ps** on 4 of 10,311 pins (one leaf) | 241.4 ps on 4 | frozen tree | sign-off `clocks` |
-| Port registers from the mean clock arrival | 0.5 ns | 0.496 ns at ss, none over at any corner | 0.498 ns at ss | as the base (the frozen tree) | sign-off `clocks` |
-| Slew / capacitance at ss | Liberty and SDC limits | **2,436** / **15** pins | 2,645 / 23 | the base's (open) | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.3 mW, typical corner (estimate) | 0.72% | | sign-off `ir` |
+| DRC, LVS | clean | **clean** (0); **clean** | **clean**; **clean** | **clean**; **clean** | sign-off `drc`, `lvs` |
+| Setup, routed and extracted, both modes | no negative slack | **+0.049 ns** at ss, none failing | **+0.0045 ns** at ss | **+0.046 ns** at ss, none failing; `evt_ready` +0.191 ns | sign-off `slack` |
+| Hold, routed and extracted | no negative slack | **+0.088 ns** at ff, none failing at any corner | **+0.076 ns** at ff | **+0.086 ns** at ff, none failing | sign-off `slack` |
+| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | **+0.228 ns** at ss (flow's interface report; -1.171 ns on the base under the late budgets) | `make eco` |
+| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.594** / **0.819 ns** routed (the final stage's report) | 4.683 / 0.932 ns | frozen tree | `scripts/clock_report.tcl` |
+| Clock slew at register clock pins, tt | 150 ps | **145.72 ps**, none of 10,311 pins over | 240.71 ps on 4 pins (one leaf) | passes (the frozen tree) | sign-off `clocks` |
+| Port registers from the mean clock arrival | 0.5 ns | **0.368 ns** at ss, none over at any corner | 0.496 ns at ss | passes | sign-off `clocks` |
+| Slew / capacitance at ss | Liberty and SDC limits | **562** / **1** pins (478 of the slew pins on the clock's upper nets) | 2,436 / 15 | 596 / 1 | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.2 mW, typical corner (estimate) | 0.72% | | sign-off `ir` |
 
 ## What is closed and what is open
 
@@ -73,31 +80,35 @@ views of both levels (`make handoff`), and the integration guide (`doc/integrati
 On the base, the sign-off command passes routing, antennas, DRC, LVS, parasitics, equivalence with the
 synthesized netlist and the RTL, gate simulation, crossings, placement, macros, the power grid, IR drop,
 corners, the SDC audit, constrained paths and exceptions, and in the fifth run setup and hold in both
-modes at every corner, whose check failed there only on its stale pending row. The detailed route
-converges to no violation and no open.
+modes at every corner, whose check failed there only on its stale pending row. In the trial `flow_d1`
+(the flow of commit `884598d`) it passes these and clocks in full as well: clock slew at tt 145.72 ps at
+worst, none of 10,311 register clock pins over 150 ps, port registers within 0.368 ns at ss. The
+detailed route converges to no violation and no open.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The clock tree: 4.683 ns of insertion and 0.932 ns of skew at ss routed in the fifth run, against
-  3.5 and 0.6 ns, after seven trees (`runs/cts_trunk.rst`) and the clock trial's settings. The skew
-  grows through the antenna stage and the reroute of all upper clock nets, which detailed routing
-  leaves partly open without counting a violation (`runs/closure.rst`). Clock slew at tt is 240.71 ps
-  on 4 register clock pins of one leaf, whose net runs 535 um across a history RAM to a dummy load of
-  the tree builder; `CTS_MOVE_OFF_MACROS=3` (trial `flow_c4`) fixes that leaf but no whole run has used
-  it. The port registers are closed (0.496 ns at ss).
-- Slew on 2,436 pins and capacitance on 15 at ss in the fifth run (2,645 and 23 in the fourth). The pins
-  include antenna diodes on the same nets. The violating nets are placement repair buffers whose 500 to
-  700 um nets are routed two to three times as long around the SRAMs, which `repair_design` buffers
-  along the pins' Steiner tree without the detour, and the timing ECO's own `clkbuf_1` buffers, sized
-  while their new nets had no parasitics (worst 176.8 fF, 3.2 ns of slew downstream). The slew margin
-  after the trees could not go above 30%: `repair_design` stops with a segmentation fault at 40 and 50.
-- The late change at commit `df59f35`: setup -0.013 ns at ss on one endpoint, `scan_in[0]` into a
-  front-end register's scan input, a path of the base that passes there at +0.0045 ns; the change routes
-  the base's upper clock nets again, which moves the clock arrivals. `evt_ready` passes (+0.209 ns in
-  sign-off) since the ready logic is rebuilt. Its sign-off is incomplete (above): DRC, LVS, gate
-  simulation and mutants were not run on it. The change inherits the base's clock and electrical misses.
-- The late change's `[frozen]` exceptions name the base cells that it moves, sizes or deletes. The
-  base's repair names its buffers anew in each run, so the list holds for the fifth run's base only.
+- The clock tree's insertion delay and skew: 4.594 ns and 0.819 ns at ss routed in the trial `flow_d1`
+  (4.683 and 0.932 ns in the fifth run), against 3.5 and 0.6 ns, after seven trees
+  (`runs/cts_trunk.rst`) and the clock trial's settings. The skew grows through the antenna stage and
+  the reroute of all upper clock nets, which detailed routing leaves partly open without counting a
+  violation (`runs/closure.rst`). Clock slew and the port registers are closed in the trial
+  (`CTS_MOVE_OFF_MACROS=3`, 240.71 ps on 4 pins in the fifth run); no whole run has used it.
+- Slew on 562 pins and capacitance on 1 at ss in the trial `flow_d1` (2,436 and 15 in the fifth run).
+  478 of the pins, antenna diodes included, lie on 19 upper clock nets: the trunk, the hub parts and
+  the register roots' branches, each a `clkinv_16` or `clkbuf_16` on 0.7 to 1 pF over 2 to 5 mm,
+  which need another level or parallel drivers in the tree stage (not tried). The rest lie on 27 signal
+  nets routed 2.5 to 5 times their half-perimeter; the capacitance miss is an SRAM output
+  (`g_memory[1].u_hist_ram.u_macro/dout0[21]`, 30.46 fF against 27.56). The detour buffers of each ECO
+  round (`flow/detour_buffers.tcl`, `ROUTE_ECO_DETOUR_PITCH=400`) took the count from 2,436 to 562;
+  before them the misses lay on repair buffers' nets routed around the SRAMs, which `repair_design`
+  buffers along the pins' Steiner tree without the detour (`runs/closure.rst`).
+- The late change on the trial's base: its own ready tree's root net (an `inv_16` driving 16 `buf_8`
+  over about 1.3 mm) adds 31 slew pins at ss, up to 0.756 ns, to the base's; the rest of its misses are
+  the base's. On the fifth run's base (commit `df59f35`) it missed setup by 0.013 ns on a base path;
+  on the trial's base setup passes at +0.046 ns.
+- The late change's `[frozen]` exceptions name the base cells that it moves, sizes or deletes. They
+  come from the placement and repair stages, which the trial shares with the fifth run, so the list
+  held on both bases; a base placed anew may name them otherwise.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
   (`runs/trial_synthesis.rst`).
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
@@ -134,7 +145,9 @@ a one-round route (`runs/closure.rst`). The clock trial's settings (`CTS_MOVE_OF
 fourth full run used them, with leaves split from 200 um. `ROUTE_ECO_ROUNDS=2`, a second ECO round on
 the first round's rerouted database, is the default since commit `b675a16`, and the fifth full run
 closed setup and hold with it. `CTS_MOVE_OFF_MACROS=3` is the default since the record of the trial
-`flow_c4`; no whole run has used it yet.
+`flow_c4`, and `ROUTE_ECO_DETOUR_PITCH=400` (buffers along the detours of the nets that miss a slew or
+capacitance limit, in each ECO round) since commit `9fca512`; the trial `flow_d1` used both, and its
+sign-off passed clocks and cut the slew misses from 2,436 to 562. No whole run has used them yet.
 
 The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
 reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
