@@ -7,7 +7,11 @@ ECO_SIGNOFF_OUT ?= build/signoff/eco
 ECO_SETUP = flow/setup.tcl flow/corners.tcl flow/clock_rule.tcl flow/timing_report.tcl scripts/clock_report.tcl eco/eco_timing.tcl $(ECO_SDC)
 
 # The stages read the base's views and write into the late change's own folder
-ECO_ENV = FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(FLOW_BUILD)/views FLOW_THREADS=8 ECO_SDC=$(ECO_SDC)
+# ECO_READY_ROOT_LOADS (0 = off): the most buffers that the root of a rebuilt ready tree drives;
+# more are shared with clones of the root beside it (eco/eco_place.tcl)
+ECO_READY_ROOT_LOADS ?= 0
+ECO_ENV = FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(FLOW_BUILD)/views FLOW_THREADS=8 ECO_SDC=$(ECO_SDC) \
+  ECO_READY_ROOT_LOADS=$(ECO_READY_ROOT_LOADS)
 
 .PHONY: eco eco-signoff
 

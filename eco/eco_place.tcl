@@ -446,6 +446,34 @@ while {[llength $frontier]} {
         $root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
         dict set changed_cells [$root getName] resized
       }
+      # Share the new buffers between the root and clones of it (ECO_READY_ROOT_LOADS > 0)
+      # In the late change on the trial flow_d1's base, one inv_16 drove 16 buf_8 over about 1.3 mm,
+      # and 31 pins on that net saw up to 0.756 ns of slew at ss against 0.5 ns (runs/eco.rst). Each
+      # clone shares the root's input and drives the buffers of one part of the loads, split across
+      # their longer side, so the depth stays the same; each clone stands beside the root. In the
+      # trial eco_f1 (ECO_READY_ROOT_LOADS = 8) this took the late change's own slew pins at ss from 34
+      # to 20, but the root's input, a base buf_4 that is not changed, then drove two inv_16 pins, and
+      # evt_ready fell from +0.191 to +0.080 ns in sign-off; with inv_12 root and clones, each halfway
+      # to its part (eco_f2), evt_ready missed by 0.036 ns (runs/eco.rst). It is off by default.
+      set root_loads [expr {[info exists ::env(ECO_READY_ROOT_LOADS)] && $::env(ECO_READY_ROOT_LOADS) ne "" ? \
+        $::env(ECO_READY_ROOT_LOADS) : 0}]
+      if {$root_loads > 0 && [is_inverter $root] && [llength [net_loads $net]] > $root_loads} {
+        set parts [split_groups [net_loads $net] $root_loads]
+        for {set k 1} {$k < [llength $parts]} {incr k} {
+          set name "eco_ready_root_${tree_count}_$k"
+          set clone [odb::dbInst_create $block [$root getMaster] $name]
+          set clone_net [odb::dbNet_create $block "${name}_out"]
+          [signal_pin $clone INPUT] connect [[signal_pin $root INPUT] getNet]
+          [signal_pin $clone OUTPUT] connect $clone_net
+          foreach load [lindex $parts $k] {
+            $load disconnect
+            $load connect $clone_net
+          }
+          move_cell $clone {*}[location $root]
+          dict set changed_cells $name added
+        }
+        puts "eco: ready tree root [$root getName] shared with [expr {[llength $parts] - 1}] clones"
+      }
       puts "eco: ready tree below [$root getName]: [llength $buffers] buffers,\
         depth $depth, replaced by [llength [split_groups $sinks $tree_size]] buffers for [llength $sinks] loads"
     }

@@ -169,6 +169,7 @@ proc pin_centre {iterms} {
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMax] / double($dbu) + 40.0}]
+set trunk_pin_x $pin_x
 set trunk_net [add_driver clk_trunk sky130_fd_sc_hd__clkinv_16 $clk_net {} $pin_x $pin_y]
 
 # Hang the channels' and engines' clock gates on a hub inverter, so that their own trees start early
@@ -669,6 +670,185 @@ read_sdc $func_sdc
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 
+# Split the clock nets whose slew misses CTS_NET_SLEW ns at the slow corner on the global routes
+# In the sign-off of the trial flow_d1, 478 pins over the 0.5 ns slew limit lay on 19 upper clock nets:
+# the trunk (a clkinv_16 on 0.91 pF over 3.4 mm), the four hub parts (clkinv_16 on 0.62 to 0.88 pF
+# over 1.8 to 2.1 mm), and the register trees' and the widest gate regions' upper branches (clkbuf_16
+# on 0.30 to 0.67 pF over 0.8 to 1.8 mm) (runs/closure.rst). Each such net is split here before the
+# tree is balanced, so that balancing sees the new arrivals:
+# - a net of a buffer or inverter of the tree gets a clone of its driver beside it, on the same input
+#   net, for the half of its loads across its longer side, so the depth stays the same;
+# - the trunk, whose inverter stands at the clock pin, gets one clkbuf_16 repeater for each group of
+#   its loads within CTS_TRUNK_SPAN um, halfway between the trunk's line north from the pin and the
+#   group's centre, so that the trunk and each repeater's net carry about half of the wire; if the
+#   trunk still misses, its inverter gets a clone beside it at the pin, like any tree cell.
+# Each round legalizes the new cells, routes afresh and retimes; a net driven by a clock gate is
+# listed and left as it is. CTS_NET_SLEW unset or 0 leaves the nets as built.
+set net_slew [expr {[info exists ::env(CTS_NET_SLEW)] && $::env(CTS_NET_SLEW) ne "" ? $::env(CTS_NET_SLEW) : 0}]
+set trunk_span [expr {[info exists ::env(CTS_TRUNK_SPAN)] && $::env(CTS_TRUNK_SPAN) ne "" ? $::env(CTS_TRUNK_SPAN) : 900}]
+
+proc find_iterm {name} {
+  set slash [string last / $name]
+  set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    # The database keeps the brackets of generated instance names escaped
+    set inst [$::block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+# The clock nets with a pin over the limit at the slow corner, each with its worst slew in ns
+proc clock_nets_over {limit report} {
+  set_max_transition -clock_path $limit [get_clocks clk]
+  report_check_types -max_slew -violators -scenes slow > $report
+  set_max_transition -clock_path 0.5 [get_clocks clk]
+  set nets [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> pin limit slew]} {
+      continue
+    }
+    set iterm [find_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set name [[$iterm getNet] getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  close $handle
+  return $nets
+}
+
+# Clone a tree cell for the half of its loads across their longer side
+proc split_driver {inst} {
+  set output [[$inst findITerm [expr {[string match *clkinv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+  set loads {}
+  set dummies 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dummy_load [$iterm getInst]]} {
+      # A dummy load stays with the driver
+      incr dummies
+      continue
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  lassign [halves $loads] first second
+  set name "[$inst getName]_half[incr ::split_serial]"
+  set clone [odb::dbInst_create $::block [$inst getMaster] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm [[[$output getFirstOutput] getMTerm] getName]] connect $net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  # The clone stands beside its driver, so the input net gains a pin and no wire; moved to its half's
+  # centre, clones put up to 1 ns more slew on the trunk and 4 ns on the nets of the clock gates,
+  # whose sdlclkp_1 then drove the wire (the trial flow_f1, runs/closure.rst)
+  lassign [$inst getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return 1
+}
+
+# Put a clkbuf_16 repeater between the trunk and each group of its loads
+proc trunk_repeaters {trunk_net pin_x span} {
+  set loads {}
+  set sum_y 0
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isOutputSignal] || [dummy_load [$iterm getInst]]} {
+      continue
+    }
+    lappend loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    incr sum_y $y
+  }
+  set line_y [expr {$sum_y / [llength $loads]}]
+  set count 0
+  foreach group [split_region $loads $span] {
+    lassign [sink_centre $group] gx gy
+    # Halfway between the trunk's line north from the pin and the group
+    set line_x [expr {round($pin_x * $::dbu)}]
+    set x [expr {($line_x + $gx) / 2}]
+    set y [expr {(min($gy, $line_y) + $gy) / 2}]
+    if {[on_macro $x $y]} {
+      set x $gx
+      set y $gy
+    }
+    set name clk_trunk_repeater$count
+    set net [add_driver $name sky130_fd_sc_hd__clkbuf_16 $trunk_net $group [expr {$x / double($::dbu)}] \
+      [expr {$y / double($::dbu)}]]
+    puts [format "cts: %s with %d loads at %.0f %.0f" $name [llength $group] [expr {$x / double($::dbu)}] \
+      [expr {$y / double($::dbu)}]]
+    incr count
+  }
+  return $count
+}
+
+set split_serial 0
+if {$net_slew > 0} {
+  set trunk_repeated 0
+  set split_total 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set over [clock_nets_over $net_slew $flow_dir/reports/cts_clock_slew.rpt]
+    set split 0
+    set left {}
+    dict for {name slew} $over {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        lappend left "$name (no driver, $slew ns)"
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {$net eq $trunk_net} {
+        if {!$trunk_repeated} {
+          incr split [trunk_repeaters $trunk_net $trunk_pin_x $trunk_span]
+          set trunk_repeated 1
+        } elseif {[split_driver $inst]} {
+          # Once repeated, the trunk inverter shares its loads with a clone beside it at the pin
+          incr split
+        } else {
+          lappend left "$name (the trunk, $slew ns)"
+        }
+      } elseif {[string match *clkbuf* $master] || [string match *clkinv* $master]} {
+        if {[split_driver $inst]} {
+          incr split
+        } else {
+          lappend left "$name (one load, $slew ns)"
+        }
+      } else {
+        lappend left "$name ($master, $slew ns)"
+      }
+    }
+    puts [format "cts: slew round %d, %d clock nets over %.2f ns, %d split" $round [dict size $over] $net_slew $split]
+    foreach item $left {
+      puts "cts:   left $item"
+    }
+    if {!$split} {
+      break
+    }
+    incr split_total $split
+    detailed_placement
+    global_route -congestion_iterations 5 -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  puts "cts: $split_total clock nets split or repeated for a slew of $net_slew ns"
+}
+
 # Measure the late arrival of each clk sink's active edge at the slow corner, by leaf net
 # The SRAMs launch read data on the falling edge, so their clock pins count that edge.
 proc leaf_arrivals {} {
@@ -875,7 +1055,8 @@ proc all_times {} {
 }
 lassign [summary [all_times]] earliest top
 puts [format "cts: sinks from %.3f to %.3f ns before balancing" [sta::time_sta_ui $earliest] [sta::time_sta_ui $top]]
-set trunk $trunk_net
+# From the clock port, since the trunk inverter may share its loads with a clone
+set trunk $clk_net
 for {set round 1} {$round <= 20} {incr round} {
   set subtree {}
   set inserted [balance $trunk]

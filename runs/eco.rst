@@ -275,3 +275,29 @@ equivalence, gate simulation, mutants, routing, antennas, DRC, LVS, clocks, and 
 1,200. Electrical is open: 596 slew pins at ss against the base's 562, the 34 more mostly on the
 rebuilt ready tree's root net (an ``inv_16`` driving 16 ``buf_8`` over about 1.3 mm, 0.756 ns at the
 first buffer), and the base's SRAM output at 30.46 fF.
+
+The ready tree's root shared (trials ``eco_f1`` and ``eco_f2``)
+---------------------------------------------------------------
+
+``ECO_READY_ROOT_LOADS`` (``eco/eco_place.tcl``, off by default) shares the rebuilt ready tree's
+buffers between its root inverter and clones of it on the same input, each driving one part of the
+buffers split across their longer side. Both trials ran ``make eco FLOW_BUILD=build/flow_d1
+ECO_DIR=build/eco_fN ECO_READY_ROOT_LOADS=8`` on the trial ``flow_d1``'s base, and were signed off
+for the two groups that they change (``signoff run signoff/eulytite_dpp_eco.toml -D flow=build/flow_d1
+-D eco=build/eco_fN -j 4 --only electrical,slack --out build/signoff_eco_fN``)::
+
+                                          eco_d1 (as built)     eco_f1                 eco_f2
+    root and its clone                    one inv_16            two inv_16, beside     two inv_12, the clone
+                                                                each other             halfway to its part
+    evt_ready setup at ss, flow           +0.228 ns             +0.117 ns              -0.001 ns (1)
+    evt_ready setup at ss, sign-off       +0.191 ns             +0.080 ns              -0.036 ns (1)
+    slew pins over at ss, sign-off        596                   582                    590
+    of them not on the base's list        34                    20                     28
+
+In ``eco_f1`` the root's net kept two pins over (``eco_ready_tree_1/A`` and ``_2/A`` at 0.51 ns), and
+the root's input, a base ``buf_4`` (``place60230``) with eleven loads, which the late change does not
+change, went over (0.524 ns at ``_099236_/A``) with the second ``inv_16`` pin on it. Sizing that
+buffer would add a base cell to the ``[frozen]`` exceptions. Neither version is a clear gain: the
+first buys 14 slew pins with 0.11 ns of ``evt_ready``'s margin, and the second misses setup. The
+option stays off, and the late change's electrical row stays in ``signoff/pending``; its other 562
+pins are the base's.
