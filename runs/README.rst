@@ -85,6 +85,12 @@ dummy loads, stopped)                 after                          (ff)
 signoff, stopped)                     (stopped)
 ``flow_d1`` (detour         1         final      +0.049   0.00       +0.088   0     0, DRC and   3,806,446
 buffers, trial)                                                      (ff)           LVS clean
+``de8a56f`` (seventh make   1         final      +0.049   0.00       +0.088   0     0, DRC and   3,806,446
+signoff, clean clone)                                                (ff)           LVS clean
+``flow_f1`` (clock nets     1         fifty-     +0.046   0.00       +0.009   0     \-           \-
+split, trial)                         round                          (ff)
+                                      global
+                                      route
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -129,10 +135,9 @@ Records:
   ``CTS_MOVE_OFF_MACROS=3`` on the fifth run's placement), drawn by ``scripts/layout_picture.py`` from
   ``build/flow_d1/final.def``; ``closure.rst`` has the trial and its sign-off, ``release.rst`` the
   stopped sixth full run.
-- ``final.png``: the final layout of the fifth full run (commit ``b675a16``), drawn by
-  ``scripts/layout_picture.py`` from its ``build/flow/final.def``; before it, that of the fourth full
-  run (commit ``6825269``), and before that of the third full run
-  (commit ``d73aa53``), and before that the final layout of the second full run, drawn by ``scripts/layout_picture.py`` from its
-  ``build/flow/final.def``; before it, the final layout of the release run, drawn by ``scripts/layout_picture.py`` from
-  ``build/flow_b/final.def``; the release run of commit ``5a86e2f`` drew the same file byte for byte
-  (``runs/release.rst``).
+- ``final.png`` and ``place.png``: the final and placed layouts of the seventh full run (commit
+  ``de8a56f``), drawn by ``scripts/layout_picture.py`` from its ``build/flow/final.def``; the same
+  layout as the trial ``flow_d1``'s. Before it, ``final.png`` held the fifth, fourth, third and second
+  full runs' and the release run's final layouts in turn (``runs/release.rst``).
+- ``release.rst`` also has the seventh full run (commit ``de8a56f``); ``closure.rst`` the trial
+  ``flow_f1`` (clock nets split by their slew) and ``eco.rst`` the trials ``eco_f1`` and ``eco_f2``.

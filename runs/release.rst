@@ -327,3 +327,45 @@ at about half the fifth run's speed, and its global route took 72 minutes agains
 global router's extra iterations against 147; the trial ``flow_c4``'s global route, with the same tree
 settings, took 57 minutes). It has no result. The figures of this record come from the trial
 ``flow_d1`` and its sign-off.
+
+The seventh full run
+--------------------
+
+A clean clone of commit ``de8a56f`` ran ``make signoff SIGNOFF_RECORD=--record`` in
+``/var/cache/eulytite-rel17`` at eight threads, started at 08:45 on 2026-12-24, with the tree stage's
+``CTS_MOVE_OFF_MACROS=3`` and the timing ECO's detour buffers, which no whole run had used before. For
+most of its length the trial ``flow_f1`` ran beside it at six threads (``runs/closure.rst``). Its
+steps (``build/signoff/times.txt``)::
+
+    flow-backend 17106 s
+    flow-signoff 1848 s
+    fourstate 7 s
+    scan-flush 120 s
+    project-checks 51 s
+    whatif 48 s
+    eco 676 s
+    eco-signoff 2440 s
+
+The global route took an hour, as in the trials with the same tree settings. The figures compared
+with the trials equal theirs: the clock report on the fifty-round global routes (insertion 4.678 ns,
+skew 0.557 ns, setup +0.051 ns, as in ``flow_c4``), and the sign-off's slack, clocks and electrical
+figures, the routed clock report and the late change's cell count (as in ``flow_d1`` and ``eco_d1``).
+Those trials ran the stages from the tree on from the fifth run's placement at six and eight threads.
+
+- ``eulytite_dpp``: ``SIGNOFF OPEN eulytite_dpp (not signed off): 27 passed; open: electrical``. Setup
+  +0.049 ns at ss, hold +0.088 ns at ff, in both modes at every corner; clocks pass (clock slew at tt
+  145.72 ps, none of 10,311 register clock pins over 150 ps; port registers within 0.368 ns of the mean
+  at ss); routing, antennas, DRC, LVS pass; IR drop 0.72% at 153.2 mW. Electrical is open under its
+  pending row: slew on 562 pins at ss (478 on the clock's upper nets), 286 at tt and 3 at ff, and
+  capacitance on one SRAM output (30.46 fF against 27.56 fF).
+- ``eulytite_dpp_eco``: ``SIGNOFF OPEN eulytite_dpp_eco (not signed off): 28 passed; open:
+  electrical``. Frozen, equivalence, routing, antennas, DRC, LVS, clocks and slack pass (setup
+  +0.046 ns at ss, hold +0.086 ns at ff), with 484 changed cells against 1,200; slew on 596 pins at ss.
+- The project's checks: the four-state check and the scan flush pass (eight chains, 10,311 of 10,311
+  scan flops); utilization over the L in the final layout 50.82%; the clock report fails (``clk`` at
+  ss: insertion 4.594 ns, skew 0.819 ns, against 3.5 and 0.6), so the step ``project-checks`` is
+  listed in ``build/signoff/failed.txt``.
+- ``runs/signoff.csv`` is this run's record (``--record``).
+
+The hand-off step, the last, was still running when this record was written; its time is not in the
+list above.

@@ -10,48 +10,45 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Neither level is signed off.** The newest figures come from the trial `flow_d1`, the flow of commit
-`884598d` (the tree stage's `CTS_MOVE_OFF_MACROS=3` and the timing ECO's detour buffers) run from the
-fifth full run's placement to GDS, and its sign-off (`runs/closure.rst`, "Buffers along the detours").
-It is a trial, not a `make signoff` from a clean clone: its stages from the trees to the routing repair
-ran at six threads (trial `flow_c4`), the rest at eight. Its sign-off ended `SIGNOFF FAIL` only on the
-stale pending row for clocks, which clock slew (145.72 ps at worst at tt) and the port registers now
-pass, and that row is removed; a second run of the clocks and electrical groups with the corrected list
-(`--only`) passes clocks and leaves electrical open. Setup (+0.049 ns at ss) and hold (+0.088 ns at ff)
-pass in both modes at every corner, and DRC and LVS are clean. Electrical stays open (slew on 562 pins
-at ss, 478 of them on the clock's upper nets; capacitance on one SRAM output), and the project's clock
-report fails (insertion 4.594 ns, skew 0.819 ns at ss). The late change on the trial's base
-(`build/eco_d1`, commit `884598d`) ends `SIGNOFF FAIL eulytite_dpp_eco` only on `record`, since `runs/signoff.csv` holds the fifth
-run's late change; electrical is open as on the base, and every other check passes, `evt_ready` at
-+0.191 ns and the frozen check among them (`runs/eco.rst`). Every miss is
-listed in `signoff/pending` and below.
+**Neither level is signed off.** The figures below come from the seventh full run: one `make signoff`
+on a clean clone of commit `de8a56f`, at eight threads, with `--record` (`runs/release.rst`, "The
+seventh full run"; `runs/signoff.csv`). It ends `SIGNOFF OPEN` on both levels with one group open
+each, electrical, listed in `signoff/pending`: `eulytite_dpp` passes 27 groups, clocks (clock slew
+145.72 ps at tt, port registers within 0.368 ns) and slack (setup +0.049 ns at ss, hold +0.088 ns at
+ff, both modes, every corner) among them, with DRC and LVS clean; `eulytite_dpp_eco` passes 28,
+frozen and slack (`evt_ready` +0.191 ns at ss in the trial of the same figures) among them. Slew is
+over on 562 pins at ss on the base, 478 of them on the clock's upper nets, and on 596 in the late
+change; one SRAM output is over its capacitance limit. The project's clock report fails (insertion
+4.594 ns, skew 0.819 ns at ss); the four-state check and the scan flush pass. The run repeated the
+trial `flow_d1`'s figures exactly (`runs/release.rst`).
 
-The fifth full run (`runs/release.rst`, "The fifth full run"), one `make signoff` in one go on a clean
-clone of commit `b675a16`, is the last whole run: setup and hold passed there too, clocks and
-electrical were open (2,436 slew pins). A sixth, on a clean clone of commit `9fca512`, was stopped in
-its antenna stage, as it could not end in the time available (`runs/release.rst`).
+After it, commit `22a9178` added `CTS_NET_SLEW` to the tree stage (off by default): it splits every
+clock net whose slew misses the value on the tree's global routes, by cloning its driver or repeating
+the trunk. In the trial `flow_f1` (tree stage at 0.35 ns on the same placement) no clock net stayed
+over 0.35 ns, and insertion and skew on the fifty-round global routes fell from 4.678/0.557 to
+4.229/0.468 ns (`runs/closure.rst`); that trial had not reached sign-off when this was written, and no
+whole run has used the option.
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only view are estimates. "Trial `flow_d1`": the flow of commit
-`884598d` from the fifth run's placement (`build/flow_d1`, sign-off `build/signoff_d1`, and
-`build/signoff_d1b` for clocks and electrical with the corrected list); "fifth run": `make signoff` on a
-clean clone of `b675a16` (`/var/cache/eulytite-rel15`, database `build/flow/final.odb` there, sign-off
-`build/signoff/full`); "late change": `make eco` at commit `884598d` on the trial's base
-(`build/eco_d1`) and its sign-off (`build/signoff_eco_d1`). Project checks (four-state, scan flush,
-utilization over the L) were not run on the trial; its synthesized netlist is the fifth run's.
+Figures that rest on the SRAMs' typical-only view are estimates. "Seventh run": `make signoff` on a
+clean clone of `de8a56f` (`/var/cache/eulytite-rel17`, database `build/flow/final.odb`, sign-off
+`build/signoff/full` and `build/signoff/eco` there), whose figures equal those of the trial `flow_d1`
+(the flow of `884598d` from the fifth run's placement); "fifth run": `make signoff` on a clean clone
+of `b675a16`; "late change": the seventh run's `make eco` and its sign-off; `evt_ready`'s figures are
+the trial `eco_d1`'s, which the run repeated in its cell count and electrical figures.
 
-| Target (specification) | Limit | Base, trial `flow_d1` (flow of `884598d`) | Base, fifth run `b675a16` | Late change, `884598d` on the trial's base | Run |
+| Target (specification) | Limit | Base, seventh run `de8a56f` (= trial `flow_d1`) | Base, fifth run `b675a16` | Late change, seventh run `de8a56f` | Run |
 |---|---|---|---|---|---|
 | Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | same netlist | `make bench-check`, sign-off `bench` |
 | Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | 9 | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
 | Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | 33,306 | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same | pass, 2 of 2 items | sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | same | | sign-off `coverage` |
-| No control output unknown after reset (four-state) | pass | not run (the fifth run's netlist) | pass (9,397 cycles, 97 records) | | `make fourstate` |
-| Scan shift flushes every chain | pass | not run | pass | | `make scan-flush` |
+| No control output unknown after reset (four-state) | pass | pass | pass (9,397 cycles, 97 records) | | `make fourstate` |
+| Scan shift flushes every chain | pass | pass, eight chains, 10,311 of 10,311 scan flops | pass | | `make scan-flush` |
 | Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | same | | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; not run on the final layout (sign-off's own figure 46.58%) | 50.74% in the final layout | | `make ci-flow`, `make project-checks` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.82% in the final layout | 50.74% in the final layout | | `make ci-flow`, `make project-checks` |
 | Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | sign-off `size` |
 | Cells added, removed, resized or moved by the late change | at most 1,200 | | | 484 (sign-off's count, diodes aside); 912 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
 | Routing, antennas | clean | **clean** | **clean** | **clean**; **clean** | sign-off `routing`, `antenna` |
@@ -80,23 +77,23 @@ views of both levels (`make handoff`), and the integration guide (`doc/integrati
 On the base, the sign-off command passes routing, antennas, DRC, LVS, parasitics, equivalence with the
 synthesized netlist and the RTL, gate simulation, crossings, placement, macros, the power grid, IR drop,
 corners, the SDC audit, constrained paths and exceptions, and in the fifth run setup and hold in both
-modes at every corner, whose check failed there only on its stale pending row. In the trial `flow_d1`
+modes at every corner, whose check failed there only on its stale pending row. In the seventh run and the trial `flow_d1`
 (the flow of commit `884598d`) it passes these and clocks in full as well: clock slew at tt 145.72 ps at
 worst, none of 10,311 register clock pins over 150 ps, port registers within 0.368 ns at ss. The
 detailed route converges to no violation and no open.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The clock tree's insertion delay and skew: 4.594 ns and 0.819 ns at ss routed in the trial `flow_d1`
+- The clock tree's insertion delay and skew: 4.594 ns and 0.819 ns at ss routed in the seventh run and the trial `flow_d1`
   (4.683 and 0.932 ns in the fifth run), against 3.5 and 0.6 ns, after seven trees
   (`runs/cts_trunk.rst`) and the clock trial's settings. The skew grows through the antenna stage and
   the reroute of all upper clock nets, which detailed routing leaves partly open without counting a
   violation (`runs/closure.rst`). Clock slew and the port registers are closed in the trial
-  (`CTS_MOVE_OFF_MACROS=3`, 240.71 ps on 4 pins in the fifth run); no whole run has used it.
-- Slew on 562 pins and capacitance on 1 at ss in the trial `flow_d1` (2,436 and 15 in the fifth run).
+  (`CTS_MOVE_OFF_MACROS=3`, 240.71 ps on 4 pins in the fifth run); the seventh full run passes them too.
+- Slew on 562 pins and capacitance on 1 at ss in the seventh run and the trial `flow_d1` (2,436 and 15 in the fifth run).
   478 of the pins, antenna diodes included, lie on 19 upper clock nets: the trunk, the hub parts and
   the register roots' branches, each a `clkinv_16` or `clkbuf_16` on 0.7 to 1 pF over 2 to 5 mm,
-  which need another level or parallel drivers in the tree stage (not tried). The rest lie on 27 signal
+  which need another level or parallel drivers in the tree stage: `CTS_NET_SLEW` (trial `flow_f1`, above) does this and is not yet routed to sign-off. The rest lie on 27 signal
   nets routed 2.5 to 5 times their half-perimeter; the capacitance miss is an SRAM output
   (`g_memory[1].u_hist_ram.u_macro/dout0[21]`, 30.46 fF against 27.56). The detour buffers of each ECO
   round (`flow/detour_buffers.tcl`, `ROUTE_ECO_DETOUR_PITCH=400`) took the count from 2,436 to 562;
@@ -147,7 +144,9 @@ the first round's rerouted database, is the default since commit `b675a16`, and 
 closed setup and hold with it. `CTS_MOVE_OFF_MACROS=3` is the default since the record of the trial
 `flow_c4`, and `ROUTE_ECO_DETOUR_PITCH=400` (buffers along the detours of the nets that miss a slew or
 capacitance limit, in each ECO round) since commit `9fca512`; the trial `flow_d1` used both, and its
-sign-off passed clocks and cut the slew misses from 2,436 to 562. No whole run has used them yet.
+sign-off passed clocks and cut the slew misses from 2,436 to 562, and the seventh full run (commit
+`de8a56f`) repeated that. `CTS_NET_SLEW` (commit `22a9178`) is off by default; only the trial `flow_f1`
+has used it.
 
 The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
 reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
