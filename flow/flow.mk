@@ -30,8 +30,10 @@ CTS_PORT_WINDOW ?= 0.25
 CTS_HUB_PARTS ?= 4
 # CTS_NET_SLEW (ns, 0 = off) splits each clock net whose slew at the slow corner misses it on the tree's
 # global routes, before balancing: a tree cell's net between the cell and a clone of it, the trunk
-# between repeaters for groups of its loads within CTS_TRUNK_SPAN um (flow/cts.tcl).
-CTS_NET_SLEW ?= 0
+# between repeaters for groups of its loads within CTS_TRUNK_SPAN um (flow/cts.tcl). At 0.35 the tree
+# stage of the trial flow_f1 split 46 nets and left none over; its global routes had zero overflow and
+# clock insertion and skew of 4.229 and 0.468 ns against 4.678 and 0.557 ns without it (runs/closure.rst).
+CTS_NET_SLEW ?= 0.35
 CTS_TRUNK_SPAN ?= 900
 # REPAIR_DESIGN = 1 repairs slew and capacitance after the clock trees, with these margins in percent.
 # Routed with a slew margin of 20, 3,079 pins stayed over the 0.5 ns limit at ss in the clock trial,
