@@ -10,8 +10,11 @@ ECO_SETUP = flow/setup.tcl flow/corners.tcl flow/clock_rule.tcl flow/timing_repo
 # ECO_READY_ROOT_LOADS (0 = off): the most buffers that the root of a rebuilt ready tree drives;
 # more are shared with clones of the root beside it (eco/eco_place.tcl)
 ECO_READY_ROOT_LOADS ?= 0
+# ECO_READY_MID_PARTS (0 = off): a level of buf_16 between a rebuilt ready tree's root and its group
+# buffers, one for each of this many parts of them (eco/eco_place.tcl)
+ECO_READY_MID_PARTS ?= 0
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(FLOW_BUILD)/views FLOW_THREADS=8 ECO_SDC=$(ECO_SDC) \
-  ECO_READY_ROOT_LOADS=$(ECO_READY_ROOT_LOADS)
+  ECO_READY_ROOT_LOADS=$(ECO_READY_ROOT_LOADS) ECO_READY_MID_PARTS=$(ECO_READY_MID_PARTS)
 
 .PHONY: eco eco-signoff
 

@@ -474,6 +474,44 @@ while {[llength $frontier]} {
         }
         puts "eco: ready tree root [$root getName] shared with [expr {[llength $parts] - 1}] clones"
       }
+      # A level of mid buffers between the root and the group buffers (ECO_READY_MID_PARTS > 0): the
+      # group buffers are split by place into that many parts, and each part is driven by a buf_16 at
+      # its centre, so that the root's net reaches a few nearby pins instead of every group buffer
+      # across the tree. In the late change on the trial flow_d1's base, without it, the root's
+      # net ran about 1.3 mm to 16 buf_8 and 31 of its pins missed the 0.5 ns slew limit at ss. In the
+      # trial eco_g1 on that base (ECO_READY_MID_PARTS = 4) the mid buf_16 took 0.39 ns on the path,
+      # and evt_ready missed setup at ss by 0.109 ns in the stage's own final timing, against +0.228
+      # ns without it (runs/eco.rst). It is off by default.
+      set mid_parts [expr {[info exists ::env(ECO_READY_MID_PARTS)] && $::env(ECO_READY_MID_PARTS) ne "" ? \
+        $::env(ECO_READY_MID_PARTS) : 0}]
+      if {$mid_parts > 0 && [llength [net_loads $net]] > $mid_parts} {
+        set part_size [expr {int(ceil([llength [net_loads $net]] / double($mid_parts)))}]
+        set parts [split_groups [net_loads $net] $part_size]
+        set mid_cell [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+        set k 0
+        foreach part $parts {
+          incr k
+          set sum_x 0.0
+          set sum_y 0.0
+          foreach load $part {
+            lassign [location [$load getInst]] load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+          }
+          set name "eco_ready_mid_${tree_count}_$k"
+          set mid [odb::dbInst_create $block $mid_cell $name]
+          set mid_net [odb::dbNet_create $block "${name}_out"]
+          [$mid findITerm A] connect $net
+          [$mid findITerm X] connect $mid_net
+          foreach load $part {
+            $load disconnect
+            $load connect $mid_net
+          }
+          move_cell $mid [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+          dict set changed_cells $name added
+        }
+        puts "eco: ready tree root [$root getName] drives [llength $parts] mid buffers"
+      }
       puts "eco: ready tree below [$root getName]: [llength $buffers] buffers,\
         depth $depth, replaced by [llength [split_groups $sinks $tree_size]] buffers for [llength $sinks] loads"
     }

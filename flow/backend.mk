@@ -75,8 +75,21 @@ $(FLOW_BUILD)/route_eco2_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl s
 	ROUTE_REPAIR_INPUT=route_eco2 ROUTE_REPAIR_OUTPUT=route_eco2_clocks $(OPENROAD) -log $(FLOW_BUILD)/route_eco2_clocks.log flow/route_repair.tcl
 	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco2_clocks_slow.spef --fail || { rm -f $@; exit 1; }
 
+# A third round (ROUTE_ECO_ROUNDS = 3) on the second round's database after its clock reroute: each
+# round's detailed route leaves some of the nets that it buffered routed around congestion again.
+flow-route-eco3: $(FLOW_BUILD)/route_eco3_clocks.odb
+$(FLOW_BUILD)/route_eco2_clocks_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_eco2_clocks.odb
+	EXTRACT_STAGE=route_eco2_clocks EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_eco2_clocks_extract.log flow/extract.tcl
+$(FLOW_BUILD)/route_eco3.odb: flow/route_eco.tcl flow/detour_buffers.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco2_clocks.odb $(FLOW_BUILD)/route_eco2_clocks_typ.spef
+	ROUTE_ECO_INPUT=route_eco2_clocks ROUTE_ECO_OUTPUT=route_eco3 $(OPENROAD) -log $(FLOW_BUILD)/route_eco3.log flow/route_eco.tcl
+$(FLOW_BUILD)/route_eco3_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl scripts/spef_opens.py $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco3.odb
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco3_slow.spef --out $(FLOW_BUILD)/reports/route_eco3_opens.txt | tail -1
+	ROUTE_REPAIR_INPUT=route_eco3 ROUTE_REPAIR_OUTPUT=route_eco3_clocks $(OPENROAD) -log $(FLOW_BUILD)/route_eco3_clocks.log flow/route_repair.tcl
+	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco3_clocks_slow.spef --fail || { rm -f $@; exit 1; }
+
 # Fill, final database, DEF and netlist
-FINISH_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(if $(filter 2,$(ROUTE_ECO_ROUNDS)),route_eco2_clocks,route_eco_clocks),route_repair)
+ECO_LAST = $(if $(filter 3,$(ROUTE_ECO_ROUNDS)),route_eco3_clocks,$(if $(filter 2,$(ROUTE_ECO_ROUNDS)),route_eco2_clocks,route_eco_clocks))
+FINISH_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(ECO_LAST),route_repair)
 flow-final: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/$(FINISH_INPUT).odb
 	FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/finish.tcl

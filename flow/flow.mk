@@ -74,7 +74,8 @@ ROUTE_ECO_HOLD_MARGIN ?= 0.1
 # with a reroute of its own (flow/backend.mk). The first round sizes its buffers on nets without extracted
 # parasitics and its clock reroute moves the arrivals; the second reads both from its own extraction. The
 # trial build/flow_e5 (runs/closure.rst) on the fourth full run's databases passed setup and hold at every
-# corner in sign-off, against -0.632 ns of setup and -0.037 ns of hold after one round.
+# corner in sign-off, against -0.632 ns of setup and -0.037 ns of hold after one round. ROUTE_ECO_ROUNDS = 3
+# adds a third round on the second's database after its clock reroute.
 ROUTE_ECO_ROUNDS ?= 2
 # ROUTE_ECO_DETOUR_PITCH > 0 has each ECO round buffer the nets that miss a slew or capacitance limit
 # along their shortest path through the rows, a buf_8 at most this many um apart (flow/detour_buffers.tcl);

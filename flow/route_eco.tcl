@@ -17,8 +17,8 @@ read_liberty $typ_lib
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/clock_rule.tcl
 set eco_in $::env(ROUTE_ECO_INPUT)
-# The output stage: route_eco, or route_eco2 for the second round (ROUTE_ECO_ROUNDS = 2), which reads
-# the first round's database after its clock reroute
+# The output stage: route_eco, or route_eco2 (route_eco3) for the second (third) round,
+# ROUTE_ECO_ROUNDS = 2 (3), which reads the previous round's database after its clock reroute
 set eco_out [expr {[info exists ::env(ROUTE_ECO_OUTPUT)] ? $::env(ROUTE_ECO_OUTPUT) : "route_eco"}]
 read_stage $eco_in
 define_scene typ -mode [sta::cmd_mode] -liberty [list sky130_fd_sc_hd__tt_025C_1v80 {*}$macro_lib_names]

@@ -301,3 +301,17 @@ buffer would add a base cell to the ``[frozen]`` exceptions. Neither version is 
 first buys 14 slew pins with 0.11 ns of ``evt_ready``'s margin, and the second misses setup. The
 option stays off, and the late change's electrical row stays in ``signoff/pending``; its other 562
 pins are the base's.
+
+A level of mid buffers under the ready tree's root (trial ``eco_g1``)
+--------------------------------------------------------------------
+
+``ECO_READY_MID_PARTS`` (``eco/eco_place.tcl``, off by default) puts a level of ``buf_16`` between
+the rebuilt ready tree's root and its group buffers: the group buffers are split by place into that
+many parts, and a ``buf_16`` at each part's centre drives its part, so that the root's net reaches
+four pins instead of sixteen across the tree. The trial ran ``make eco FLOW_BUILD=build/flow_d1
+ECO_DIR=build/eco_g1 ECO_READY_MID_PARTS=4`` on the trial ``flow_d1``'s base. In the stage's own final
+timing (``reports/final_interface_timing.rpt``, the flow's extraction at ss) ``evt_ready`` missed
+setup by 0.109 ns, against +0.228 ns in ``eco_d1``: the mid ``buf_16`` took 0.391 ns on the path,
+and the root ``inv_16`` still 0.248 ns. It was not signed off, since it misses setup in the flow. The
+option stays off; the delay of a level, about 0.4 ns at ss with these loads and wires, is more than
+``evt_ready``'s margin of 0.19 ns in sign-off.
