@@ -48,11 +48,14 @@ $(FLOW_BUILD)/route_repair.odb: flow/route_repair.tcl flow/clock_rule.tcl script
 
 # Timing ECO on the routed database (ROUTE_ECO = 1), from parasitics extracted in sessions of their own
 # The repair stage writes the slow and fast files; the typical one is extracted here.
+# The last round repairs setup to ROUTE_ECO_LAST_SETUP_MARGIN, the others to ROUTE_ECO_SETUP_MARGIN
+ECO_SETUP_MARGIN_1 = $(if $(filter 1,$(ROUTE_ECO_ROUNDS)),$(ROUTE_ECO_LAST_SETUP_MARGIN),$(ROUTE_ECO_SETUP_MARGIN))
+ECO_SETUP_MARGIN_2 = $(if $(filter 2,$(ROUTE_ECO_ROUNDS)),$(ROUTE_ECO_LAST_SETUP_MARGIN),$(ROUTE_ECO_SETUP_MARGIN))
 flow-route-eco: $(FLOW_BUILD)/route_eco.odb
 $(FLOW_BUILD)/route_repair_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_repair.odb
 	EXTRACT_STAGE=route_repair EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_repair_extract.log flow/extract.tcl
 $(FLOW_BUILD)/route_eco.odb: flow/route_eco.tcl flow/detour_buffers.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_repair.odb $(FLOW_BUILD)/route_repair_typ.spef
-	ROUTE_ECO_INPUT=route_repair $(OPENROAD) -log $(FLOW_BUILD)/route_eco.log flow/route_eco.tcl
+	ROUTE_ECO_INPUT=route_repair ROUTE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_1) $(OPENROAD) -log $(FLOW_BUILD)/route_eco.log flow/route_eco.tcl
 # The ECO's detailed route leaves upper clock nets open without a router violation (98 in its trial),
 # as the antenna stage's does; the repair script routes them and the other upper clock nets again
 # whole, and none may stay open
@@ -69,7 +72,7 @@ flow-route-eco2: $(FLOW_BUILD)/route_eco2_clocks.odb
 $(FLOW_BUILD)/route_eco_clocks_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_eco_clocks.odb
 	EXTRACT_STAGE=route_eco_clocks EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_eco_clocks_extract.log flow/extract.tcl
 $(FLOW_BUILD)/route_eco2.odb: flow/route_eco.tcl flow/detour_buffers.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco_clocks.odb $(FLOW_BUILD)/route_eco_clocks_typ.spef
-	ROUTE_ECO_INPUT=route_eco_clocks ROUTE_ECO_OUTPUT=route_eco2 $(OPENROAD) -log $(FLOW_BUILD)/route_eco2.log flow/route_eco.tcl
+	ROUTE_ECO_INPUT=route_eco_clocks ROUTE_ECO_OUTPUT=route_eco2 ROUTE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_2) $(OPENROAD) -log $(FLOW_BUILD)/route_eco2.log flow/route_eco.tcl
 $(FLOW_BUILD)/route_eco2_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl scripts/spef_opens.py $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco2.odb
 	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco2_slow.spef --out $(FLOW_BUILD)/reports/route_eco2_opens.txt | tail -1
 	ROUTE_REPAIR_INPUT=route_eco2 ROUTE_REPAIR_OUTPUT=route_eco2_clocks $(OPENROAD) -log $(FLOW_BUILD)/route_eco2_clocks.log flow/route_repair.tcl
@@ -81,7 +84,7 @@ flow-route-eco3: $(FLOW_BUILD)/route_eco3_clocks.odb
 $(FLOW_BUILD)/route_eco2_clocks_typ.spef: flow/extract.tcl flow/setup.tcl $(FLOW_BUILD)/route_eco2_clocks.odb
 	EXTRACT_STAGE=route_eco2_clocks EXTRACT_SCENES=typ $(OPENROAD) -log $(FLOW_BUILD)/route_eco2_clocks_extract.log flow/extract.tcl
 $(FLOW_BUILD)/route_eco3.odb: flow/route_eco.tcl flow/detour_buffers.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco2_clocks.odb $(FLOW_BUILD)/route_eco2_clocks_typ.spef
-	ROUTE_ECO_INPUT=route_eco2_clocks ROUTE_ECO_OUTPUT=route_eco3 $(OPENROAD) -log $(FLOW_BUILD)/route_eco3.log flow/route_eco.tcl
+	ROUTE_ECO_INPUT=route_eco2_clocks ROUTE_ECO_OUTPUT=route_eco3 ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_LAST_SETUP_MARGIN) $(OPENROAD) -log $(FLOW_BUILD)/route_eco3.log flow/route_eco.tcl
 $(FLOW_BUILD)/route_eco3_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl scripts/spef_opens.py $(BACKEND_SETUP) $(FLOW_BUILD)/route_eco3.odb
 	python3 scripts/spef_opens.py $(FLOW_BUILD)/route_eco3_slow.spef --out $(FLOW_BUILD)/reports/route_eco3_opens.txt | tail -1
 	ROUTE_REPAIR_INPUT=route_eco3 ROUTE_REPAIR_OUTPUT=route_eco3_clocks $(OPENROAD) -log $(FLOW_BUILD)/route_eco3_clocks.log flow/route_repair.tcl

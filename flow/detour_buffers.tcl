@@ -13,6 +13,12 @@
 # the new wires need.
 # The grid is ::detour::step um; a cell is free when its centre lies in a row and outside every
 # macro's box widened by the halo.
+# With ROUTE_ECO_ROUTED_DETOURS = 1, a net whose routed wire to its farthest load is longer than the
+# pitch and more than twice its path through the rows is buffered along the routed wire instead, at
+# even distances within the pitch, each buffer on the free grid cell nearest to its point. After two
+# ECO rounds of the trial flow_f1 most of the nets left over were nets of about 400 um between their
+# pins, or less, routed 1.1 to 1.7 mm around congestion north of the histogram SRAMs, which the path
+# through the rows left unbuffered (runs/closure.rst).
 
 namespace eval detour {
   variable step 10.0
@@ -161,6 +167,138 @@ proc detour::search {start goals} {
   return [dict size $left]
 }
 
+# The routed wire of a net as a graph: nodes are the points of its paths (x,y in database units;
+# a via joins its layers at one point), edges its segments with their lengths.
+proc detour::route_graph {net} {
+  set wire [$net getWire]
+  set adj [dict create]
+  if {$wire eq "NULL"} {
+    return $adj
+  }
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    set point [$path cget -point]
+    set prev [list [$point getX] [$point getY]]
+    if {![dict exists $adj $prev]} {
+      dict set adj $prev {}
+    }
+    while {[$itr getNextShape $shape]} {
+      set point [$shape cget -point]
+      set here [list [$point getX] [$point getY]]
+      if {$here ne $prev} {
+        set length [expr {abs([lindex $here 0] - [lindex $prev 0]) + abs([lindex $here 1] - [lindex $prev 1])}]
+        dict lappend adj $prev [list $here $length]
+        dict lappend adj $here [list $prev $length]
+      } elseif {![dict exists $adj $here]} {
+        dict set adj $here {}
+      }
+      set prev $here
+    }
+  }
+  return $adj
+}
+
+# The graph's node nearest to a point
+proc detour::nearest_node {adj x y} {
+  set best {}
+  set best_d 1e30
+  foreach node [dict keys $adj] {
+    set d [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$d < $best_d} {
+      set best $node
+      set best_d $d
+    }
+  }
+  return $best
+}
+
+# Distances along the wire from one node to every node it reaches, and the previous node of each
+proc detour::route_distances {adj start} {
+  set dist [dict create $start 0]
+  set prev [dict create]
+  set open [list [list 0 $start]]
+  while {[llength $open]} {
+    set open [lsort -integer -index 0 $open]
+    lassign [lindex $open 0] d here
+    set open [lrange $open 1 end]
+    if {$d > [dict get $dist $here]} {
+      continue
+    }
+    foreach edge [dict get $adj $here] {
+      lassign $edge next length
+      set nd [expr {$d + $length}]
+      if {![dict exists $dist $next] || $nd < [dict get $dist $next]} {
+        dict set dist $next $nd
+        dict set prev $next $here
+        lappend open [list $nd $next]
+      }
+    }
+  }
+  return [list $dist $prev]
+}
+
+# The point at a distance along the wire from the start on the way to a node
+proc detour::point_along {prev dist goal arc} {
+  set chain [list $goal]
+  while {[dict exists $prev [lindex $chain end]]} {
+    lappend chain [dict get $prev [lindex $chain end]]
+  }
+  set chain [lreverse $chain]
+  for {set k 1} {$k < [llength $chain]} {incr k} {
+    set a [lindex $chain [expr {$k - 1}]]
+    set b [lindex $chain $k]
+    set da [dict get $dist $a]
+    set db [dict get $dist $b]
+    if {$db >= $arc} {
+      set t [expr {$db > $da ? ($arc - $da) / double($db - $da) : 0.0}]
+      return [list [expr {[lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0])}] \
+        [expr {[lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+  }
+  return [lindex $chain end]
+}
+
+# The free grid cell nearest to a point (um), searched in growing squares
+proc detour::nearest_free {x y} {
+  variable free
+  variable nx
+  variable ny
+  variable step
+  variable x0
+  variable y0
+  set i0 [expr {int(floor(($x - $x0) / $step))}]
+  set j0 [expr {int(floor(($y - $y0) / $step))}]
+  for {set r 0} {$r < 40} {incr r} {
+    set best -1
+    set best_d 1e30
+    for {set j [expr {$j0 - $r}]} {$j <= $j0 + $r} {incr j} {
+      for {set i [expr {$i0 - $r}]} {$i <= $i0 + $r} {incr i} {
+        if {$i < 0 || $j < 0 || $i >= $nx || $j >= $ny} {
+          continue
+        }
+        if {max(abs($i - $i0), abs($j - $j0)) != $r} {
+          continue
+        }
+        set index [expr {$j * $nx + $i}]
+        if {[lindex $free $index]} {
+          set d [expr {abs($i - $i0) + abs($j - $j0)}]
+          if {$d < $best_d} {
+            set best $index
+            set best_d $d
+          }
+        }
+      }
+    }
+    if {$best >= 0} {
+      return $best
+    }
+  }
+  return -1
+}
+
 proc detour::pin_point {iterm dbu} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -215,7 +353,7 @@ proc detour_buffers {block scene pitch buffer_cell prefix report} {
   set dbu [$block getDbUnitsPerMicron]
   set nets [detour::violating_nets $block $scene $report]
   set added {}
-  set stats [dict create nets [llength $nets] clock 0 kept 0 no_driver 0 short 0 no_path 0 buffered 0 diodes 0]
+  set stats [dict create nets [llength $nets] clock 0 kept 0 no_driver 0 short 0 no_path 0 buffered 0 routed 0 diodes 0]
   set serial 0
   foreach net $nets {
     if {[$net getSigType] ni {SIGNAL}} {
@@ -277,34 +415,92 @@ proc detour_buffers {block scene pitch buffer_cell prefix report} {
     } else {
       set first $pitch
     }
-    if {$length <= $first} {
-      dict incr stats short
-      continue
+    # A net routed much longer than its path through the rows (ROUTE_ECO_ROUTED_DETOURS = 1) is
+    # buffered along its routed wire instead: the router took it around congestion, and its next
+    # route between the same points would go the same way (runs/closure.rst).
+    set along_route 0
+    if {[info exists ::env(ROUTE_ECO_ROUTED_DETOURS)] && $::env(ROUTE_ECO_ROUTED_DETOURS)} {
+      set adj [detour::route_graph $net]
+      if {[dict size $adj] > 0} {
+        set route_start [detour::nearest_node $adj [expr {$dx * $dbu}] [expr {$dy * $dbu}]]
+        lassign [detour::route_distances $adj $route_start] route_dist route_prev
+        set route_reach {}
+        set route_far {}
+        set route_far_d -1
+        set connected 1
+        foreach load $loads {
+          lassign [detour::pin_point $load $dbu] lx ly
+          set node [detour::nearest_node $adj [expr {$lx * $dbu}] [expr {$ly * $dbu}]]
+          if {![dict exists $route_dist $node]} {
+            set connected 0
+            break
+          }
+          set d [expr {[dict get $route_dist $node] / double($dbu)}]
+          lappend route_reach $d
+          if {$d > $route_far_d} {
+            set route_far $node
+            set route_far_d $d
+          }
+        }
+        if {$connected && $route_far_d > $pitch && $route_far_d > 2.0 * $length} {
+          set along_route 1
+        }
+      }
     }
-    set path [list $far]
-    while {[lindex $path end] != $start} {
-      lappend path [lindex $detour::parent [lindex $path end]]
-    }
-    set path [lreverse $path]
-    # Buffer positions along the path: the first at 'first', the rest evenly within the pitch
-    set rest [expr {$length - $first}]
-    set more [expr {int(ceil($rest / $pitch)) - 1}]
-    set arcs [list $first]
-    for {set k 1} {$k <= $more} {incr k} {
-      lappend arcs [expr {$first + $k * $rest / ($more + 1)}]
-    }
-    set points {}
-    foreach arc $arcs {
-      set index [expr {min(int(round($arc / $detour::step)), [llength $path] - 1)}]
-      lappend points [detour::centre [lindex $path $index]]
+    if {$along_route} {
+      # Buffer positions along the routed wire to the farthest load, evenly within the pitch, each
+      # on the free row cell nearest to its point
+      set more [expr {int(ceil($route_far_d / $pitch)) - 1}]
+      set arcs {}
+      set points {}
+      for {set k 1} {$k <= $more} {incr k} {
+        set arc [expr {$k * $route_far_d / ($more + 1)}]
+        lassign [detour::point_along $route_prev $route_dist $route_far [expr {$arc * $dbu}]] px py
+        set cell [detour::nearest_free [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+        if {$cell < 0} {
+          break
+        }
+        lappend arcs $arc
+        lappend points [detour::centre $cell]
+      }
+      if {[llength $points] == 0} {
+        dict incr stats no_path
+        continue
+      }
+    } else {
+      if {$length <= $first} {
+        dict incr stats short
+        continue
+      }
+      set path [list $far]
+      while {[lindex $path end] != $start} {
+        lappend path [lindex $detour::parent [lindex $path end]]
+      }
+      set path [lreverse $path]
+      # Buffer positions along the path: the first at 'first', the rest evenly within the pitch
+      set rest [expr {$length - $first}]
+      set more [expr {int(ceil($rest / $pitch)) - 1}]
+      set arcs [list $first]
+      for {set k 1} {$k <= $more} {incr k} {
+        lappend arcs [expr {$first + $k * $rest / ($more + 1)}]
+      }
+      set points {}
+      foreach arc $arcs {
+        set index [expr {min(int(round($arc / $detour::step)), [llength $path] - 1)}]
+        lappend points [detour::centre [lindex $path $index]]
+      }
     }
     # Each load to the last stage before it on the path that lies nearest to it (stage 0 is the driver)
     set stage_points [concat [list [list $dx $dy]] $points]
     set stage_arcs [concat 0 $arcs]
     set stages {}
-    foreach load $loads goal $goals {
+    foreach load $loads goal $goals k [detour::range [llength $loads]] {
       lassign [detour::pin_point $load $dbu] lx ly
-      set reach [expr {[lindex $detour::dist $goal] * $detour::step}]
+      if {$along_route} {
+        set reach [lindex $route_reach $k]
+      } else {
+        set reach [expr {[lindex $detour::dist $goal] * $detour::step}]
+      }
       set best 0
       set best_d 1e30
       foreach point $stage_points arc $stage_arcs s [detour::range [llength $stage_points]] {
@@ -358,8 +554,11 @@ proc detour_buffers {block scene pitch buffer_cell prefix report} {
       set current [[[$inst findITerm X] getNet] getName]
     }
     dict incr stats buffered
+    if {$along_route} {
+      dict incr stats routed
+    }
   }
-  puts "detour: [dict get $stats nets] nets with a miss at $scene: [dict get $stats buffered] buffered with [llength $added] ${buffer_cell} at a pitch of $pitch um, [dict get $stats diodes] antenna diodes on them driven like loads; left: [dict get $stats clock] clock or constant, [dict get $stats kept] kept, [dict get $stats no_driver] without a cell driver, [dict get $stats short] shorter than the first stretch, [dict get $stats no_path] without a path in the rows"
+  puts "detour: [dict get $stats nets] nets with a miss at $scene: [dict get $stats buffered] buffered with [llength $added] ${buffer_cell} at a pitch of $pitch um ([dict get $stats routed] of them along their routed wire), [dict get $stats diodes] antenna diodes on them driven like loads; left: [dict get $stats clock] clock or constant, [dict get $stats kept] kept, [dict get $stats no_driver] without a cell driver, [dict get $stats short] shorter than the first stretch, [dict get $stats no_path] without a path in the rows"
   return $added
 }
 

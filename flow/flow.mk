@@ -66,6 +66,10 @@ ROUTE_REPAIR_CLOCKS ?= all
 ROUTE_ECO ?= 1
 ROUTE_ECO_SETUP_TNS ?= 100
 ROUTE_ECO_SETUP_MARGIN ?= 0.0
+# The last round's setup margin: the clock reroute after each round moves the arrivals, and took the
+# worst setup path from -0.054 to -0.140 ns after the second round of the trial flow_f1 and from +0.102
+# to -0.037 ns after the third round of the trial flow_g1 (runs/closure.rst).
+ROUTE_ECO_LAST_SETUP_MARGIN ?= 0.0
 # The hold margin is 0.1 ns since the clock reroute after the ECO (route_eco_clocks) moved fast-corner
 # hold by up to 0.08 ns against the ECO's repair: in the clock trial the repair stage's -0.081 ns, repaired
 # to a 0.03 ns margin, came back as -0.052 ns after the reroute and -0.069 ns at sign-off.
@@ -87,6 +91,9 @@ ROUTE_ECO_ROUNDS ?= 2
 # 2,121 in the fifth full run, with setup and hold met in the final stage; its sign-off counted 562 slew
 # pins at ss, 478 of them on the clock's upper nets, against 2,436.
 ROUTE_ECO_DETOUR_PITCH ?= 400
+# ROUTE_ECO_ROUTED_DETOURS = 1 buffers a net routed more than twice its path through the rows along its
+# routed wire instead (flow/detour_buffers.tcl).
+ROUTE_ECO_ROUTED_DETOURS ?= 0
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design in the one-lane trial. The plain placement of the
 # netlist with a sample count copy in each channel placed channel 3's front-end logic from x = 231 to
@@ -102,7 +109,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export ROUTE_ECO_ROUNDS ROUTE_ECO_DETOUR_PITCH CTS_NET_SLEW CTS_TRUNK_SPAN CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export ROUTE_ECO_ROUNDS ROUTE_ECO_DETOUR_PITCH ROUTE_ECO_ROUTED_DETOURS CTS_NET_SLEW CTS_TRUNK_SPAN CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_LAST_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views
