@@ -68,8 +68,9 @@ ROUTE_ECO_SETUP_TNS ?= 100
 ROUTE_ECO_SETUP_MARGIN ?= 0.0
 # The last round's setup margin: the clock reroute after each round moves the arrivals, and took the
 # worst setup path from -0.054 to -0.140 ns after the second round of the trial flow_f1 and from +0.102
-# to -0.037 ns after the third round of the trial flow_g1 (runs/closure.rst).
-ROUTE_ECO_LAST_SETUP_MARGIN ?= 0.0
+# to -0.037 ns after the third round of the trial flow_g1 (runs/closure.rst). At 0.15 ns the third round
+# of the trial flow_g2 left +0.178 ns after its clock reroute and +0.166 ns in sign-off.
+ROUTE_ECO_LAST_SETUP_MARGIN ?= 0.15
 # The hold margin is 0.1 ns since the clock reroute after the ECO (route_eco_clocks) moved fast-corner
 # hold by up to 0.08 ns against the ECO's repair: in the clock trial the repair stage's -0.081 ns, repaired
 # to a 0.03 ns margin, came back as -0.052 ns after the reroute and -0.069 ns at sign-off.
@@ -79,8 +80,10 @@ ROUTE_ECO_HOLD_MARGIN ?= 0.1
 # parasitics and its clock reroute moves the arrivals; the second reads both from its own extraction. The
 # trial build/flow_e5 (runs/closure.rst) on the fourth full run's databases passed setup and hold at every
 # corner in sign-off, against -0.632 ns of setup and -0.037 ns of hold after one round. ROUTE_ECO_ROUNDS = 3
-# adds a third round on the second's database after its clock reroute.
-ROUTE_ECO_ROUNDS ?= 2
+# adds a third round on the second's database after its clock reroute: on the trial flow_f1's databases
+# it took the slew pins at ss in sign-off from 88 to 35 (trial flow_g1), and with the last round's
+# setup margin it passed slack and clocks, leaving only electrical open (trial flow_g2).
+ROUTE_ECO_ROUNDS ?= 3
 # ROUTE_ECO_DETOUR_PITCH > 0 has each ECO round buffer the nets that miss a slew or capacitance limit
 # along their shortest path through the rows, a buf_8 at most this many um apart (flow/detour_buffers.tcl);
 # 0 leaves them to repair_design, which buffers along the Steiner tree across the SRAMs. On at 400 um

@@ -369,3 +369,14 @@ Those trials ran the stages from the tree on from the fifth run's placement at s
 
 The hand-off step, the last, was still running when this record was written; its time is not in the
 list above.
+
+An eighth full run, stopped
+---------------------------
+
+A clean clone of commit ``fd303a3`` (``CTS_NET_SLEW=0.35`` by default) started ``make signoff
+SIGNOFF_RECORD=--record`` in ``/var/cache/eulytite-rel18`` at eight threads at 15:22 on 2026-12-24,
+beside the trials ``flow_f1`` to ``flow_g3`` (``runs/closure.rst``). Its tree stage repeated the trial
+``flow_f1``'s (220 delay buffers; the same sinks before and after balancing); its global route ended at
+-0.011 ns of setup at ss and +0.009 ns of hold at ff. It was stopped at 19:03 in its repair stage after
+routing, since its base sign-off could not end within the time available and the trials had shown by
+then that two ECO rounds leave a setup miss on this tree (``flow_f1``). It has no result.
