@@ -91,6 +91,15 @@ signoff, clean clone)                                                (ff)       
 split, trial)                         round                          (ff)
                                       global
                                       route
+``flow_f1`` (clock nets     1         final      -0.150   -0.15      +0.088   0     0, DRC and   3,805,760
+split, trial)                                                        (ff)           LVS clean
+``fd303a3`` (eighth make    1         repair     \-       \-         \-       \-    \-           \-
+signoff, stopped)                     after
+                                      routing
+``flow_g1`` (third ECO      1         final      -0.048   -0.05      +0.097   0     0, DRC and   3,805,974
+round, trial)                                                        (ff)           LVS clean
+``flow_g2`` (third round,   1         final      +0.166   0.00       +0.098   0     0, DRC and   3,805,994
+last-round margin, trial)                                            (ff)           LVS clean
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -141,3 +150,8 @@ Records:
   full runs' and the release run's final layouts in turn (``runs/release.rst``).
 - ``release.rst`` also has the seventh full run (commit ``de8a56f``); ``closure.rst`` the trial
   ``flow_f1`` (clock nets split by their slew) and ``eco.rst`` the trials ``eco_f1`` and ``eco_f2``.
+- ``closure.rst`` also has the trial ``flow_f1`` routed and signed off and the third ECO round
+  (``flow_g1`` to ``flow_g3``); ``eco.rst`` the trial ``eco_g1`` (a level of mid buffers) and the late
+  change on ``flow_g2``'s base; ``release.rst`` the stopped eighth full run (commit ``fd303a3``).
+- ``final_trial_g2.png``: the final layout of the trial ``flow_g2``, drawn by
+  ``scripts/layout_picture.py`` from ``build/flow_g2/final.def``.

@@ -10,24 +10,24 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Neither level is signed off.** The figures below come from the seventh full run: one `make signoff`
-on a clean clone of commit `de8a56f`, at eight threads, with `--record` (`runs/release.rst`, "The
-seventh full run"; `runs/signoff.csv`). It ends `SIGNOFF OPEN` on both levels with one group open
-each, electrical, listed in `signoff/pending`: `eulytite_dpp` passes 27 groups, clocks (clock slew
-145.72 ps at tt, port registers within 0.368 ns) and slack (setup +0.049 ns at ss, hold +0.088 ns at
-ff, both modes, every corner) among them, with DRC and LVS clean; `eulytite_dpp_eco` passes 28,
-frozen and slack (`evt_ready` +0.191 ns at ss in the trial of the same figures) among them. Slew is
-over on 562 pins at ss on the base, 478 of them on the clock's upper nets, and on 596 in the late
-change; one SRAM output is over its capacitance limit. The project's clock report fails (insertion
-4.594 ns, skew 0.819 ns at ss); the four-state check and the scan flush pass. The run repeated the
-trial `flow_d1`'s figures exactly (`runs/release.rst`).
+**Neither level is signed off.** The last full run is the seventh: one `make signoff` on a clean
+clone of commit `de8a56f`, at eight threads, with `--record` (`runs/release.rst`, "The seventh full
+run"; `runs/signoff.csv`). It ends `SIGNOFF OPEN` on both levels with one group open each,
+electrical, listed in `signoff/pending`: `eulytite_dpp` passes 27 groups, clocks and slack (setup
++0.049 ns at ss, hold +0.088 ns at ff) among them, with DRC and LVS clean; `eulytite_dpp_eco` passes
+28. Slew is over on 562 pins at ss on the base, 478 of them on the clock's upper nets; one SRAM output
+is over its capacitance limit. The project's clock report fails (insertion 4.594 ns, skew 0.819 ns at
+ss); the four-state check and the scan flush pass.
 
-After it, commit `22a9178` added `CTS_NET_SLEW` to the tree stage (off by default): it splits every
-clock net whose slew misses the value on the tree's global routes, by cloning its driver or repeating
-the trunk. In the trial `flow_f1` (tree stage at 0.35 ns on the same placement) no clock net stayed
-over 0.35 ns, and insertion and skew on the fifty-round global routes fell from 4.678/0.557 to
-4.229/0.468 ns (`runs/closure.rst`); that trial had not reached sign-off when this was written, and no
-whole run has used the option.
+The flow's defaults have changed since, each from a trial on the fifth run's placement, signed off
+(`runs/closure.rst`): `CTS_NET_SLEW=0.35` (commit `fd303a3`) splits the clock nets whose slew misses
+0.35 ns on the tree's global routes; `ROUTE_ECO_ROUNDS=3` with `ROUTE_ECO_LAST_SETUP_MARGIN=0.15`
+(commit `e661e05`) adds a third timing-ECO round with its own setup margin. With them, the trial
+`flow_g2` ends `SIGNOFF OPEN eulytite_dpp: 28 passed; open: electrical`: setup +0.166 ns at ss, hold
++0.098 ns at ff, clocks (144.96 ps at tt), DRC and LVS pass, and slew is over on 35 pins at ss and 2
+at tt, none on the clock's upper nets, with no capacitance miss; its clock report reads 4.367 /
+0.773 ns. No full run has used these defaults yet: the eighth full run (commit `fd303a3`) was
+stopped in its repair stage (`runs/release.rst`).
 
 ## Targets and results
 
@@ -36,31 +36,34 @@ clean clone of `de8a56f` (`/var/cache/eulytite-rel17`, database `build/flow/fina
 `build/signoff/full` and `build/signoff/eco` there), whose figures equal those of the trial `flow_d1`
 (the flow of `884598d` from the fifth run's placement); "fifth run": `make signoff` on a clean clone
 of `b675a16`; "late change": the seventh run's `make eco` and its sign-off; `evt_ready`'s figures are
-the trial `eco_d1`'s, which the run repeated in its cell count and electrical figures.
+the trial `eco_d1`'s, which the run repeated in its cell count and electrical figures. "Trial
+`flow_g2`": the flow's stages from the tree on, at six threads, on the fifth run's placement, with the
+defaults of commit `e661e05` (its first two ECO rounds are the trial `flow_f1`'s), and its full `signoff
+run` (`runs/closure.rst`); the project's own checks were not run on it.
 
-| Target (specification) | Limit | Base, seventh run `de8a56f` (= trial `flow_d1`) | Base, fifth run `b675a16` | Late change, seventh run `de8a56f` | Run |
+| Target (specification) | Limit | Base, seventh run `de8a56f` (= trial `flow_d1`) | Base, trial `flow_g2` (defaults of `e661e05`) | Late change, seventh run `de8a56f` | Run |
 |---|---|---|---|---|---|
-| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass | same netlist | `make bench-check`, sign-off `bench` |
+| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass, 16 of 16 items | same netlist | `make bench-check`, sign-off `bench` |
 | Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | 9 | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
 | Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | 33,306 | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | same | pass, 2 of 2 items | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | same | | sign-off `coverage` |
-| No control output unknown after reset (four-state) | pass | pass | pass (9,397 cycles, 97 records) | | `make fourstate` |
-| Scan shift flushes every chain | pass | pass, eight chains, 10,311 of 10,311 scan flops | pass | | `make scan-flush` |
-| Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | same | | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.82% in the final layout | 50.74% in the final layout | | `make ci-flow`, `make project-checks` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | pass, 2 of 2 items | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | 99.4% / 97.5% | | sign-off `coverage` |
+| No control output unknown after reset (four-state) | pass | pass | not run on the trial | | `make fourstate` |
+| Scan shift flushes every chain | pass | pass, eight chains, 10,311 of 10,311 scan flops | not run on the trial | | `make scan-flush` |
+| Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | 78,918 cells | | `runs/trial_synthesis.rst` |
+| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.82% in the final layout | not run on the trial | | `make ci-flow`, `make project-checks` |
 | Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | sign-off `size` |
 | Cells added, removed, resized or moved by the late change | at most 1,200 | | | 484 (sign-off's count, diodes aside); 912 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
-| Routing, antennas | clean | **clean** | **clean** | **clean**; **clean** | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | **clean** (0); **clean** | **clean**; **clean** | **clean**; **clean** | sign-off `drc`, `lvs` |
-| Setup, routed and extracted, both modes | no negative slack | **+0.049 ns** at ss, none failing | **+0.0045 ns** at ss | **+0.046 ns** at ss, none failing; `evt_ready` +0.191 ns | sign-off `slack` |
-| Hold, routed and extracted | no negative slack | **+0.088 ns** at ff, none failing at any corner | **+0.076 ns** at ff | **+0.086 ns** at ff, none failing | sign-off `slack` |
+| Routing, antennas | clean | **clean** | **clean**; **clean** | **clean**; **clean** | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | **clean** (0); **clean** | **clean** (0); **clean** | **clean**; **clean** | sign-off `drc`, `lvs` |
+| Setup, routed and extracted, both modes | no negative slack | **+0.049 ns** at ss, none failing | **+0.166 ns** at ss, none failing | **+0.046 ns** at ss, none failing; `evt_ready` +0.191 ns | sign-off `slack` |
+| Hold, routed and extracted | no negative slack | **+0.088 ns** at ff, none failing at any corner | **+0.098 ns** at ff, none failing | **+0.086 ns** at ff, none failing | sign-off `slack` |
 | Late budget: `evt_ready` at 6.7 ns | no negative slack | | | **+0.228 ns** at ss (flow's interface report; -1.171 ns on the base under the late budgets) | `make eco` |
-| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.594** / **0.819 ns** routed (the final stage's report) | 4.683 / 0.932 ns | frozen tree | `scripts/clock_report.tcl` |
-| Clock slew at register clock pins, tt | 150 ps | **145.72 ps**, none of 10,311 pins over | 240.71 ps on 4 pins (one leaf) | passes (the frozen tree) | sign-off `clocks` |
-| Port registers from the mean clock arrival | 0.5 ns | **0.368 ns** at ss, none over at any corner | 0.496 ns at ss | passes | sign-off `clocks` |
-| Slew / capacitance at ss | Liberty and SDC limits | **562** / **1** pins (478 of the slew pins on the clock's upper nets) | 2,436 / 15 | 596 / 1 | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.2 mW, typical corner (estimate) | 0.72% | | sign-off `ir` |
+| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.594** / **0.819 ns** routed (the final stage's report) | **4.367** / **0.773 ns** (the final stage's report) | frozen tree | `scripts/clock_report.tcl` |
+| Clock slew at register clock pins, tt | 150 ps | **145.72 ps**, none of 10,311 pins over | **144.96 ps**, none of 10,311 pins over | passes (the frozen tree) | sign-off `clocks` |
+| Port registers from the mean clock arrival | 0.5 ns | **0.368 ns** at ss, none over at any corner | **0.330 ns** at ss | passes | sign-off `clocks` |
+| Slew / capacitance at ss | Liberty and SDC limits | **562** / **1** pins (478 of the slew pins on the clock's upper nets) | **35** / **0** pins (2 at tt; none on the clock's upper nets) | 596 / 1 | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.2 mW, typical corner (estimate) | 0.73% (13.1 mV) at 154.3 mW | | sign-off `ir` |
 
 ## What is closed and what is open
 
@@ -80,28 +83,30 @@ corners, the SDC audit, constrained paths and exceptions, and in the fifth run s
 modes at every corner, whose check failed there only on its stale pending row. In the seventh run and the trial `flow_d1`
 (the flow of commit `884598d`) it passes these and clocks in full as well: clock slew at tt 145.72 ps at
 worst, none of 10,311 register clock pins over 150 ps, port registers within 0.368 ns at ss. The
-detailed route converges to no violation and no open.
+trial `flow_g2` (the defaults of commit `e661e05`) passes all of them too, with setup +0.166 ns and
+hold +0.098 ns; electrical is its only open group. The detailed route converges to no violation and no
+open.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- The clock tree's insertion delay and skew: 4.594 ns and 0.819 ns at ss routed in the seventh run and the trial `flow_d1`
-  (4.683 and 0.932 ns in the fifth run), against 3.5 and 0.6 ns, after seven trees
-  (`runs/cts_trunk.rst`) and the clock trial's settings. The skew grows through the antenna stage and
-  the reroute of all upper clock nets, which detailed routing leaves partly open without counting a
-  violation (`runs/closure.rst`). Clock slew and the port registers are closed in the trial
-  (`CTS_MOVE_OFF_MACROS=3`, 240.71 ps on 4 pins in the fifth run); the seventh full run passes them too.
-- Slew on 562 pins and capacitance on 1 at ss in the seventh run and the trial `flow_d1` (2,436 and 15 in the fifth run).
-  478 of the pins, antenna diodes included, lie on 19 upper clock nets: the trunk, the hub parts and
-  the register roots' branches, each a `clkinv_16` or `clkbuf_16` on 0.7 to 1 pF over 2 to 5 mm,
-  which need another level or parallel drivers in the tree stage: `CTS_NET_SLEW` (trial `flow_f1`, above) does this and is not yet routed to sign-off. The rest lie on 27 signal
-  nets routed 2.5 to 5 times their half-perimeter; the capacitance miss is an SRAM output
-  (`g_memory[1].u_hist_ram.u_macro/dout0[21]`, 30.46 fF against 27.56). The detour buffers of each ECO
-  round (`flow/detour_buffers.tcl`, `ROUTE_ECO_DETOUR_PITCH=400`) took the count from 2,436 to 562;
-  before them the misses lay on repair buffers' nets routed around the SRAMs, which `repair_design`
-  buffers along the pins' Steiner tree without the detour (`runs/closure.rst`).
-- The late change on the trial's base: its own ready tree's root net (an `inv_16` driving 16 `buf_8`
-  over about 1.3 mm) adds 31 slew pins at ss, up to 0.756 ns, to the base's; the rest of its misses are
-  the base's. On the fifth run's base (commit `df59f35`) it missed setup by 0.013 ns on a base path;
+- The clock tree's insertion delay and skew: 4.367 ns and 0.773 ns at ss in the trial `flow_g2`
+  (4.594 and 0.819 ns in the seventh run, 4.683 and 0.932 ns in the fifth), against 3.5 and 0.6 ns,
+  after seven trees (`runs/cts_trunk.rst`), the clock trial's settings and `CTS_NET_SLEW`. The skew
+  grows through the antenna stage and the reroute of all upper clock nets, which each detailed route
+  leaves partly open without counting a violation (`runs/closure.rst`). Clock slew and the port
+  registers pass.
+- Slew on 35 pins at ss and 2 at tt in the trial `flow_g2` (562 pins and one capacitance miss in the
+  seventh run, 478 of those pins on the clock's upper nets, which `CTS_NET_SLEW` now splits). The pins
+  left lie on 25 signal nets of 100 to 400 um between their pins that are routed 1.1 to 1.7 mm around
+  congestion north of the histogram SRAMs, or that reach those SRAMs' top-edge met4 inputs along the
+  SRAM's edge, and on one gated-clock root net at 0.505 ns. Each ECO round's detour step
+  (`flow/detour_buffers.tcl`) buffers along the path through the rows and leaves nets shorter than its
+  400 um pitch; `ROUTE_ECO_ROUTED_DETOURS` buffers along the routed wire instead (trial `flow_g3`,
+  `runs/closure.rst`). The congestion itself needs a placement change and a whole run.
+- The late change: on the trial `flow_d1`'s base its own ready tree's root net (an `inv_16` driving
+  16 `buf_8` over about 1.3 mm) added 31 slew pins at ss, up to 0.756 ns, to the base's; the rest of
+  its misses are the base's. Shared roots (`eco_f1`, `eco_f2`) and a level of mid buffers (`eco_g1`)
+  cost `evt_ready` more margin than it has (`runs/eco.rst`). On the fifth run's base (commit `df59f35`) it missed setup by 0.013 ns on a base path;
   on the trial's base setup passes at +0.046 ns.
 - The late change's `[frozen]` exceptions name the base cells that it moves, sizes or deletes. They
   come from the placement and repair stages, which the trial shares with the fifth run, so the list
@@ -145,8 +150,12 @@ closed setup and hold with it. `CTS_MOVE_OFF_MACROS=3` is the default since the 
 `flow_c4`, and `ROUTE_ECO_DETOUR_PITCH=400` (buffers along the detours of the nets that miss a slew or
 capacitance limit, in each ECO round) since commit `9fca512`; the trial `flow_d1` used both, and its
 sign-off passed clocks and cut the slew misses from 2,436 to 562, and the seventh full run (commit
-`de8a56f`) repeated that. `CTS_NET_SLEW` (commit `22a9178`) is off by default; only the trial `flow_f1`
-has used it.
+`de8a56f`) repeated that. `CTS_NET_SLEW=0.35` (splitting the clock nets whose slew misses it on the
+tree's global routes) is the default since commit `fd303a3`, and `ROUTE_ECO_ROUNDS=3` with
+`ROUTE_ECO_LAST_SETUP_MARGIN=0.15` since commit `e661e05`; the trials `flow_f1` and `flow_g2` used them
+(above). `ROUTE_ECO_ROUTED_DETOURS` (off) and the late change's `ECO_READY_ROOT_LOADS` and
+`ECO_READY_MID_PARTS` (off) are options whose trials are recorded in `runs/closure.rst` and
+`runs/eco.rst`.
 
 The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
 reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
@@ -162,7 +171,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make test` | the CI checks: model self-test, the open-net check's self-test, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset check, and the flow through scan stitching with its checks and the early sign-off |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
-| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS, with two rounds of the timing ECO, each followed by a clock reroute (`ROUTE_ECO=0` leaves them out, `ROUTE_ECO_ROUNDS=1` runs one) |
+| `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS, with three rounds of the timing ECO, each followed by a clock reroute (`ROUTE_ECO=0` leaves them out, `ROUTE_ECO_ROUNDS=1` or `2` runs fewer) |
 | `make signoff` | the flow to GDS, `signoff run` on it and the project's own checks (four-state, scan flush, utilization, clock insertion delay and skew), the late change's what-if, the late change and its `signoff run`, and the hand-off views of both levels |
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
