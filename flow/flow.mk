@@ -95,7 +95,9 @@ ROUTE_ECO_ROUNDS ?= 3
 # pins at ss, 478 of them on the clock's upper nets, against 2,436.
 ROUTE_ECO_DETOUR_PITCH ?= 400
 # ROUTE_ECO_ROUTED_DETOURS = 1 buffers a net routed more than twice its path through the rows along its
-# routed wire instead (flow/detour_buffers.tcl).
+# routed wire instead (flow/detour_buffers.tcl). Off: in the third round of the trial flow_g3 it took the
+# slew pins at ss from 35 to 22, but put three buf_8 on the worst setup path, which then missed by
+# 0.176 ns in sign-off (runs/closure.rst).
 ROUTE_ECO_ROUTED_DETOURS ?= 0
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design in the one-lane trial. The plain placement of the

@@ -101,8 +101,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   congestion north of the histogram SRAMs, or that reach those SRAMs' top-edge met4 inputs along the
   SRAM's edge, and on one gated-clock root net at 0.505 ns. Each ECO round's detour step
   (`flow/detour_buffers.tcl`) buffers along the path through the rows and leaves nets shorter than its
-  400 um pitch; `ROUTE_ECO_ROUTED_DETOURS` buffers along the routed wire instead (trial `flow_g3`,
-  `runs/closure.rst`). The congestion itself needs a placement change and a whole run.
+  400 um pitch; `ROUTE_ECO_ROUTED_DETOURS` buffers along the routed wire instead, and in the trial
+  `flow_g3` took the pins to 22 but missed setup by 0.176 ns on a path through its buffers, so it stays
+  off (`runs/closure.rst`). The congestion itself needs a placement change and a whole run.
 - The late change: on the trial `flow_d1`'s base its own ready tree's root net (an `inv_16` driving
   16 `buf_8` over about 1.3 mm) added 31 slew pins at ss, up to 0.756 ns, to the base's; the rest of
   its misses are the base's. Shared roots (`eco_f1`, `eco_f2`) and a level of mid buffers (`eco_g1`)
