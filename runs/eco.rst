@@ -315,3 +315,16 @@ setup by 0.109 ns, against +0.228 ns in ``eco_d1``: the mid ``buf_16`` took 0.39
 and the root ``inv_16`` still 0.248 ns. It was not signed off, since it misses setup in the flow. The
 option stays off; the delay of a level, about 0.4 ns at ss with these loads and wires, is more than
 ``evt_ready``'s margin of 0.19 ns in sign-off.
+
+On the trial ``flow_g2``'s base
+-------------------------------
+
+``make eco FLOW_BUILD=build/flow_g2 ECO_DIR=build/eco_g2`` (the late change as committed, its options
+off) on the trial ``flow_g2``'s base, which shares the fifth run's placement and so the base cell names
+that ``[frozen]`` lists, and its sign-off (``signoff run signoff/eulytite_dpp_eco.toml -D
+flow=build/flow_g2 -D eco=build/eco_g2 -j 4 --out build/signoff_eco_g2``, 57 minutes at four jobs
+beside other runs): ``SIGNOFF OPEN eulytite_dpp_eco (not signed off): 29 passed; open: electrical``.
+Frozen, equivalence, routing, antennas, DRC (0), LVS, clocks and slack pass: setup +0.167 ns at ss,
+hold +0.097 ns at ff, ``evt_ready`` +0.327 ns at ss in sign-off (+0.440 ns in the stage's own report,
++0.228 ns on the ``flow_d1`` base), with 484 changed cells against 1,200. Electrical: 65 slew pins at
+ss and 2 at tt, the base's 35 and 2 and 30 more at ss, on the rebuilt ready tree's root net as before.

@@ -26,8 +26,11 @@ The flow's defaults have changed since, each from a trial on the fifth run's pla
 `flow_g2` ends `SIGNOFF OPEN eulytite_dpp: 28 passed; open: electrical`: setup +0.166 ns at ss, hold
 +0.098 ns at ff, clocks (144.96 ps at tt), DRC and LVS pass, and slew is over on 35 pins at ss and 2
 at tt, none on the clock's upper nets, with no capacitance miss; its clock report reads 4.367 /
-0.773 ns. No full run has used these defaults yet: the eighth full run (commit `fd303a3`) was
-stopped in its repair stage (`runs/release.rst`).
+0.773 ns. The late change on that base (trial `eco_g2`) ends `SIGNOFF OPEN eulytite_dpp_eco: 29
+passed; open: electrical`, with setup +0.167 ns, `evt_ready` +0.327 ns, hold +0.097 ns, 484 changed
+cells, and 65 slew pins at ss (30 beyond the base's, on its rebuilt ready tree's root net). No full run
+has used these defaults yet: the eighth full run (commit `fd303a3`) was stopped in its repair stage
+(`runs/release.rst`).
 
 ## Targets and results
 
