@@ -12,7 +12,12 @@
 # segmentation fault in its trial.) The antenna repair after the detailed route adds the diodes that
 # the new wires need.
 # The grid is ::detour::step um; a cell is free when its centre lies in a row and outside every
-# macro's box widened by the halo.
+# macro's box widened by the halo (ROUTE_ECO_DETOUR_HALO, 2 um when unset). With a 2 um halo, the
+# first round of the trial flow_g2 put the first buffers of the nets from north of the third
+# history RAM into its west channel at x = 1,794 um, 15 um off the RAM's pin edge and inside its
+# keep-out, where 11 of the 25 signal nets left over after three rounds end, routed 0.9 to 1.7 mm for 400 um
+# between their pins (runs/closure.rst). A halo as wide as the floorplan's keep-out
+# (MACRO_KEEPOUT) keeps the buffers out of the pin escapes along the macro edges.
 # With ROUTE_ECO_ROUTED_DETOURS = 1, a net whose routed wire to its farthest load is longer than the
 # pitch and more than twice its path through the rows is buffered along the routed wire instead, at
 # even distances within the pitch, each buffer on the free grid cell nearest to its point. After two
@@ -22,7 +27,7 @@
 
 namespace eval detour {
   variable step 10.0
-  variable halo 2.0
+  variable halo [expr {[info exists ::env(ROUTE_ECO_DETOUR_HALO)] ? $::env(ROUTE_ECO_DETOUR_HALO) : 2.0}]
 }
 
 # Build the grid of free cells over the die
@@ -560,6 +565,55 @@ proc detour_buffers {block scene pitch buffer_cell prefix report} {
   }
   puts "detour: [dict get $stats nets] nets with a miss at $scene: [dict get $stats buffered] buffered with [llength $added] ${buffer_cell} at a pitch of $pitch um ([dict get $stats routed] of them along their routed wire), [dict get $stats diodes] antenna diodes on them driven like loads; left: [dict get $stats clock] clock or constant, [dict get $stats kept] kept, [dict get $stats no_driver] without a cell driver, [dict get $stats short] shorter than the first stretch, [dict get $stats no_path] without a path in the rows"
   return $added
+}
+
+# Size up the drivers of the nets that still miss a slew or capacitance limit after repair_design
+# repair_design judges its fix of a net on the Steiner tree of its pins, so a buffer or inverter that
+# drives a net routed longer than that tree keeps its size and its miss: in the trial flow_g2, a buf_4
+# on 451 um of wire to five pins, two buf_6 on 650 to 690 um, a clkbuf_2 hold buffer and an inv_4 kept
+# their misses through all three rounds (runs/closure.rst). Each buffer or inverter that drives such a
+# net takes the strongest cell of its kind (_16), by a swap of master, so that its pins keep their
+# names and its net keeps its extracted parasitics until it is routed again. Clock nets, kept cells and
+# other drivers are left. Returns the number of cells sized up.
+proc upsize_slew_drivers {block scene report} {
+  set nets [detour::violating_nets $block $scene $report]
+  set db [ord::get_db]
+  set count 0
+  set left 0
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      incr left
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      incr left
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] ||
+        ![regexp {^(sky130_fd_sc_hd__(?:clk)?(?:buf|inv))_(\d+)$} $master -> base size] || $size >= 16} {
+      incr left
+      continue
+    }
+    set strong [$db findMaster ${base}_16]
+    if {$strong eq "NULL"} {
+      error "upsize: no master ${base}_16"
+    }
+    if {![$inst swapMaster $strong]} {
+      error "upsize: [$inst getName] could not take ${base}_16"
+    }
+    incr count
+  }
+  puts "upsize: [llength $nets] nets with a miss at $scene: $count drivers sized up to their strongest cell, $left left"
+  return $count
 }
 
 proc detour::range {n} {

@@ -99,6 +99,14 @@ ROUTE_ECO_DETOUR_PITCH ?= 400
 # slew pins at ss from 35 to 22, but put three buf_8 on the worst setup path, which then missed by
 # 0.176 ns in sign-off (runs/closure.rst).
 ROUTE_ECO_ROUTED_DETOURS ?= 0
+# ROUTE_ECO_DETOUR_HALO keeps the detour step's buffers this many um off every macro, and
+# ROUTE_ECO_UPSIZE = 1 sizes up the buffer or inverter that drives a net still missing a slew or
+# capacitance limit after repair_design, which judges its fix on the Steiner tree of the pins
+# (flow/detour_buffers.tcl). Both off: with 25 um and 1 in the trial flow_h1 the detours stayed, 48
+# misses at ss were left after the third round against 36, and setup missed by 0.126 ns in the flow's
+# final timing on a path through a buf_1 that the third round's setup repair put in (runs/closure.rst).
+ROUTE_ECO_DETOUR_HALO ?= 2
+ROUTE_ECO_UPSIZE ?= 0
 # Timing-driven global placement took 32 minutes at 88,000 cells, against 3 for the plain run, whose
 # placed timing met the target after repair_design in the one-lane trial. The plain placement of the
 # netlist with a sample count copy in each channel placed channel 3's front-end logic from x = 231 to
@@ -114,7 +122,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG ?= signoff/eulytite_dpp.toml
 
-export ROUTE_ECO_ROUNDS ROUTE_ECO_DETOUR_PITCH ROUTE_ECO_ROUTED_DETOURS CTS_NET_SLEW CTS_TRUNK_SPAN CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_LAST_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
+export ROUTE_ECO_ROUNDS ROUTE_ECO_DETOUR_PITCH ROUTE_ECO_ROUTED_DETOURS ROUTE_ECO_DETOUR_HALO ROUTE_ECO_UPSIZE CTS_NET_SLEW CTS_TRUNK_SPAN CTS_LEAF_SPAN CTS_PORT_WINDOW CTS_HUB_PARTS ROUTE_ECO ROUTE_ECO_SETUP_TNS ROUTE_ECO_SETUP_MARGIN ROUTE_ECO_LAST_SETUP_MARGIN ROUTE_ECO_HOLD_MARGIN CTS_MOVE_OFF_MACROS REPAIR_DESIGN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN ROUTE_ANTENNA_ROUTES ROUTE_KEEP_CLOCK_GUIDES ROUTE_CRITICAL_NETS ROUTE_RESISTANCE_AWARE ROUTE_REPAIR_TIMING ROUTE_REPAIR_CLOCKS LANES MACRO_KEEPOUT CHANNEL_MOUTH PLACE_DENSITY PLACE_PAD PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN PDK_ROOT FLOW_HOME FLOW_BUILD RTL_FILES
 export FLOW_SCRIPTS = flow
 export SDC_DIR = constraints
 export VIEWS_DIR = $(FLOW_BUILD)/views

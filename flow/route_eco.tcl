@@ -121,6 +121,14 @@ repair_design -slew_margin 0 -cap_margin 0
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports scan_en]
+# Drivers of the misses that repair_design leaves, sized up on the extracted parasitics
+# (ROUTE_ECO_UPSIZE = 1, flow/detour_buffers.tcl)
+if {[info exists ::env(ROUTE_ECO_UPSIZE)] && $::env(ROUTE_ECO_UPSIZE)} {
+  if {[info procs upsize_slew_drivers] eq ""} {
+    source $::env(FLOW_SCRIPTS)/detour_buffers.tcl
+  }
+  upsize_slew_drivers $block slow $report_dir/${eco_out}_upsize_violators.rpt
+}
 # With detour buffers in, the setup repair removes no buffer, since removing one of them brings the
 # slew miss back
 set removal [expr {[llength $detour_added] > 0 ? "-skip_buffer_removal" : ""}]

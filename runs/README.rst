@@ -81,7 +81,7 @@ signoff, two ECO rounds)                                             (ff)       
 ``flow_c4`` (clock trial,   1         repair     -0.361   -0.95      -0.095   \-    \-           \-
 dummy loads, stopped)                 after                          (ff)
                                       routing
-``9fca512`` (sixth make    1         antenna    \-       \-         \-       \-    \-           \-
+``9fca512`` (sixth make     1         antenna    \-       \-         \-       \-    \-           \-
 signoff, stopped)                     (stopped)
 ``flow_d1`` (detour         1         final      +0.049   0.00       +0.088   0     0, DRC and   3,806,446
 buffers, trial)                                                      (ff)           LVS clean
@@ -100,6 +100,8 @@ signoff, stopped)                     after
 round, trial)                                                        (ff)           LVS clean
 ``flow_g2`` (third round,   1         final      +0.166   0.00       +0.098   0     0, DRC and   3,805,994
 last-round margin, trial)                                            (ff)           LVS clean
+``flow_h1`` (detour halo,   1         final      -0.126   -0.13      +0.091   0     not run      3,807,301
+drivers sized up, trial)                                             (ff)
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -155,3 +157,5 @@ Records:
   change on ``flow_g2``'s base; ``release.rst`` the stopped eighth full run (commit ``fd303a3``).
 - ``final_trial_g2.png``: the final layout of the trial ``flow_g2``, drawn by
   ``scripts/layout_picture.py`` from ``build/flow_g2/final.def``.
+- ``closure.rst`` also has a probe of routing ``flow_g2``'s detoured nets again alone, and the trial
+  ``flow_h1`` (detour buffers kept 25 um off the macros, drivers sized up on extracted parasitics).

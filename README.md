@@ -106,7 +106,12 @@ Open, each listed in `signoff/pending` with its figure and cause:
   (`flow/detour_buffers.tcl`) buffers along the path through the rows and leaves nets shorter than its
   400 um pitch; `ROUTE_ECO_ROUTED_DETOURS` buffers along the routed wire instead, and in the trial
   `flow_g3` took the pins to 22 but missed setup by 0.176 ns on a path through its buffers, so it stays
-  off (`runs/closure.rst`). The congestion itself needs a placement change and a whole run.
+  off (`runs/closure.rst`). Keeping the detour buffers 25 um off the macros and sizing up the drivers
+  that `repair_design` leaves (`ROUTE_ECO_DETOUR_HALO`, `ROUTE_ECO_UPSIZE`, trial `flow_h1`) left the
+  detours as they were, 47 pins at ss, and a setup miss of 0.126 ns on a `buf_1` that the last round's
+  setup repair put on an unrouted 722 um net; both stay off. Routing the detoured nets again alone
+  through the incremental global router did not work in a probe (their guides came back unchanged).
+  The congestion itself needs a placement change and a whole run.
 - The late change: on the trial `flow_d1`'s base its own ready tree's root net (an `inv_16` driving
   16 `buf_8` over about 1.3 mm) added 31 slew pins at ss, up to 0.756 ns, to the base's; the rest of
   its misses are the base's. Shared roots (`eco_f1`, `eco_f2`) and a level of mid buffers (`eco_g1`)
