@@ -380,3 +380,18 @@ beside the trials ``flow_f1`` to ``flow_g3`` (``runs/closure.rst``). Its tree st
 -0.011 ns of setup at ss and +0.009 ns of hold at ff. It was stopped at 19:03 in its repair stage after
 routing, since its base sign-off could not end within the time available and the trials had shown by
 then that two ECO rounds leave a setup miss on this tree (``flow_f1``). It has no result.
+
+A ninth full run, not ended when this was written
+-------------------------------------------------
+
+A clean clone of commit ``35b522f`` (the defaults of ``e661e05``: ``CTS_NET_SLEW=0.35``, three ECO
+rounds, the last with a 0.15 ns setup margin) started ``make signoff SIGNOFF_RECORD=--record`` in
+``/var/cache/eulytite-rel19`` at eight threads at 21:14 on 2026-12-24, beside the trial ``flow_h1``
+(six threads) and its sign-off. By 02:15 on 2026-12-25 it had passed its first ECO round. Its global
+route stage took 1 h 45 min (59 min in the seventh run), for 50-round congestion passes that the
+seventh run's tree had not needed. So far its figures are those of the trial ``flow_g2`` and the
+stopped eighth run, stage by stage: setup -0.011 ns at ss and hold +0.009 ns at ff on the global
+routes, -0.001 / +0.110 ns after the repair after routing, and after the first ECO round -0.338 ns of
+setup at ss and 351 slew, capacitance and fanout misses at ss, as in ``flow_g2``. At that pace its base
+sign-off ends at about 04:50, and the late change's after the time available to this record; it has
+no verdict here.

@@ -29,8 +29,10 @@ at tt, none on the clock's upper nets, with no capacitance miss; its clock repor
 0.773 ns. The late change on that base (trial `eco_g2`) ends `SIGNOFF OPEN eulytite_dpp_eco: 29
 passed; open: electrical`, with setup +0.167 ns, `evt_ready` +0.327 ns, hold +0.097 ns, 484 changed
 cells, and 65 slew pins at ss (30 beyond the base's, on its rebuilt ready tree's root net). No full run
-has used these defaults yet: the eighth full run (commit `fd303a3`) was stopped in its repair stage
-(`runs/release.rst`).
+has used these defaults to the end yet: the eighth full run (commit `fd303a3`) was stopped in its
+repair stage, and the ninth (a clean clone of `35b522f`, started at 21:14 on 2026-12-24) had passed
+its first ECO round, with `flow_g2`'s figures at each stage so far, when this was written; it has no
+verdict here (`runs/release.rst`).
 
 ## Targets and results
 
