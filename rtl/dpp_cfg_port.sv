@@ -47,24 +47,35 @@ module dpp_cfg_port (
   );
 
   // Step through the four-phase handshake
+  // The acknowledge rises only while cfg_req is still high at the pin: at the
+  // edge at which the host drops a request, request_in still shows it, and an
+  // acknowledge registered there would answer the host's next request.
+  // Every fall of port_req, with or without an acknowledge, starts four flush
+  // cycles, in which the clk side drops port_ack and ack_sync follows it, and
+  // no new access starts before they end.
   logic       request_start;
   logic       ack_start;
+  logic       request_end;
+  logic       flushing;
   logic       flush_done;
   logic [1:0] flush_count;
 
-  assign request_start = request_in & ~port_req & ~cfg_ack & ~ack_sync;
-  assign ack_start = request_in & port_req & ~cfg_ack & ack_sync;
-  assign flush_done = cfg_ack & ~port_req & (flush_count == 2'd3);
+  assign request_start = request_in & ~port_req & ~cfg_ack & ~ack_sync & ~flushing;
+  assign ack_start = request_in & cfg_req & port_req & ~cfg_ack & ack_sync;
+  assign request_end = port_req & ~request_in;
+  assign flush_done = flushing & (flush_count == 2'd3);
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       port_req <= 1'b0;
       cfg_ack <= 1'b0;
+      flushing <= 1'b0;
       flush_count <= 2'd0;
     end else begin
       port_req <= request_start | (port_req & request_in);
       cfg_ack <= ack_start | (cfg_ack & ~flush_done);
-      if (cfg_ack & ~port_req) begin
+      flushing <= request_end | (flushing & ~flush_done);
+      if (flushing) begin
         flush_count <= flush_count + 2'd1;
       end else begin
         flush_count <= 2'd0;

@@ -44,6 +44,9 @@ module dpp_solver (
 
   import dpp_pkg::*;
 
+  logic [3:0] wgt_write;
+  logic [3:0] swap_request;
+
   typedef enum logic [4:0] {
     STATE_IDLE,
     STATE_CLASS_START,
@@ -516,14 +519,14 @@ module dpp_solver (
       start <= 4'h0;
       hold <= 4'h0;
       abandon <= 4'h0;
-      swap_valid <= 4'h0;
+      swap_request <= 4'h0;
       swap_class <= 3'd0;
     end else begin
       state <= next_state;
       cmd_accept <= 1'b0;
       start <= 4'h0;
       abandon <= 4'h0;
-      swap_valid <= 4'h0;
+      swap_request <= 4'h0;
 
       // Take a command or an automatic round
       if (state == STATE_IDLE) begin
@@ -603,7 +606,7 @@ module dpp_solver (
         abandon <= 4'h1 << channel;
       end
       if (state == STATE_WEIGHT_DRAIN && next_state == STATE_CLASS_END) begin
-        swap_valid <= 4'h1 << channel;
+        swap_request <= 4'h1 << channel;
         swap_class <= window_class;
       end
       if (state == STATE_CLASS_END && next_state == STATE_CLASS_START) begin
@@ -972,15 +975,32 @@ module dpp_solver (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wgt_we <= 4'h0;
+      wgt_write <= 4'h0;
       wgt_addr <= 9'h0;
     end else if (shift_tag.kind == KIND_WEIGHT && shift_tag.index[0]) begin
-      wgt_we <= 4'h1 << channel;
+      wgt_write <= 4'h1 << channel;
       wgt_addr <= {bank, 8'(class_offset(int'(window_class))) + {2'b00, shift_tag.index[6:1]}};
     end else begin
-      wgt_we <= 4'h0;
+      wgt_write <= 4'h0;
     end
   end
+
+  // Leave a channel that the host owns alone
+  // Once the channel's HOST_OWN bit is set, no weight write and no swap of the
+  // class under way reaches it, even if the host gives the channel back before
+  // the class ends.
+  logic host_took;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_took <= 1'b0;
+    end else begin
+      host_took <= host_own[channel] | (host_took & (state != STATE_CLASS_START));
+    end
+  end
+
+  assign wgt_we = host_took ? 4'h0 : (wgt_write & ~host_own);
+  assign swap_valid = host_took ? 4'h0 : (swap_request & ~host_own);
 
   // Count the cycles of each class
   logic [15:0] cycle_count;
