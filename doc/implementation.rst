@@ -15,30 +15,32 @@ thresholds (6), the priority merge (7), a transport register across the die (8) 
 path by the rms engine, so the compare stage holds one 22-bit comparison and nothing else.
 
 An n-sample energy takes ``n / LANES + 8`` cycles. With ``LANES`` = 1 the longest class takes 136 cycles,
-which is short against the 256 samples that a pulse waits for its decision, so one engine per channel
-keeps up with any pulse rate at which windows still fit.
+which is short against the roughly 264 cycles that a pulse waits for its decision, so the engine keeps
+up with every pulse that its scheduler queues. The limit is the queue of four. A pulse that arrives while
+four wait, as when five come within about 66 history samples, is dropped and counted even where its
+window would fit.
 
 Memory lifetimes and margins
 ----------------------------
 
-============================================ ======================= ==========================================
-Quantity                                     Value                   Derivation
-============================================ ======================= ==========================================
-History lifetime                             4,096 cycles            1,024 samples at one every 4 cycles
-Pulse decision delay                         about 264 cycles        ``W >= P + 66`` history samples
-Stale limit of an energy window              960 history samples     leaves 64 samples (256 cycles) for the
-                                                                     longest job to read its window
-Hold-off before records are lost             about 37 records        output register, 16-deep FIFO, one held
-                                                                     result per engine, four queues of four
-Noise record deadline                        ``kd + 256``            ends at ``kd + 2,816``, 128 cycles before
-                                                                     the ring reaches the record's first word
-Noise records a channel needs for one solve  16                      8 bands at ``MIN_RECORDS`` = 2
-Solver, 128-sample class                     33,306 cycles           testbench ``FIGURE solve_cycles``,
-                                                                     against the 50,000-cycle budget
-Solver, one channel's eight classes          about 89,750 cycles     unit simulation of the solver
-Register access                              13 ``cfg_clk`` cycles   two synchronizers each way and the
-                                                                     four-cycle flush
-============================================ ======================= ==========================================
+============================================ =========================== ==========================================
+Quantity                                     Value                       Derivation
+============================================ =========================== ==========================================
+History lifetime                             4,096 cycles                1,024 samples at one every 4 cycles
+Pulse decision delay                         about 264 cycles            ``W >= P + 66`` history samples
+Stale limit of an energy window              960 history samples         leaves 64 samples (256 cycles) for the
+                                                                         longest job to read its window
+Hold-off before records are lost             about 37 records            output register, 16-deep FIFO, one held
+                                                                         result per engine, four queues of four
+Noise record deadline                        ``kd + 256``                ends at ``kd + 2,816``, 128 cycles before
+                                                                         the ring reaches the record's first word
+Noise records a channel needs for one solve  16                          8 bands at ``MIN_RECORDS`` = 2
+Solver, 128-sample class                     33,306 cycles               testbench ``FIGURE solve_cycles``,
+                                                                         against the 50,000-cycle budget
+Solver, one channel's eight classes          about 89,750 cycles         unit simulation of the solver
+Register access                              12 to 13 ``cfg_clk`` cycles two synchronizers each way and the
+                                                                         four-cycle flush
+============================================ =========================== ==========================================
 
 Floorplan
 ---------

@@ -125,13 +125,14 @@ SRAM. The block's figures are measured from its met5 pins, as the sign-off measu
 drops of the levels add, your grid's drop up to those pins must fit in the chip's budget less the block's
 3%. Both figures below are estimates.
 
-============================================== ============ ========= =========
-Run                                            Power (mW)   VPWR      VGND
-============================================== ============ ========= =========
-Sign-off run, testbench workload               152          0.73% (worst rail)
-``make handoff``, vectorless (10% input        269          1.26%     1.28%
-activity), SRAMs at their view plus 6 mW
-============================================== ============ ========= =========
++--------------------------------------------+------------+-----------+-----------+
+| Run                                        | Power (mW) | VPWR      | VGND      |
++============================================+============+===========+===========+
+| Sign-off run, testbench workload           | 152        | 0.73% (worst rail)    |
++--------------------------------------------+------------+-----------+-----------+
+| ``make handoff``, vectorless (10% input    | 269        | 1.26%     | 1.28%     |
+| activity), SRAMs at their view plus 6 mW   |            |           |           |
++--------------------------------------------+------------+-----------+-----------+
 
 Both feed the rails at their met5 pins alone. The worst node in both rails of the hand-off run is the
 channel 0 history RAM's supply pin.
@@ -191,8 +192,9 @@ the interface description (Resets) gives. You may then release them in either or
 =================== =======================================================================
 Reset alone         What you see
 =================== =======================================================================
-``rst_n``           The ``clk`` domain restarts. ``evt_valid`` is 0, the register port gives no
-                    acknowledge, and records in flight are lost. ``cfg_clk`` logic runs on.
+``rst_n``           The ``clk`` domain restarts. ``evt_valid`` is 0, a register access that the
+                    ``clk`` side had not finished waits for the reset to end, and records in flight
+                    are lost. ``cfg_clk`` logic runs on.
 ``cfg_rst_n``       ``cfg_ack`` is 0 and no access starts. The ``clk`` domain keeps processing
                     and keeps its registers.
 =================== =======================================================================

@@ -8,7 +8,8 @@ Ports
 -----
 
 Every input except ``evt_ready`` is registered at the pin, and every output comes straight from a
-flip-flop.
+flip-flop. Besides its pin register, ``cfg_req`` also reaches the register port's acknowledge register
+and read-data capture enable through a gate from the pin.
 
 ================ ===== ==== ======= ========= ==========================================================
 Port             Dir   Bits Side    Clock     Function
@@ -67,22 +68,33 @@ The port is a four-phase handshake in ``cfg_clk``.
 3. You drop ``cfg_req``.
 4. The block drops ``cfg_ack``. Wait for it before the next request.
 
+With ``clk`` at 75 MHz, ``cfg_ack`` rises 5 or 6 ``cfg_clk`` cycles after ``cfg_req`` rises, depending on
+the phase of the two clocks, because the request and the acknowledge each cross two synchronizers. If you
+drop ``cfg_req`` in the cycle after ``cfg_ack`` rises, ``cfg_ack`` falls 12 or 13 cycles after ``cfg_req``
+rose. A memory-window access can take longer, because it waits for a free cycle on the memory's port. A
+``SOLVE`` write while an earlier command still waits for the solver is acknowledged only once the solver
+has taken the earlier one.
+
 Inside, the ``cfg_clk`` side registers the pins, holds address and data, and raises an internal request
 only while the synchronized acknowledge is low. The ``clk`` side acts only on a rising synchronized
 request, finishes any access that it has started, and acknowledges only while the request is still high.
-After ``cfg_req`` falls, ``cfg_ack`` stays high until the internal request has been low for four
-``cfg_clk`` cycles, so that both synchronizers are flushed before the next access. If you drop ``cfg_req``
-before ``cfg_ack`` rises, no acknowledge comes, and a write may or may not land.
+The ``cfg_clk`` side raises ``cfg_ack`` only while ``cfg_req`` is still high at the pin. Every fall of the
+internal request, whether or not the access was acknowledged, is followed by four ``cfg_clk`` cycles in
+which both synchronizers are flushed and no new access starts. An acknowledge stays high until these
+four cycles have passed.
 
-A register access takes 13 ``cfg_clk`` cycles with ``clk`` at 75 MHz, because the request and the
-acknowledge each cross two synchronizers. A memory-window access can take longer, because it waits for a
-free cycle on the memory's port. A ``SOLVE`` write while an earlier command still waits for the solver
-is acknowledged only once the solver has taken the earlier one.
+If you drop ``cfg_req`` before ``cfg_ack`` rises, an acknowledge that the block registered at the edge at
+which you dropped it (``cfg_req`` still high at that edge and dropped just after) still shows in the next
+cycle. That acknowledge belongs to the dropped access, carries its read data on a read, and falls as any
+other does. No other acknowledge comes for the dropped access. If ``cfg_ack`` is low at the first edge
+after the drop, you may raise the next request at once. It is acknowledged up to four cycles later than
+usual, because the port flushes its synchronizers first. A dropped write may or may not land.
 
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Unlisted addresses read 0 and ignore writes.
+All registers are 32 bits wide at word addresses. Unlisted addresses read 0 and ignore writes. Bits that
+no field names read 0 and ignore writes.
 
 ======= ============= ==== ==========================================================================
 Address Name          Type Fields
@@ -138,9 +150,14 @@ word is lost, and a read of the word that the tracker writes in that same cycle 
 Software writes the configuration before it enables a channel and leaves it alone while the
 channel runs. A changed configuration takes effect at an unspecified cycle.
 
-To load weights by hand, set the channel's ``HOST_OWN`` bit, write the class's words into its inactive bank
-through ``MEM_ADDR`` and ``MEM_DATA``, then write ``SWAP`` with the channel and class. To let the solver
-refresh a channel, clear ``HOST_OWN`` and set ``SOLVER_AUTO``, or write ``SOLVE``.
+To load weights by hand, set the channel's ``HOST_OWN`` bit, read ``BANK_SELECT``, write the class's words
+into its inactive bank through ``MEM_ADDR`` and ``MEM_DATA``, then write ``SWAP`` with the channel and
+class. From the moment ``HOST_OWN`` is set, the solver writes no weight and requests no swap for the
+channel, a weight pass already under way included, so your set is the active one after the swap. A swap
+that the solver requested before then can still wait for a running job of its class, up to 136 ``clk``
+cycles (specification, Bank select), so read ``BANK_SELECT`` no sooner than 2 us after the ``HOST_OWN``
+write is acknowledged. To let the solver refresh a channel, clear ``HOST_OWN`` and set ``SOLVER_AUTO``, or
+write ``SOLVE``.
 
 Where requests meet
 -------------------
@@ -154,18 +171,18 @@ A register write while the datapath updates it      ``LOST``: the write clears t
                                                     lost in the same cycle is counted after the clear.
                                                     ``STATUS.ABANDONED``: a set from the solver in the
                                                     same cycle as a write of 1 stays set.
-Host weight write while the solver writes weights   Cannot happen: the solver does not write a channel
-                                                    the host owns, and the host cannot write one it
-                                                    does not own (the write is ignored).
+Host weight write while the solver writes weights   Cannot happen. The solver writes no weight of a
+                                                    channel while the host owns it, and the host
+                                                    cannot write one that it does not own (the write
+                                                    is ignored).
 Host weight write to the active bank                Ignored, so a set is never changed under use.
 Swap in the cycle a job of its class starts         The job uses the new bank.
 Swap request during an energy of the same class     Waits until that energy ends.
 Two swap requests of one class before it applies    The select bit flips once.
 ``SOLVE`` while the solver is busy                  Waits until the solver is idle. Ignored if the host
-                                                    owns the channel.
+                                                    owns the channel when the solver takes it.
 Window access to a busy memory port                 Waits until the port is free, then acknowledges.
-Access in the first cycle after a ``clk`` reset     Carried out once the synchronizer passes it. Before
-                                                    the reset ends nothing is acknowledged.
+Access in the first cycle after a ``clk`` reset     Carried out once the synchronizer passes it.
 Access in the first cycle after a ``cfg_clk`` reset Carried out normally. The access cut by the reset
                                                     is finished in the ``clk`` domain but never
                                                     acknowledged, so no stale acknowledge or data
@@ -182,8 +199,11 @@ Resets
 Reset               Effect
 =================== ==================================================================================
 ``rst_n`` alone     Clears the ``clk`` domain: registers to reset values, channels disabled, queues,
-                    FIFO and counters empty, sample index restarted. The register port gives no
-                    acknowledge until it ends. The ``cfg_clk`` side keeps running.
+                    FIFO and counters empty, sample index restarted. Until the reset ends, the
+                    register port acknowledges no access that the ``clk`` side had not finished when
+                    the reset took effect. The acknowledge of one that it had finished can still
+                    rise, with its read data, up to four ``cfg_clk`` cycles after ``rst_n`` falls.
+                    The ``cfg_clk`` side keeps running.
 ``cfg_rst_n`` alone Clears the port's ``cfg_clk`` side: ``cfg_ack`` 0, no internal request. The
                     ``clk`` domain keeps processing and keeps its registers.
 Both                Both of the above. Memories keep their contents.

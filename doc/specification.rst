@@ -34,10 +34,11 @@ releases the logic after edge e + 2, so sample 0 is the value driven just after 
 edge e + 3. Sample k is the value captured k edges later. The index is 28 bits wide and wraps.
 
 A channel starts only when it is enabled. Writing 1 to its bit in ``CTRL.CHANNEL_ENABLE`` arms it, and the
-channel starts at the next sample index that is a multiple of 1,024 (the start sample ``k0``). All of the
-channel's filter, tracker, peak-finder, scheduler and engine state is zero at ``k0``, and samples before
-``k0`` count as zero. Clearing the bit stops the channel at once. Software sets the configuration before
-it enables a channel and leaves it alone while the channel runs.
+channel starts at the next sample index that is a multiple of 1,024 (the start sample ``k0``). A write
+that takes effect within a cycle of a multiple may start the channel there or 1,024 samples later. All of
+the channel's filter, baseline and rms tracker, peak-finder, scheduler and engine state is zero at ``k0``,
+and samples before ``k0`` count as zero. Clearing the bit stops the channel at once. Software sets the
+configuration before it enables a channel and leaves it alone while the channel runs.
 
 History sample j of a channel is formed from samples 4j to 4j + 3. History indices are global, so the
 channel's first history sample is ``j0 = k0 / 4``.
@@ -189,8 +190,7 @@ at job start, at word ``256 * bank + offset + i / 2`` (even weight in bits 15:0)
     E   = sat24(acc >>> 14)
 
 Weights are signed 16-bit values with 14 fraction bits. A pileup record, and a record of a class whose
-select bit points at a bank that was never loaded since reset, has energy 0. The second case sets the
-unweighted flag.
+loaded bit is 0, has energy 0. The second case sets the unweighted flag.
 
 Bank select
 ~~~~~~~~~~~
@@ -202,6 +202,7 @@ flip the bit once. A swap in the cycle in which a job of its class starts applie
 from the solver, or from the host through ``SWAP`` while the channel is owned by the host.
 
 A channel that is stopped keeps its select and loaded bits, and its decided pulses still become records.
+Its pulses with ``W < P + 66`` at the stop never become records and are not counted as lost.
 Restarting a channel empties its queue and drops its running job and held result without counting them as
 lost.
 
@@ -217,7 +218,7 @@ Bits    Field        Meaning
 61:59   class        window class, 0 for 16 samples to 7 for 128
 58      bank         weight bank used
 57      pileup       no window fitted, energy 0
-56      unweighted   the class's bank was never loaded, energy 0
+56      unweighted   the class's loaded bit was 0, energy 0
 55      overrange    an over-range sample between trigger and peak
 54      veto         veto seen in the pulse's veto window
 53:52   source       filter that started the trigger: 0 ``v0``, 1 ``v1``, 2 ``v2``
@@ -276,7 +277,8 @@ written. The band of a record is the channel's count of started records modulo 8
 does not move it. The new-record counts of a channel are cleared when the solver starts that channel, and
 a record that ends in that same cycle counts after the clear. The channel's band is ready when each of its
 eight new-record counts is at least ``MIN_RECORDS``, and it reads as not ready while the tracker works on
-that channel.
+that channel. A restart leaves the channel's band rotation, record counts and new-record counts as they
+are.
 
 Solver
 ------
@@ -286,13 +288,22 @@ before an automatic round. In automatic mode it takes a channel
 whose bands are ready, that the host does not own and whose record the noise tracker is not working on,
 lowest channel first. It clears the channel's new-record counts,
 holds its autocorrelation and solves its classes 0 to 7 in order. A ``SOLVE`` command runs one class of
-one channel; it waits while the solver is busy and is ignored if the host owns the channel. Each class ends with a swap request for its class unless it is
-abandoned. A round ends after its current class when ``SOLVER_AUTO`` is cleared or the host takes the
-channel, and a class whose weight pass starts while the host owns the channel writes nothing and requests
-no swap. ``FLOOR_SHIFT`` is sampled when a class starts and the inactive bank when its weight pass
+one channel. It holds the channel's autocorrelation while its class runs, as a round does. The command
+waits while the solver is busy and is ignored if the host owns the channel when the solver takes it. Each
+class ends with a swap request for its class unless it is abandoned or the host owned the channel at
+any time during it. A round ends after its current class when ``SOLVER_AUTO`` is cleared or the host takes
+the channel. ``FLOOR_SHIFT`` is sampled when a class starts and the inactive bank when its weight pass
 starts. A 128-sample class must finish within 50,000 cycles from solver start to swap, and the design
 aims at 40,000. ``SOLVE_CYCLES`` counts from the class's start (the accepted command, the round's start,
-or the end of the previous class of the round) to its swap, and an abandoned class leaves it alone.
+or the end of the previous class of the round) to the end of its weight pass, where its swap request
+comes. A class that is abandoned, or whose weight pass is skipped because the host owns the channel,
+leaves it alone.
+
+Once the host owns a channel, the solver writes no weight and requests no swap for it, even in a weight
+pass that is already under way when ``HOST_OWN`` is set. This lasts as long as the host owns the channel
+and for the rest of the class during which the bit was set, even if the host clears the bit before that
+class ends. After a hand load as the interface description (Registers) gives it, the host's set is
+therefore the active one.
 
 The recursion is Levinson's for the symmetric Toeplitz system ``R x = e_c``, where ``R`` holds the
 channel's lags 0 to n - 1 and ``e_c`` is the unit vector at the window centre ``c = n / 2``. The result

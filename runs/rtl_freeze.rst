@@ -1,9 +1,10 @@
 RTL freeze
 ==========
 
-The RTL of ``eulytite_dpp`` is frozen at commit ``c3589d5`` ("Set LANES to 1 after trial synthesis"),
-the last commit that changed ``rtl/``. Every run in this folder from the first placement on used that
-RTL, with ``LANES`` = 1.
+The RTL of ``eulytite_dpp`` was frozen at commit ``c3589d5`` ("Set LANES to 1 after trial synthesis").
+Every run in this folder from the first placement on used that RTL, with ``LANES`` = 1, until the two
+changes after the freeze that the sections below give; the tenth full run (``runs/release.rst``) is
+the first on the second.
 
 The first full pass through the clock trees, routing and sign-off called for no RTL change: the
 misses it found lie in the clock tree, the layout and the flow, and are listed in the sign-off
@@ -31,3 +32,22 @@ change (``build/syn8``) kept five 28-bit counts, 112 flops more (10,311 flops, 7
 (``SIGNOFF PARTIAL``, 5 passed, the rest not run by design of that target), and a clean clone ran
 ``.ci/run`` with exit 0. Equivalence of the RTL with the netlists and the gate simulation are the
 sign-off command's, in the full runs that follow (``runs/release.rst``).
+
+Change after the freeze: dropped register requests and host-owned weights
+-------------------------------------------------------------------------
+
+Commit ``b15ff4b`` changed ``rtl/dpp_cfg_port.sv`` and ``rtl/dpp_solver.sv`` for two faults that
+simulation at the ports showed, both against the interface description:
+
+- A register request dropped before its acknowledge could still be acknowledged at the first
+  ``cfg_clk`` edge after the drop, because the acknowledge was formed from the request registered at
+  the edge before. A host that had seen ``cfg_ack`` low at that edge and raised its next request took
+  the acknowledge, and the dropped access's read data, as its own. After a drop, the next access could
+  also start while the dropped access's ``port_ack`` was still in the acknowledge synchronizer, and was
+  then acknowledged on it with the old read data. The acknowledge register now also needs ``cfg_req``
+  high at the pin, and every fall of ``port_req``, acknowledged or not, starts the four flush cycles
+  that only an acknowledged access had before. An ordinary access keeps its timing.
+- A class-7 weight pass that had started before the host set the channel's ``HOST_OWN`` bit went on
+  writing the bank that the host read as inactive and swapped it in, so the host's hand-loaded set was
+  not the active one afterwards. The solver's weight writes and swap requests are now masked while the
+  channel's bit is set, and for the rest of a class during which it was set.
