@@ -70,8 +70,11 @@ covers the fault, or says that none does yet.
        A ``clk`` reset just after an acknowledge leaves a runt that the ``cfg_clk`` side may catch.
      - medium
      - The ``clk`` side acts on a rising request only, finishes what it started and acknowledges only while
-       the request is high. The ``cfg_clk`` side raises a new request only with the acknowledge low.
-     - ``+test=clk_reset`` and ``+test=cfg_reset``.
+       the request is high. The ``cfg_clk`` side raises a new request only with the acknowledge low and
+       after the four flush cycles that follow every fall of its request, and registers the acknowledge
+       only while ``cfg_req`` is high at the pin.
+     - ``+test=clk_reset``, and ``+test=cfg_reset`` (resets at each phase, and 144 requests dropped 2 to
+       7 cycles after they rise, each followed at once by a checked access).
    * - R7
      - After a long ``evt_ready`` hold-off, queued jobs compute energies over overwritten history without
        a flag.
@@ -126,8 +129,10 @@ covers the fault, or says that none does yet.
        live.
      - high
      - A host-ownership bit per channel. While it is set the solver neither writes nor swaps that
-       channel, and host weight writes land only in the inactive bank. Without it, host writes are refused.
-     - ``+test=registers`` (ownership rules).
+       channel, even in a weight pass under way, and host weight writes land only in the inactive bank.
+       Without it, host writes are refused.
+     - ``+test=registers`` (ownership rules), and ``+test=solver`` (hand loads whose ``HOST_OWN`` write
+       lands 150 to 20 cycles before a class-7 solve would swap).
    * - R14
      - The veto pin had a budget but no defined effect, so front end, scheduler, model and chip logic could
        each read it differently.

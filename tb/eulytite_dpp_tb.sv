@@ -22,12 +22,15 @@ module eulytite_dpp_tb;
   localparam int OP_DEADLINE = 15;
   localparam int OP_MARK = 16;
   localparam int OP_MEM_WATCH = 17;
+  localparam int OP_ABORT = 18;
+  localparam int OP_AFTER_SOLVE = 19;
 
   // Record compare modes
   localparam int EXACT = 0;
   localparam int PREFIX = 1;
 
   // Registers that the host uses itself
+  localparam logic [7:0] SOLVE = 8'h08;
   localparam logic [7:0] STATUS = 8'h09;
   localparam logic [7:0] SAMPLE_INDEX = 8'h0E;
   localparam logic [7:0] LOST = 8'h10;
@@ -37,6 +40,23 @@ module eulytite_dpp_tb;
   localparam int TRIGGER_LATENCY = 9;
   localparam int MEMORY_WORDS = 16384;
   localparam int ERROR_LIMIT = 20;
+
+  // Fewest cfg_clk cycles from the edge after which cfg_req rises to the edge that registers cfg_ack
+  // The pin register, the internal request and both acknowledge synchronizer flops come first, so no
+  // clk rate gives less.
+  localparam int ACK_LATENCY_MIN = 5;
+
+  // Register-port times that the interface description gives for clk at 75 MHz
+  localparam int ACK_LATENCY_MAX = 6;
+  localparam int FLUSH_CYCLES = 4;
+  localparam int FALL_LATENCY_MIN = 12;
+  localparam int FALL_LATENCY_MAX = 13;
+
+  // Kinds of register access, for the latency figures
+  localparam int ACCESS_PLAIN = 0;
+  localparam int ACCESS_AFTER_DROP = 1;
+  localparam int ACCESS_AFTER_LATE_ACK = 2;
+  localparam int ACCESS_OTHER = 3;
 
   // Design under test
   logic        clk;
@@ -111,23 +131,46 @@ module eulytite_dpp_tb;
   endfunction
 
   // Clocks
+  // Each rising edge's time is noted before the edge, so that a process woken by it reads the new time.
+  real clk_rise_time;
+  real clk_step;
+  real cfg_rise_time;
+  real cfg_clk_stretch;
+
   initial begin
     clk = 1'b0;
+    clk_rise_time = 0.0;
+    clk_step = 0.0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 13.333;
     end
     forever begin
       #(period_ns / 2.0);
+      if (!clk) begin
+        clk_step = $realtime - clk_rise_time;
+        clk_rise_time = $realtime;
+      end
       clk = ~clk;
     end
   end
 
   initial begin
     cfg_clk = 1'b0;
+    cfg_rise_time = 0.0;
+    cfg_clk_stretch = 0.0;
     #7.3;
     forever begin
       #25.0;
+      if (!cfg_clk) begin
+        cfg_rise_time = $realtime;
+      end
       cfg_clk = ~cfg_clk;
+
+      // Lengthen a low phase when the host asks, to move the next rising edge against clk
+      if (!cfg_clk && cfg_clk_stretch > 0.0) begin
+        #(cfg_clk_stretch);
+        cfg_clk_stretch = 0.0;
+      end
     end
   end
 
@@ -515,11 +558,129 @@ module eulytite_dpp_tb;
   longint cfg_reset_edge;
   longint cfg_release_edge;
 
+  // The host's requests, by the edges after which it raised and dropped cfg_req
+  typedef struct {
+    bit         tracked;
+    longint     raised;
+    longint     dropped;
+    longint     acknowledged;
+    int         acks;
+    int         kind;
+    logic [7:0] address;
+  } request_t;
+
+  request_t request;
+  request_t previous;
+
+  // Latency figures
+  int rise_count [4];
+  int rise_min [4];
+  int rise_max [4];
+  int fall_count [2];
+  int fall_min [2];
+  int fall_max [2];
+
   always @(posedge cfg_clk) begin
     cfg_edges++;
   end
 
+  function automatic void note_raise(input int kind, input logic [7:0] address);
+    previous = request;
+    request = '{tracked: 1'b1, raised: cfg_edges, dropped: -1, acknowledged: -1, acks: 0, kind: kind,
+                address: address};
+  endfunction
+
+  function automatic void note_drop();
+    request.dropped = cfg_edges;
+  endfunction
+
+  function automatic void note_untracked();
+    previous = request;
+    request.tracked = 1'b0;
+  endfunction
+
+  function automatic void note_figure(inout int count, inout int low, inout int high, input int value);
+    if (count == 0 || value < low) begin
+      low = value;
+    end
+    if (count == 0 || value > high) begin
+      high = value;
+    end
+    count++;
+  endfunction
+
+  // Judge an acknowledge registered at edge cfg_edges against the request that it can answer
+  // The host may raise its next request at the falling edge at which it sees cfg_ack, just before these
+  // checks run, so an edge no later than that raise belongs to the request before.
+  function automatic void take_ack_rise();
+    int latency;
+    int kind;
+
+    if (cfg_edges <= request.raised) begin
+      if (previous.tracked && previous.dropped >= 0) begin
+        fail($sformatf("cfg_ack rose %0d cfg_clk cycles after cfg_req was dropped", cfg_edges - previous.dropped));
+      end else begin
+        fail("cfg_ack rose without a request");
+      end
+      return;
+    end
+    latency = int'(cfg_edges - request.raised);
+    if (request.dropped >= 0 && cfg_edges > request.dropped) begin
+      fail($sformatf("cfg_ack rose %0d cfg_clk cycles after cfg_req was dropped", cfg_edges - request.dropped));
+    end else if (request.acks > 0) begin
+      fail($sformatf("a second acknowledge for the request to %02h, %0d cycles after it", request.address,
+                     latency));
+    end else if (latency < ACK_LATENCY_MIN) begin
+      fail($sformatf("cfg_ack rose %0d cycles after the request to %02h, sooner than the port's minimum of %0d",
+                     latency, request.address, ACK_LATENCY_MIN));
+    end
+    request.acks++;
+    request.acknowledged = cfg_edges;
+
+    // Keep window and SOLVE accesses out of the figures, since they can wait inside
+    kind = request.kind;
+    if (request.address == MEM_DATA || request.address == SOLVE) begin
+      kind = ACCESS_OTHER;
+    end
+    note_figure(rise_count[kind], rise_min[kind], rise_max[kind], latency);
+
+    // Hold register accesses to their stated times
+    if (clk_rated() && (kind == ACCESS_PLAIN || kind == ACCESS_AFTER_LATE_ACK) && latency > ACK_LATENCY_MAX) begin
+      fail($sformatf("cfg_ack rose %0d cycles after the request to %02h, later than %0d", latency, request.address,
+                     ACK_LATENCY_MAX));
+    end
+    if (clk_rated() && kind == ACCESS_AFTER_DROP && latency > ACK_LATENCY_MAX + FLUSH_CYCLES) begin
+      fail($sformatf("cfg_ack rose %0d cycles after the request to %02h raised at once after a drop, later than %0d",
+                     latency, request.address, ACK_LATENCY_MAX + FLUSH_CYCLES));
+    end
+  endfunction
+
+  // Note the fall after a plain register access dropped in the cycle of its acknowledge or the next
+  function automatic void take_ack_fall();
+    request_t done;
+    int gap;
+    int latency;
+    done = cfg_edges <= request.raised ? previous : request;
+    gap = int'(done.dropped - done.acknowledged);
+    if (!done.tracked || done.kind != ACCESS_PLAIN || done.acks != 1 || done.dropped < 0 || gap > 1
+        || done.address == MEM_DATA || done.address == SOLVE) begin
+      return;
+    end
+    latency = int'(cfg_edges - done.raised);
+    note_figure(fall_count[gap], fall_min[gap], fall_max[gap], latency);
+    if (clk_rated() && gap == 1 && (latency < FALL_LATENCY_MIN || latency > FALL_LATENCY_MAX)) begin
+      fail($sformatf("cfg_ack fell %0d cycles after the request to %02h rose, outside %0d to %0d", latency,
+                     done.address, FALL_LATENCY_MIN, FALL_LATENCY_MAX));
+    end
+  endfunction
+
+  function automatic bit clk_rated();
+    return period_ns > 13.2 && period_ns < 13.5;
+  endfunction
+
+  // Judge just after the falling edge, once the host's drives at that edge have settled
   always @(negedge cfg_clk) begin
+    #0.001;
     if (cfg_in_reset && cfg_edges >= cfg_reset_edge + 3 && cfg_ack !== 1'b0) begin
       fail("cfg_ack is not 0 during a cfg_clk reset");
     end
@@ -527,11 +688,18 @@ module eulytite_dpp_tb;
     // Until a cfg_clk reset has passed its synchronizer, cfg_ack holds whatever power-up left in its
     // register, so neither rise is judged then.
     if (!(cfg_in_reset && cfg_edges < cfg_reset_edge + 3)) begin
-      if (cfg_ack === 1'b1 && !cfg_ack_before && !cfg_req_before) begin
-        fail("cfg_ack rose without a request");
+      if (cfg_ack === 1'b1 && !cfg_ack_before) begin
+        if (request.tracked) begin
+          take_ack_rise();
+        end else if (!cfg_req_before) begin
+          fail("cfg_ack rose without a request");
+        end
       end
       if (cfg_ack === 1'b1 && !cfg_ack_before && clk_in_reset) begin
         fail("cfg_ack rose while the clk domain is in reset");
+      end
+      if (cfg_ack !== 1'b1 && cfg_ack_before) begin
+        take_ack_fall();
       end
     end
     cfg_ack_before = cfg_ack === 1'b1;
@@ -544,6 +712,8 @@ module eulytite_dpp_tb;
   int deadline_segment;
   int deadline_sample;
   int access_limit;
+  int next_access_kind;
+  longint solve_clk;
 
   // Wait for cfg_ack to reach a level, and give up on a hung port
   task automatic wait_ack(input logic level, input int limit, input string what);
@@ -560,16 +730,24 @@ module eulytite_dpp_tb;
     end while (cfg_ack !== level);
   endtask
 
+  // Drive the port while cfg_clk is low, so that the next rising edge samples it without a race
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     string what;
     what = $sformatf("%s of address %02h", write ? "write" : "read", address);
-    @(posedge cfg_clk);
+    if (cfg_clk) begin
+      @(negedge cfg_clk);
+    end
     cfg_req <= 1'b1;
     cfg_we <= write;
     cfg_addr <= address;
     cfg_wdata <= data;
+    note_raise(next_access_kind, address);
+    next_access_kind = ACCESS_PLAIN;
     raise_sample = sample_now;
+    if (write && address == SOLVE) begin
+      solve_clk = clk_edges;
+    end
     wait_ack(1'b1, access_limit, what);
     read_data = cfg_rdata;
     ack_sample = sample_now;
@@ -577,8 +755,8 @@ module eulytite_dpp_tb;
       fail($sformatf("%s acknowledged at segment %0d sample %0d, after its deadline %0d", what, segment,
                      ack_sample, deadline_sample));
     end
-    @(posedge cfg_clk);
     cfg_req <= 1'b0;
+    note_drop();
     wait_ack(1'b0, 64, what);
   endtask
 
@@ -666,6 +844,7 @@ module eulytite_dpp_tb;
       cfg_we <= 1'b0;
       cfg_addr <= MEM_DATA;
       cfg_wdata <= '0;
+      note_untracked();
       wait (clk_released);
       wait_ack(1'b1, 200, "read held across a clk reset");
       @(posedge cfg_clk);
@@ -676,6 +855,7 @@ module eulytite_dpp_tb;
       while (clk_edges < release_edge + 2) begin
         @(posedge clk);
       end
+      next_access_kind = ACCESS_OTHER;
       check_register(8'h02, 32'hFFFF_FFFF, 32'h0007_6800);
     end
     wait (sampling);
@@ -690,6 +870,7 @@ module eulytite_dpp_tb;
     cfg_we <= kind == 0 || kind == 3;
     cfg_addr <= kind == 0 ? MEM_ADDR : (kind == 1 ? SAMPLE_INDEX : MEM_DATA);
     cfg_wdata <= 32'h0008_0000 | delay;
+    note_untracked();
     repeat (delay) @(posedge cfg_clk);
     cfg_rst_n <= 1'b0;
     cfg_req <= 1'b0;
@@ -711,6 +892,86 @@ module eulytite_dpp_tb;
     @(posedge cfg_clk);
     cfg_req <= 1'b0;
     wait_ack(1'b0, 64, "read after a cfg_clk reset");
+  endtask
+
+  // Access dropped a number of cycles after its request, which rises at a chosen phase of clk
+  int aborts_answered;
+  int aborts_at_drop;
+  int aborts_unanswered;
+
+  task automatic abort_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              input logic [31:0] want, input int delay, input int phase_ps);
+    real lead;
+    real stretch;
+    bit answered;
+    bit at_drop;
+    logic [31:0] read_data;
+    string what;
+
+    what = $sformatf("%s of %02h dropped %0d cycles after its request", write ? "write" : "read", address, delay);
+
+    // Stretch the coming low phase so that the first edge to sample the request falls phase_ps after a clk edge
+    if (!cfg_clk) begin
+      @(posedge cfg_clk);
+    end
+    lead = cfg_rise_time + 50.0 - clk_rise_time;
+    stretch = phase_ps / 1000.0 - (lead - clk_step * $floor(lead / clk_step));
+    if (stretch < 0.0) begin
+      stretch += clk_step;
+    end
+    cfg_clk_stretch = stretch;
+    @(negedge cfg_clk);
+    cfg_req <= 1'b1;
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    note_raise(ACCESS_PLAIN, address);
+
+    // Watch every cycle and drop the request after the last
+    answered = 1'b0;
+    at_drop = 1'b0;
+    read_data = '0;
+    for (int i = 0; i < delay; i++) begin
+      @(negedge cfg_clk);
+      if (cfg_ack === 1'b1 && !answered) begin
+        answered = 1'b1;
+        at_drop = i == delay - 1;
+        read_data = cfg_rdata;
+      end
+    end
+    cfg_req <= 1'b0;
+    note_drop();
+
+    // Check an acknowledge seen up to the drop as the dropped access's own, and wait for it to fall
+    if (answered) begin
+      if (!write && read_data !== want) begin
+        fail($sformatf("%s reads %08h, expected %08h", what, read_data, want));
+      end
+      wait_ack(1'b0, 64, what);
+      if (at_drop) begin
+        aborts_at_drop++;
+        next_access_kind = ACCESS_AFTER_LATE_ACK;
+      end else begin
+        aborts_answered++;
+      end
+    end else begin
+      // Raise the next access one cycle on, as a host does that saw cfg_ack low at the first edge after the drop
+      aborts_unanswered++;
+      @(negedge cfg_clk);
+      next_access_kind = ACCESS_AFTER_DROP;
+    end
+  endtask
+
+  // Wait until a number of clk cycles have passed since the last SOLVE write was raised
+  task automatic after_solve(input int cycles);
+    if (clk_edges > solve_clk + cycles) begin
+      fail($sformatf("script behind the solver: %0d clk cycles since SOLVE, wanted %0d", clk_edges - solve_clk,
+                     cycles));
+    end
+    while (clk_edges < solve_clk + cycles) begin
+      @(negedge cfg_clk);
+    end
+    $display("bench: %0d clk cycles after SOLVE, at sample %0d", clk_edges - solve_clk, sample_now);
   endtask
 
   // Window write that must be ignored (0) or land (1)
@@ -943,6 +1204,15 @@ module eulytite_dpp_tb;
           drain();
           pc += 1;
         end
+        OP_ABORT: begin
+          abort_access(script_mem[pc + 1][0], script_mem[pc + 2][7:0], script_mem[pc + 3], script_mem[pc + 4],
+                       int'(script_mem[pc + 5]), int'(script_mem[pc + 6]));
+          pc += 7;
+        end
+        OP_AFTER_SOLVE: begin
+          after_solve(int'(script_mem[pc + 1]));
+          pc += 2;
+        end
         OP_MARK: begin
           if (script_mem[pc + 1] == 2) begin
             $display("FIGURE busy_from_ns %0d", longint'($realtime));
@@ -956,6 +1226,25 @@ module eulytite_dpp_tb;
           return;
         end
       endcase
+    end
+  endtask
+
+  // Report the register port's latencies, in cfg_clk cycles from the edge after which cfg_req rose
+  task automatic report_port();
+    $display("bench: %0d register accesses acknowledged after %0d to %0d cycles", rise_count[ACCESS_PLAIN],
+             rise_min[ACCESS_PLAIN], rise_max[ACCESS_PLAIN]);
+    for (int gap = 0; gap < 2; gap++) begin
+      if (fall_count[gap] > 0) begin
+        $display("bench: %0d dropped %0d cycles after the acknowledge rose, which fell after %0d to %0d cycles",
+                 fall_count[gap], gap, fall_min[gap], fall_max[gap]);
+      end
+    end
+    if (aborts_answered + aborts_at_drop + aborts_unanswered > 0) begin
+      $display("bench: %0d requests dropped early: %0d acknowledged before the drop, %0d as it dropped, %0d never",
+               aborts_answered + aborts_at_drop + aborts_unanswered, aborts_answered, aborts_at_drop, aborts_unanswered);
+      $display("bench: the next access acknowledged after %0d to %0d cycles (%0d), after a late acknowledge %0d to %0d (%0d)",
+               rise_min[ACCESS_AFTER_DROP], rise_max[ACCESS_AFTER_DROP], rise_count[ACCESS_AFTER_DROP],
+               rise_min[ACCESS_AFTER_LATE_ACK], rise_max[ACCESS_AFTER_LATE_ACK], rise_count[ACCESS_AFTER_LATE_ACK]);
     end
   endtask
 
@@ -976,6 +1265,24 @@ module eulytite_dpp_tb;
     cfg_reset_edge = 0;
     cfg_ack_before = 1'b0;
     cfg_req_before = 1'b0;
+    request = '{tracked: 1'b0, raised: -1, dropped: -1, acknowledged: -1, acks: 0, kind: ACCESS_OTHER,
+                address: '0};
+    previous = request;
+    next_access_kind = ACCESS_PLAIN;
+    solve_clk = 0;
+    aborts_answered = 0;
+    aborts_at_drop = 0;
+    aborts_unanswered = 0;
+    for (int i = 0; i < 4; i++) begin
+      rise_count[i] = 0;
+      rise_min[i] = 0;
+      rise_max[i] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      fall_count[i] = 0;
+      fall_min[i] = 0;
+      fall_max[i] = 0;
+    end
     deadline_segment = -1;
     deadline_sample = 0;
     access_limit = 4000;
@@ -1023,6 +1330,7 @@ module eulytite_dpp_tb;
 
     // Final counts
     drain();
+    report_port();
     if (errors == 0) begin
       $display("bench: %s passed, %0d records compared", test_name, records_total);
       $display("BENCH PASS");

@@ -62,6 +62,8 @@ OP_DRAIN = 14
 OP_DEADLINE = 15
 OP_MARK = 16
 OP_MEM_WATCH = 17
+OP_ABORT = 18
+OP_AFTER_SOLVE = 19
 
 FIGURES = {"solve_cycles": 1, "busy_from_ns": 2, "busy_to_ns": 3}
 
@@ -293,18 +295,8 @@ class Run:
 
     def accesses(self):
         """Register accesses since the last wait, each about 12 cfg_clk cycles."""
-        count = 0
-        for op in self.ops:
-            kind = op[0]
-            if kind == OP_WAIT:
-                count = 0
-            elif kind in (OP_WRITE, OP_READ, OP_POLL, OP_FIGURE, OP_INDEX, OP_LOST):
-                count += 1
-            elif kind in (OP_MEM_WRITE, OP_MEM_CHECK):
-                count += 1 + op[3]
-            elif kind == OP_PROBE:
-                count += 6
-        return count
+        last = max((i for i, op in enumerate(self.ops) if op[0] == OP_WAIT), default=-1)
+        return access_count(self.ops[last + 1:])
 
     def start(self, segment, ctrl, k0, busy=0, since=0):
         """Enable channels so that they start at k0; the write must land in the block before."""
@@ -396,6 +388,19 @@ class Run:
                 raise ValueError(f"{self.name}: {name} holds {len(words)} words, over the testbench's 16384")
             text = HEADER + "\n" + "\n".join(f"{w & MASK32:08x}" for w in words) + "\n"
             (folder / name).write_text(text)
+
+
+def access_count(ops):
+    count = 0
+    for op in ops:
+        kind = op[0]
+        if kind in (OP_WRITE, OP_READ, OP_POLL, OP_FIGURE, OP_INDEX, OP_LOST, OP_ABORT):
+            count += 1
+        elif kind in (OP_MEM_WRITE, OP_MEM_CHECK):
+            count += 1 + op[3]
+        elif kind == OP_PROBE:
+            count += 6
+    return count
 
 
 # Stimulus helpers
@@ -819,7 +824,7 @@ def run_clk_reset(model):
 
 
 def run_cfg_reset(model):
-    length = 20 * BLOCK
+    length = 40 * BLOCK
     seg = Segment(length)
     run = Run("cfg_reset", seg)
     k0 = 2 * BLOCK
@@ -834,12 +839,47 @@ def run_cfg_reset(model):
         run.op(OP_CFG_RESET, kind, delay, 3 + delay % 4, MULT, regs[MULT])
     run.read(SETTLE, 300)
     run.read(FREEZE, 300)
+    aborts(run, regs)
     run.wait(0, length - 300)
     run.op(OP_DRAIN)
     for c in range(4):
         run.op(OP_LOST, c)
     seg.compute(model)
     return run
+
+
+# Phases of clk at which the aborted requests rise, in ps after a clk edge, kept clear of the edge itself
+ABORT_PHASES = tuple(555 + 1111 * i for i in range(12))
+
+
+def aborts(run, regs):
+    """Requests dropped 2 to 7 cycles after they rise, each followed at once by an access with known data."""
+    known = {ID: RESET_VALUES[ID], FILTER: regs[FILTER], MULT: regs[MULT], VETO: RESET_VALUES[VETO],
+             NOISE: RESET_VALUES[NOISE]}
+    order = list(known)
+    count = 0
+    for delay in range(2, 8):
+        for p, phase in enumerate(ABORT_PHASES):
+            for write in (0, 1):
+                dropped = order[count % len(order)]
+                following = order[(count + 2) % len(order)]
+
+                # An aborted write goes to MEM_ADDR, whose value nothing relies on
+                if write:
+                    address = (count * 37 + delay) & 0x1FF | ((count % 16) << 16)
+                    run.op(OP_ABORT, 1, MEM_ADDR, address, 0, delay, phase)
+                else:
+                    run.op(OP_ABORT, 0, dropped, 0, known[dropped], delay, phase)
+
+                # Follow with a read of a register that the abort cannot change, or a write read back
+                if (p + write) % 2:
+                    address = (count * 91 + 5) & 0x1FF | (((count + 7) % 16) << 16)
+                    run.write(MEM_ADDR, address)
+                    run.read(MEM_ADDR, address)
+                else:
+                    run.read(following, known[following])
+                count += 1
+    run.notes.append(f"{count} aborted requests")
 
 
 def run_abandon(model):
@@ -1104,14 +1144,10 @@ def run_noise(model):
 
 
 def run_solver(model):
-    length = 165 * BLOCK
-    seg = Segment(length)
+    seg = Segment(0)
     run = Run("solver", seg)
-    k1 = 82 * BLOCK
-    k0 = 157 * BLOCK
     floor_shift = 9
     regs = {FILTER: filter_word(s1=10), SETTLE: 300, FREEZE: 300, NOISE: noise_word(3, 2, floor_shift)}
-    traffic(seg, Random(83), k0, mean_gap=150)
     run.configure(0, regs)
     banks = empty_banks()
 
@@ -1182,8 +1218,18 @@ def run_solver(model):
         run.write(STATUS, 1 << channel)
         run.read(STATUS, 0, 0xF)
 
+    # Hand loads against the solver's own swap, which push the rest of the run later
+    first = len(run.ops)
+    waits = hand_loads(run, model, banks, floor_shift)
+    shift = (waits + 46 * access_count(run.ops[first:]) + BLOCK - 1) // BLOCK
+    k1 = (82 + shift) * BLOCK
+    k0 = (157 + shift) * BLOCK
+    seg.length = (165 + shift) * BLOCK
+    length = seg.length
+    traffic(seg, Random(83), k0, mean_gap=150)
+
     # Start channel 3 alone, so that the noise tracker works on its pulse-free records
-    run.start(0, ctrl_word(enable=0x8, noise=1), k1, busy=busy // 2 + 3000)
+    run.start(0, ctrl_word(enable=0x8, noise=1), k1, busy=busy // 2 + 3000 + waits)
 
     # Read lags through the window while the solver and the noise tracker both use the memory
     # The tracker writes only channel 3's words, so every word read here has a known value. The lags
@@ -1217,6 +1263,85 @@ def run_solver(model):
     if early:
         raise ValueError(f"solver: channel 3 finds {len(early)} pulses before the traffic starts")
     return run
+
+
+# Class-7 cycles from the solver taking SOLVE to its swap, as the workload's FIGURE solve_cycles shows
+CLASS7_SOLVE_CYCLES = 33306
+
+# How many clk cycles before the solver's swap each HOST_OWN write is raised
+HAND_LOAD_LEADS = tuple(range(150, 19, -10))
+RELEASE_LEADS = (100, 75)
+
+
+def hand_loads(run, model, banks, floor_shift):
+    """Hand loads of class 7 whose HOST_OWN write lands just before the solver would swap the class.
+
+    Returns the clk cycles that the host spends waiting for the solver, beyond its own accesses.
+    """
+    q = 7
+    n = model.class_length(q)
+    ratios = ((3, 5), (3, 4), (7, 8), (15, 16))
+    lags = [noise_lags(2_000_000, 4_000_000, num, den) for num, den in ratios]
+    for c in range(4):
+        verdict, _ = model.solve(lags[c], n, floor_shift)
+        if verdict != "ok":
+            raise ValueError(f"solver: hand-load lags of channel {c} are abandoned")
+    trials = [(i % 4, lead, True) for i, lead in enumerate(HAND_LOAD_LEADS)]
+    trials += [(c, lead, False) for c, lead in enumerate(RELEASE_LEADS)]
+    run.mem_write(AUTOCORR, 0, lags[0])
+    unwritten = [1, 2, 3]
+    checked = None
+    waits = 0
+    for i, (c, lead, load) in enumerate(trials):
+        run.write(SOLVE, c | (q << 2))
+
+        # Write the other lags and check the last trial's set while the solver runs
+        first = len(run.ops)
+        for other in unwritten:
+            run.mem_write(AUTOCORR, 128 * other, lags[other])
+        unwritten = []
+        if checked is not None:
+            check_active(run, model, banks, checked, q)
+        during = 46 * access_count(run.ops[first:])
+        wait = CLASS7_SOLVE_CYCLES - lead
+        if during + 600 > wait:
+            raise ValueError(f"solver: the host needs {during} cycles during a solve of {wait}")
+        waits += wait - during
+
+        # Take the channel just before the swap, and load it by hand or give it back at once
+        run.op(OP_AFTER_SOLVE, wait)
+        run.write(CTRL, ctrl_word(own=1 << c))
+        if load:
+            # Read BANK_SELECT over 2 us after HOST_OWN is acknowledged, as the interface description asks
+            run.op(OP_AFTER_SOLVE, wait + 260)
+            select, _ = select_bits(banks)
+            run.read(BANK_SELECT, select)
+            old_bank, _, tables = banks[c][q]
+            bank = 1 - old_bank
+            weights = test_weights(model, 1100 + 37 * i, n)
+            run.mem_write(WEIGHTS + c, 256 * bank + model.class_offset(q), model.weight_words(weights))
+            run.write(SWAP, c | (q << 2))
+            tables = dict(tables)
+            tables[bank] = weights
+            banks[c][q] = (bank, 1, tables)
+        else:
+            run.write(CTRL, ctrl_word())
+        run.poll(STATUS, 0x10, 0, limit=100)
+        run.read(STATUS, 0, 0xF)
+        checked = c
+    check_active(run, model, banks, checked, q)
+    run.notes.append(f"{len(trials)} solves of class 7 with HOST_OWN raised {HAND_LOAD_LEADS[-1]} to "
+                     f"{HAND_LOAD_LEADS[0]} cycles before the swap, {len(RELEASE_LEADS)} of them given back at once")
+    return waits
+
+
+def check_active(run, model, banks, channel, q):
+    """Read the bank bits and the active set of one class."""
+    select, loaded = select_bits(banks)
+    run.read(BANK_SELECT, select)
+    run.read(BANK_LOADED, loaded)
+    bank, _, tables = banks[channel][q]
+    run.mem_check(WEIGHTS + channel, 256 * bank + model.class_offset(q), model.weight_words(tables[bank]))
 
 
 def run_baseline(model):
