@@ -159,3 +159,6 @@ Records:
   ``scripts/layout_picture.py`` from ``build/flow_g2/final.def``.
 - ``closure.rst`` also has a probe of routing ``flow_g2``'s detoured nets again alone, and the trial
   ``flow_h1`` (detour buffers kept 25 um off the macros, drivers sized up on extracted parasitics).
+- ``rtl_freeze.rst`` also has the second RTL change after the freeze (commit ``b15ff4b``, the register
+  port after a dropped request and the solver on a host-owned channel) and the testbench runs that fail
+  before it; ``release.rst`` the ninth full run, lost with its machine, and the tenth, on that RTL.

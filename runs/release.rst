@@ -392,6 +392,16 @@ route stage took 1 h 45 min (59 min in the seventh run), for 50-round congestion
 seventh run's tree had not needed. So far its figures are those of the trial ``flow_g2`` and the
 stopped eighth run, stage by stage: setup -0.011 ns at ss and hold +0.009 ns at ff on the global
 routes, -0.001 / +0.110 ns after the repair after routing, and after the first ECO round -0.338 ns of
-setup at ss and 351 slew, capacitance and fanout misses at ss, as in ``flow_g2``. At that pace its base
-sign-off ends at about 04:50, and the late change's after the time available to this record; it has
-no verdict here.
+setup at ss and 351 slew, capacitance and fanout misses at ss, as in ``flow_g2``. Its clone, build folder and log
+were lost when the machine was replaced, and its end was not seen, so it has no verdict.
+
+A tenth full run, on the mended RTL
+-----------------------------------
+
+A clean clone of commit ``b15ff4b`` (the register port and solver change of ``runs/rtl_freeze.rst``,
+with the flow of ``35b522f``) started ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=12
+FLOW_THREADS=12`` in ``/var/cache/eulytite-rel20`` at 08:07 on 2026-12-25, on an otherwise empty
+machine apart from testbench runs of up to three threads. The stages' results do not depend on the
+thread count (the ninth run at eight threads repeated the six-thread trial ``flow_g2`` stage by
+stage). Synthesis, floorplan and timing-driven placement took 16 minutes, the trees and the repair
+stage 20.

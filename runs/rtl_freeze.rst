@@ -51,3 +51,28 @@ simulation at the ports showed, both against the interface description:
   writing the bank that the host read as inactive and swapped it in, so the host's hand-loaded set was
   not the active one afterwards. The solver's weight writes and swap requests are now masked while the
   channel's bit is set, and for the rest of a class during which it was set.
+
+The testbench gained a run for each fault (``tests/README.rst``): ``+test=cfg_reset`` drops 144
+register requests 2 to 7 ``cfg_clk`` cycles after they rise, at twelve ``clk`` phases, each followed
+at the first edge with ``cfg_ack`` low by a checked access, and ``+test=solver`` writes ``HOST_OWN``
+150 to 20 cycles before sixteen class-7 solves would swap. ``signoff run ... --only design,bench`` on
+copies of the tree with the earlier RTL put back:
+
+============================================ =========================================================
+RTL                                          Result
+============================================ =========================================================
+both files before ``b15ff4b``                ``cfg_reset`` fails: 24 aborts acknowledged one cycle
+                                             after the drop with wrong data (``register 00 reads
+                                             00002809, expected 45445050``), 6 acknowledged 3 cycles
+                                             after the next request. ``solver`` fails.
+old port with only the ``cfg_req`` gate      ``cfg_reset`` fails on the same 6 early acknowledges
+new port, old solver                         ``solver`` fails (``register 0b reads 0297878b, expected
+                                             0217878b``, then the read-back weights)
+``b15ff4b``                                  every run passes
+============================================ =========================================================
+
+On ``b15ff4b`` with these runs, ``signoff run ... --only lock,design,bench,coverage,mutants`` passed:
+bench 16 of 16, coverage 99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 in
+control logic (the survivor is the one listed in the README). A request raised at once after a drop
+is acknowledged 9 or 10 cycles after it rises, against 5 or 6 for an ordinary one. Gate simulation and
+equivalence are the sign-off command's, in the tenth full run (``runs/release.rst``).

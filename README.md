@@ -10,14 +10,24 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Neither level is signed off.** The last full run is the seventh: one `make signoff` on a clean
-clone of commit `de8a56f`, at eight threads, with `--record` (`runs/release.rst`, "The seventh full
-run"; `runs/signoff.csv`). It ends `SIGNOFF OPEN` on both levels with one group open each,
-electrical, listed in `signoff/pending`: `eulytite_dpp` passes 27 groups, clocks and slack (setup
-+0.049 ns at ss, hold +0.088 ns at ff) among them, with DRC and LVS clean; `eulytite_dpp_eco` passes
-28. Slew is over on 562 pins at ss on the base, 478 of them on the clock's upper nets; one SRAM output
-is over its capacitance limit. The project's clock report fails (insertion 4.594 ns, skew 0.819 ns at
-ss); the four-state check and the scan flush pass.
+**Neither level is signed off, and no layout of the current RTL has ended yet.** Commit `b15ff4b`
+changed the register port (a request dropped before its acknowledge can no longer have its acknowledge
+answer the next access) and the solver (no weight write and no swap for a channel that the host owns,
+a weight pass under way included), as `runs/rtl_freeze.rst` records; the testbench's `cfg_reset` and
+`solver` runs fail on the RTL before it and pass on it. `make test` passes at commit `75cb8e7` (bench
+16 of 16 items, coverage 99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 in
+control logic). The tenth full run, `make signoff` on a clean clone of `b15ff4b` started at 08:07 on
+2026-12-25, was in its global route when this was written and has no verdict here
+(`runs/release.rst`). Both levels still have to be laid out and signed off on this RTL.
+
+Every layout figure below is of the RTL before `b15ff4b`. The last full run on it that ended is the
+seventh: one `make signoff` on a clean clone of commit `de8a56f`, at eight threads, with `--record`
+(`runs/release.rst`, "The seventh full run"; `runs/signoff.csv`). It ends `SIGNOFF OPEN` on both
+levels with one group open each, electrical, listed in `signoff/pending`: `eulytite_dpp` passes 27
+groups, clocks and slack (setup +0.049 ns at ss, hold +0.088 ns at ff) among them, with DRC and LVS
+clean; `eulytite_dpp_eco` passes 28. Slew is over on 562 pins at ss on the base, 478 of them on the
+clock's upper nets; one SRAM output is over its capacitance limit. The project's clock report fails
+(insertion 4.594 ns, skew 0.819 ns at ss); the four-state check and the scan flush pass.
 
 The flow's defaults have changed since, each from a trial on the fifth run's placement, signed off
 (`runs/closure.rst`): `CTS_NET_SLEW=0.35` (commit `fd303a3`) splits the clock nets whose slew misses
@@ -29,14 +39,13 @@ at tt, none on the clock's upper nets, with no capacitance miss; its clock repor
 0.773 ns. The late change on that base (trial `eco_g2`) ends `SIGNOFF OPEN eulytite_dpp_eco: 29
 passed; open: electrical`, with setup +0.167 ns, `evt_ready` +0.327 ns, hold +0.097 ns, 484 changed
 cells, and 65 slew pins at ss (30 beyond the base's, on its rebuilt ready tree's root net). No full run
-has used these defaults to the end yet: the eighth full run (commit `fd303a3`) was stopped in its
-repair stage, and the ninth (a clean clone of `35b522f`, started at 21:14 on 2026-12-24) had passed
-its first ECO round, with `flow_g2`'s figures at each stage so far, when this was written; it has no
-verdict here (`runs/release.rst`).
+with these defaults has ended: the eighth (commit `fd303a3`) was stopped in its repair stage, the
+ninth (`35b522f`) was lost with the machine that ran it after its first ECO round, and the tenth is
+the run on the new RTL above.
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only view are estimates. "Seventh run": `make signoff` on a
+All columns are of the RTL before `b15ff4b`; on the current RTL only the testbench, coverage and mutant figures have been measured (above). Figures that rest on the SRAMs' typical-only view are estimates. "Seventh run": `make signoff` on a
 clean clone of `de8a56f` (`/var/cache/eulytite-rel17`, database `build/flow/final.odb`, sign-off
 `build/signoff/full` and `build/signoff/eco` there), whose figures equal those of the trial `flow_d1`
 (the flow of `884598d` from the fifth run's placement); "fifth run": `make signoff` on a clean clone
@@ -74,7 +83,7 @@ run` (`runs/closure.rst`); the project's own checks were not run on it.
 
 Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the
 implementation plan (`doc/implementation.rst`), the design review table (`doc/design_review.rst`), the
-full-size RTL (frozen, with one change after the freeze: `runs/rtl_freeze.rst`), the bit-exact reference model, which now counts the queue slots that decided
+full-size RTL (frozen, with two changes after the freeze, the second not yet laid out: `runs/rtl_freeze.rst`), the bit-exact reference model, which now counts the queue slots that decided
 pulses hold while they wait for the energy engine, the self-checking testbench with its generated
 cases (the hold-off run compares every record one for one with the model), mutants and coverage in CI,
 the four-state reset check, the scan shift flush, the SDC of both modes, the flow from synthesis to GDS,
@@ -121,7 +130,13 @@ Open, each listed in `signoff/pending` with its figure and cause:
   on the trial's base setup passes at +0.046 ns.
 - The late change's `[frozen]` exceptions name the base cells that it moves, sizes or deletes. They
   come from the placement and repair stages, which the trial shares with the fifth run, so the list
-  held on both bases; a base placed anew may name them otherwise.
+  held on both bases; a base placed anew, as the current RTL's will be, may name them otherwise.
+- No layout of the RTL of `b15ff4b` has ended, so neither level is laid out or signed off on the
+  current RTL.
+- The hand load of weights (interface description, Registers) reads `BANK_SELECT` no sooner than 2 us
+  after `HOST_OWN` is acknowledged, because a swap that the solver requested before then can still wait
+  for a running energy job of its class. No testbench run sends pulses of that class during a hand
+  load, so that wait is not exercised.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
   (`runs/trial_synthesis.rst`).
 - One mutant survives in CI: the reset of the single lane's two-stage phase delay in the energy engine
@@ -187,8 +202,8 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 
-`make test` is the test command that CI runs. At commit `0cd4f9e` it took 8.0 minutes on this
-machine's 15 cores from a fresh clone, with exit 0.
+`make test` is the test command that CI runs. At commit `75cb8e7` it took 8.6 minutes on this
+machine's 15 cores from a fresh clone, beside a layout run, with exit 0.
 
 The fifth full run (`runs/release.rst`) took 3 hours 23 minutes for the flow from synthesis to GDS,
 with two ECO rounds, while a six-thread trial shared the machine, 44 minutes for the base's `signoff
