@@ -37,15 +37,27 @@ include tests/scanflush/scanflush.mk
 # Sign off both levels: the base with the signoff command and the project's own checks, then the
 # late change on a copy of the base, and the hand-off views of both
 # Every step runs even after a failure, and the target fails if any step did. The times go to
-# build/signoff/times.txt.
+# build/signoff/times.txt. Once the base's flow has passed, its checks and the late change run side by
+# side, since both only read the base's database; after a failed flow they run one after the other, so
+# that two makes never rebuild the same stage.
+SIGNOFF_STEP = start=$$(date +%s); \
+  $(MAKE) --no-print-directory $$step || echo $$step >> build/signoff/failed.txt; \
+  echo "$$step $$(( $$(date +%s) - start )) s" >> build/signoff/times.txt
+SIGNOFF_BASE_STEPS = flow-signoff fourstate scan-flush project-checks whatif
+SIGNOFF_ECO_STEPS = eco eco-signoff
+
 signoff:
 	mkdir -p build/signoff
 	rm -f build/signoff/times.txt build/signoff/failed.txt
-	for step in flow-backend flow-signoff fourstate scan-flush project-checks whatif eco eco-signoff handoff; do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || echo $$step >> build/signoff/failed.txt; \
-	  echo "$$step $$(( $$(date +%s) - start )) s" >> build/signoff/times.txt; \
-	done
+	step=flow-backend; $(SIGNOFF_STEP)
+	if [ -s build/signoff/failed.txt ]; then \
+	  for step in $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS); do $(SIGNOFF_STEP); done; \
+	else \
+	  ( for step in $(SIGNOFF_BASE_STEPS); do $(SIGNOFF_STEP); done ) & \
+	  ( for step in $(SIGNOFF_ECO_STEPS); do $(SIGNOFF_STEP); done ); \
+	  wait; \
+	fi
+	step=handoff; $(SIGNOFF_STEP)
 	cat build/signoff/times.txt
 	if [ -s build/signoff/failed.txt ]; then echo "signoff: failed steps: $$(cat build/signoff/failed.txt)"; exit 1; fi
 

@@ -198,7 +198,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make flow-place` | synthesis through detailed placement in `build/flow/` |
 | `make flow-backend` | clock trees, repair, global, detailed and antenna routing, repair after routing, fill and GDS, with three rounds of the timing ECO, each followed by a clock reroute (`ROUTE_ECO=0` leaves them out, `ROUTE_ECO_ROUNDS=1` or `2` runs fewer) |
-| `make signoff` | the flow to GDS, `signoff run` on it and the project's own checks (four-state, scan flush, utilization, clock insertion delay and skew), the late change's what-if, the late change and its `signoff run`, and the hand-off views of both levels |
+| `make signoff` | the flow to GDS, `signoff run` on it and the project's own checks (four-state, scan flush, utilization, clock insertion delay and skew), the late change's what-if, and beside these the late change and its `signoff run`, then the hand-off views of both levels |
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 
