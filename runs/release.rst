@@ -403,5 +403,14 @@ with the flow of ``35b522f``) started ``make signoff SIGNOFF_RECORD=--record SIG
 FLOW_THREADS=12`` in ``/var/cache/eulytite-rel20`` at 08:07 on 2026-12-25, on an otherwise empty
 machine apart from testbench runs of up to three threads. The stages' results do not depend on the
 thread count (the ninth run at eight threads repeated the six-thread trial ``flow_g2`` stage by
-stage). Synthesis, floorplan and timing-driven placement took 16 minutes, the trees and the repair
-stage 20.
+stage). During its global route the clone was brought to commit ``75cb8e7``, which changes only the
+testbench, documents and records, so that its sign-off would run the new testbench runs. Synthesis, floorplan and timing-driven placement took 16 minutes, the trees and
+the repair stage 20. The global route stage began at 08:43; each of its two fifty-round routes (one
+for the diodes, one for the signals' guides) took an hour or more. Its figures so far, from the stage
+logs::
+
+    place         setup +0.637 ns at ss, design area 3,691,888 um2 (45%)
+    repair        setup -0.033 ns (2 endpoints), hold +0.141 ns at ss, design area 3,771,563 um2 (46%)
+    route_global  five-round route: overflow 117, setup +0.105 ns at ss, hold +0.008 ns at ff,
+                  clk at ss: insertion 4.551 ns, skew 0.451 ns
+                  first fifty-round route: overflow 0 after 1 h 01 min
