@@ -74,5 +74,9 @@ new port, old solver                         ``solver`` fails (``register 0b rea
 On ``b15ff4b`` with these runs, ``signoff run ... --only lock,design,bench,coverage,mutants`` passed:
 bench 16 of 16, coverage 99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 in
 control logic (the survivor is the one listed in the README). A request raised at once after a drop
-is acknowledged 9 or 10 cycles after it rises, against 5 or 6 for an ordinary one. Gate simulation and
-equivalence are the sign-off command's, in the tenth full run (``runs/release.rst``).
+is acknowledged 9 or 10 cycles after it rises, against 5 or 6 for an ordinary one. On the tenth full run's
+synthesized netlist (``signoff run ... --only equiv,gatesim,crossings``, before that run had a final
+database), gate simulation passed all 48 runs of the synthesized netlist (the twelve runs from three
+random starts and from all ones, 12 of 13 items); its item on the final netlist, equivalence and the
+crossing check ended in errors, since they need the final database, which that run had not written
+yet.
