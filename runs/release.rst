@@ -414,3 +414,11 @@ logs::
     route_global  five-round route: overflow 117, setup +0.105 ns at ss, hold +0.008 ns at ff,
                   clk at ss: insertion 4.551 ns, skew 0.451 ns
                   first fifty-round route: overflow 0 after 1 h 01 min
+                  second fifty-round route: overflow 0 after 2 h 21 min, setup +0.017 ns at ss
+    route_drt     0 violations after 15 min 36 s at twelve threads
+
+The global route stage ended at 12:28, after 3 h 45 min, most of it in the second fifty-round route;
+the detailed route ended at 12:46. The run was still in its antenna stage when this record was
+written and ends with the time available to it, so it has no verdict. Its clone and build folder
+(``/var/cache/eulytite-rel20``, ``/var/cache/eulytite-rel20-build``) keep each finished stage's
+database, so ``make signoff`` in that clone can go on from the last one if they survive.
