@@ -416,9 +416,13 @@ logs::
                   first fifty-round route: overflow 0 after 1 h 01 min
                   second fifty-round route: overflow 0 after 2 h 21 min, setup +0.017 ns at ss
     route_drt     0 violations after 15 min 36 s at twelve threads
+    route         three antenna rounds, 2,456 diodes, 0 violations, 0 antenna nets;
+                  setup -0.068 ns at ss (4 endpoints), hold -0.148 ns at ss and -0.124 ns at ff
+                  before the repair after routing; clk at ss: insertion 4.636 ns, skew 0.926 ns
 
 The global route stage ended at 12:28, after 3 h 45 min, most of it in the second fifty-round route;
-the detailed route ended at 12:46. The run was still in its antenna stage when this record was
-written and ends with the time available to it, so it has no verdict. Its clone and build folder
+the detailed route ended at 12:46 and the antenna stage at 12:59. The run was in its repair stage
+after routing when this record was written and ends with the time available to it, so it has no
+verdict. Its clone and build folder
 (``/var/cache/eulytite-rel20``, ``/var/cache/eulytite-rel20-build``) keep each finished stage's
 database, so ``make signoff`` in that clone can go on from the last one if they survive.

@@ -17,8 +17,8 @@ a weight pass under way included), as `runs/rtl_freeze.rst` records; the testben
 `solver` runs fail on the RTL before it and pass on it. `make test` passes at commit `75cb8e7` (bench
 16 of 16 items, coverage 99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 in
 control logic). The tenth full run, `make signoff` on a clean clone of `b15ff4b` started at 08:07 on
-2026-12-25, had routed in detail with no violation and was in its antenna stage when this was
-written; it has no verdict here (`runs/release.rst`). Its global route stage alone took 3 h 45 min
+2026-12-25, had routed in detail with no violation, passed its antenna stage and was in its repair stage
+after routing when this was written; it has no verdict here (`runs/release.rst`). Its global route stage alone took 3 h 45 min
 (1 h 45 min in the ninth run), for a second fifty-round route of 2 h 21 min. Both levels still have to be laid out and signed off on this RTL.
 
 Every layout figure below is of the RTL before `b15ff4b`. The last full run on it that ended is the
