@@ -13,8 +13,20 @@ ECO_READY_ROOT_LOADS ?= 0
 # ECO_READY_MID_PARTS (0 = off): a level of buf_16 between a rebuilt ready tree's root and its group
 # buffers, one for each of this many parts of them (eco/eco_place.tcl)
 ECO_READY_MID_PARTS ?= 0
+# ECO_READY_DIRECT (1 = on): logic sinks of a rebuilt ready tree that drive a deep tree of their own
+# stay on the root's net; ECO_READY_ROOT_BUFFER (1 = on): a buf_16 beside a rebuilt tree's root that
+# is no inverter drives the new buffers (eco/eco_place.tcl)
+ECO_READY_DIRECT ?= 1
+ECO_READY_ROOT_BUFFER ?= 1
+# ECO_READY_CRITICAL: how many logic sinks of earliest required time in each rebuilt ready tree stay
+# on the root
+ECO_READY_CRITICAL ?= 2
+# ECO_READY_REPAIR_MARGIN (ns, 0 = off): setup repair of the ready logic alone, to this margin at ss
+ECO_READY_REPAIR_MARGIN ?= 0.8
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) VIEWS_DIR=$(FLOW_BUILD)/views FLOW_THREADS=8 ECO_SDC=$(ECO_SDC) \
-  ECO_READY_ROOT_LOADS=$(ECO_READY_ROOT_LOADS) ECO_READY_MID_PARTS=$(ECO_READY_MID_PARTS)
+  ECO_READY_ROOT_LOADS=$(ECO_READY_ROOT_LOADS) ECO_READY_MID_PARTS=$(ECO_READY_MID_PARTS) \
+  ECO_READY_DIRECT=$(ECO_READY_DIRECT) ECO_READY_ROOT_BUFFER=$(ECO_READY_ROOT_BUFFER) \
+  ECO_READY_CRITICAL=$(ECO_READY_CRITICAL) ECO_READY_REPAIR_MARGIN=$(ECO_READY_REPAIR_MARGIN)
 
 .PHONY: eco eco-signoff
 

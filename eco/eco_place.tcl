@@ -388,6 +388,11 @@ proc split_groups {pins group_size} {
 # buffers deep is deleted, and each group of at most 12 of its loads gets its own buffer at the
 # group's centre, driven straight from the logic cell.
 set tree_size 12
+set ready_critical [expr {[info exists ::env(ECO_READY_CRITICAL)] && $::env(ECO_READY_CRITICAL) ne "" ? \
+  $::env(ECO_READY_CRITICAL) : 2}]
+set ready_direct [expr {[info exists ::env(ECO_READY_DIRECT)] && $::env(ECO_READY_DIRECT) ne "" ? $::env(ECO_READY_DIRECT) : 1}]
+set ready_root_buffer [expr {[info exists ::env(ECO_READY_ROOT_BUFFER)] && $::env(ECO_READY_ROOT_BUFFER) ne "" ? \
+  $::env(ECO_READY_ROOT_BUFFER) : 1}]
 set tree_cell [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set tree_count 0
 set tree_buffers 0
@@ -403,6 +408,47 @@ while {[llength $frontier]} {
     lassign [buffer_tree $net] buffers sinks depth
     if {$depth > 2} {
       incr tree_count
+      # Logic sinks that drive a deep tree of their own stay on the root's net (ECO_READY_DIRECT = 1),
+      # so that the path on to the next tree passes no group buffer. So do the ECO_READY_CRITICAL logic
+      # sinks with the earliest required time at ss (arrival plus slack, so that the old tree's depth
+      # to each sink does not count), read with parasitics estimated from placement before the tree
+      # is taken apart. On the tenth full run's base the worst ready path ran through a group buffer
+      # (0.49 ns) to a nor3 that feeds fifo_empty; the eco_place estimate of evt_ready at ss was
+      # -0.034 ns with none, +0.267 ns with one and +0.276 ns with two such sinks (runs/eco.rst).
+      set critical {}
+      if {$ready_critical > 0} {
+        estimate_parasitics -placement
+        set ranked {}
+        foreach sink $sinks {
+          set inst [$sink getInst]
+          if {![is_sequential $inst]} {
+            set pin [sta::find_pin "[$inst getName]/[[$sink getMTerm] getName]"]
+            set required {}
+            foreach edge {rise fall} {
+              set arrival [get_property $pin arrival_max_$edge]
+              set slack [get_property $pin slack_max_$edge]
+              if {[string is double -strict $arrival] && [string is double -strict $slack]} {
+                lappend required [expr {$arrival + $slack}]
+              }
+            }
+            if {[llength $required]} {
+              lappend ranked [list $sink [tcl::mathfunc::min {*}$required]]
+            }
+          }
+        }
+        set critical [lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$ready_critical - 1}]] {lindex $entry 0}]
+      }
+      set direct {}
+      set grouped {}
+      foreach sink $sinks {
+        set inst [$sink getInst]
+        if {$sink in $critical || ($ready_direct && ![is_sequential $inst] && [[signal_pin $inst OUTPUT] getNet] ne "NULL" &&
+            [lindex [buffer_tree [[signal_pin $inst OUTPUT] getNet]] 2] > 2)} {
+          lappend direct $sink
+        } else {
+          lappend grouped $sink
+        }
+      }
       foreach sink $sinks {
         $sink disconnect
       }
@@ -419,7 +465,10 @@ while {[llength $frontier]} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $buffer_out
       }
-      foreach group [split_groups $sinks $tree_size] {
+      foreach sink $direct {
+        $sink connect $net
+      }
+      foreach group [split_groups $grouped $tree_size] {
         incr tree_buffers
         set sum_x 0.0
         set sum_y 0.0
@@ -445,6 +494,29 @@ while {[llength $frontier]} {
       if {[is_inverter $root]} {
         $root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__inv_16]
         dict set changed_cells [$root getName] resized
+      }
+      set drive_note ""
+      if {![is_inverter $root] && $ready_root_buffer} {
+        # A logic root cannot be sized up so far: a buf_16 beside it drives the new buffers and direct
+        # sinks (ECO_READY_ROOT_BUFFER = 1), and the root drives that buffer alone. On the tenth full
+        # run's base an a21oi_4 root drove four buf_8 and its other sinks 300 to 400 um away (0.15
+        # pF) in 1.33 ns at ss, and a nor4_4 root drove one buf_8 430 um away in 1.88 ns; the
+        # eco_place estimate of evt_ready at ss went from -1.582 to -0.580 ns with this buffer alone,
+        # and to -0.034 ns with ECO_READY_DIRECT as well (runs/eco.rst).
+        set name "eco_ready_drive_$tree_count"
+        set drive [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] $name]
+        set drive_net [odb::dbNet_create $block "${name}_out"]
+        set loads [net_loads $net]
+        foreach load $loads {
+          $load disconnect
+          $load connect $drive_net
+        }
+        [$drive findITerm A] connect $net
+        [$drive findITerm X] connect $drive_net
+        move_cell $drive {*}[location $root]
+        dict set changed_cells $name added
+        set net $drive_net
+        set drive_note " behind $name"
       }
       # Share the new buffers between the root and clones of it (ECO_READY_ROOT_LOADS > 0)
       # In the late change on the trial flow_d1's base, one inv_16 drove 16 buf_8 over about 1.3 mm,
@@ -513,7 +585,8 @@ while {[llength $frontier]} {
         puts "eco: ready tree root [$root getName] drives [llength $parts] mid buffers"
       }
       puts "eco: ready tree below [$root getName]: [llength $buffers] buffers,\
-        depth $depth, replaced by [llength [split_groups $sinks $tree_size]] buffers for [llength $sinks] loads"
+        depth $depth, replaced by [llength [split_groups $grouped $tree_size]] buffers for [llength $grouped] loads\
+        and [llength $direct] loads on the root$drive_note"
     }
 
     # Go on through the logic to the registers
@@ -527,6 +600,85 @@ while {[llength $frontier]} {
   set frontier $next
 }
 puts "eco: $tree_count ready trees rebuilt with $tree_buffers buffers"
+
+# Repair setup on the ready logic's paths alone, to ECO_READY_REPAIR_MARGIN ns at ss (0 = off)
+# The global-route estimate of this stage's interface report read evt_ready at ss 0.78 ns better than
+# the routed late change did on the tenth full run's base (-1.582 against -2.365 ns), and 0.62 ns
+# better with the trees rebuilt as above (+0.276 against -0.344 ns, on fifo_empty alone), most of it
+# on the unchanged logic behind the trees, whose routed wires that estimate leaves out. The repair
+# reads parasitics estimated from placement for every net (-0.29 ns on that path) and aims 0.8 ns
+# above zero. With 0.8 it sized 12 cells and added 14 buffers, and the routed late change read
+# +0.269 ns; with 1.2 it changed 134 cells and the detailed route stopped with a segmentation fault
+# (runs/eco.rst). It may size and buffer only the logic that evt_ready
+# reaches before a register; every other cell and net is kept, and it neither removes buffers nor
+# swaps pins, since the nets of cells that it does not change keep their routes. The cells that it
+# adds or sizes join the change.
+set ready_repair_margin [expr {[info exists ::env(ECO_READY_REPAIR_MARGIN)] && $::env(ECO_READY_REPAIR_MARGIN) ne "" ? \
+  $::env(ECO_READY_REPAIR_MARGIN) : 0}]
+if {$ready_repair_margin > 0} {
+  set cone_insts [dict create]
+  set cone_nets [dict create [$entry_net getName] 1]
+  set frontier [list $entry_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [net_loads $net] {
+        set inst [$load getInst]
+        if {[is_sequential $inst] || [dict exists $cone_insts [$inst getName]]} {
+          continue
+        }
+        dict set cone_insts [$inst getName] 1
+        set out [[signal_pin $inst OUTPUT] getNet]
+        if {$out ne "NULL" && ![dict exists $cone_nets [$out getName]]} {
+          dict set cone_nets [$out getName] 1
+          lappend next $out
+        }
+      }
+    }
+    set frontier $next
+  }
+  set kept {}
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {![dict exists $cone_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $cone_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $ready_repair_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -max_passes 20 -verbose
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+  set repaired_added 0
+  set repaired_sized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      dict set changed_cells $name added
+      incr repaired_added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {![dict exists $changed_cells $name]} {
+        dict set changed_cells $name resized
+      }
+      incr repaired_sized
+    }
+    dict unset masters $name
+  }
+  if {[dict size $masters]} {
+    error "eco: the ready repair removed [dict keys $masters]"
+  }
+  puts "eco: ready repair to $ready_repair_margin ns over [dict size $cone_insts] cells: $repaired_added cells added,\
+    $repaired_sized sized"
+}
 puts "eco: base cells deleted: [lsort $removed_cells]"
 
 # Collect every net whose pins changed or moved

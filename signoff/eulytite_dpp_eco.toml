@@ -16,20 +16,24 @@ gds = "$eco/final.gds"
 
 # Frozen since the routed base: ports, logic, the clock tree, every cell's place, the outline, the
 # other pins and the supply straps on met5. The stream pins move, and the change moves the stream's
-# port buffers (output*) and deletes the base's repair buffers (wire*, max_cap63774, max_cap63777 and
-# place61874) that led to the east edge. In the ready logic it moves the first inverter and its buffer
-# (_099222_, place62003) beside the gates they drive, deletes the buffer chain below _099236_
-# (place56180 to place56190, load_slew62573) and sizes that inverter up. The base's repair names these
-# buffers anew in each run, and this check also fails on a listed name that matches no change, so the
-# list names those of the base that the release's late change is made on (the fifth full run's).
-# Antenna diodes are no part of this check.
+# port buffers (output*) and the evt_ready port buffer, and deletes or sizes the base's repair buffers
+# (wire*) that led to the east edge. In the ready logic it moves the first inverter and its buffer
+# (_098540_, place61700) beside the gates they drive, deletes the buffer trees below _098541_,
+# _142435_ and _098552_ (load_slew65245, place44921, place44922, place55938 to place55949,
+# place59988 to place59991, place61577), sizes _098552_ up, and its setup repair of the ready logic
+# sizes _100318_, _100439_, _100456_, _142426_ and place44198 up. The base's synthesis and repair
+# name these cells anew in each run, and this check also fails on a listed name that matches no
+# change, so the list names those of the base that the release's late change is made on (the tenth
+# full run's), as scripts/eco_cell_count.tcl lists them. Antenna diodes are no part of this check.
 [frozen]
 start = "$flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["evt_ready", "evt_valid", "evt_data*", "output*", "wire*", "max_cap63774", "max_cap63777", "place61874",
-  "_099222_", "place62003", "_099236_", "load_slew62573",
-  "place56180", "place56181", "place56182", "place56183", "place56184", "place56185", "place56186", "place56187", "place56188", "place56189", "place56190"]
+except = ["evt_ready", "evt_valid", "evt_data*", "output*", "wire*", "_098540_", "place61700",
+  "load_slew65245", "place44921", "place44922",
+  "place55938", "place55939", "place55940", "place55941", "place55942", "place55943", "place55944", "place55945", "place55946", "place55947", "place55948", "place55949",
+  "place59988", "place59989", "place59990", "place59991", "place61577",
+  "_098552_", "_100318_", "_100439_", "_100456_", "_142426_", "place44198"]
 reason = "the late change moves the event stream's pins to the north edge and buffers their routes anew"
 
 # At most 1,200 cells added, removed, resized or moved, antenna diodes aside
