@@ -21,10 +21,12 @@ gds = "$eco/final.gds"
 # (_098540_, place61700) beside the gates they drive, deletes the buffer trees below _098541_,
 # _142435_ and _098552_ (load_slew65245, place44921, place44922, place55938 to place55949,
 # place59988 to place59991, place61577), sizes _098552_ up, and its setup repair of the ready logic
-# sizes _100318_, _100439_, _100456_, _142426_ and place44198 up. The base's synthesis and repair
-# name these cells anew in each run, and this check also fails on a listed name that matches no
-# change, so the list names those of the base that the release's late change is made on (the tenth
-# full run's), as scripts/eco_cell_count.tcl lists them. Antenna diodes are no part of this check.
+# sizes _100318_, _100439_ and _142426_ up. The base's synthesis and repair name these cells anew in
+# each run, and this check also fails on a listed name that matches no change, so the list names
+# those of the base that the release's late change is made on (the tenth full run's), as
+# scripts/eco_cell_count.tcl lists them. Cells sized in their place count as no change here (the
+# repair also sized _100456_ and place44198 up, which kept their places), and antenna diodes are no
+# part of this check.
 [frozen]
 start = "$flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
