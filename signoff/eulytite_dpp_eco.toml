@@ -35,7 +35,7 @@ except = ["evt_ready", "evt_valid", "evt_data*", "output*", "wire*", "_098540_",
   "load_slew65245", "place44921", "place44922",
   "place55938", "place55939", "place55940", "place55941", "place55942", "place55943", "place55944", "place55945", "place55946", "place55947", "place55948", "place55949",
   "place59988", "place59989", "place59990", "place59991", "place61577",
-  "_098552_", "_100318_", "_100439_", "_100456_", "_142426_", "place44198"]
+  "_098552_", "_100318_", "_100439_", "_142426_"]
 reason = "the late change moves the event stream's pins to the north edge and buffers their routes anew"
 
 # At most 1,200 cells added, removed, resized or moved, antenna diodes aside
