@@ -102,6 +102,12 @@ round, trial)                                                        (ff)       
 last-round margin, trial)                                            (ff)           LVS clean
 ``flow_h1`` (detour halo,   1         final      -0.126   -0.13      +0.091   0     not run      3,807,301
 drivers sized up, trial)                                             (ff)
+``b15ff4b`` (tenth make     1         fifty-     +0.017   0.00       \-       0     \-           3,771,563
+signoff, mended RTL)                  round
+                                      global
+                                      route
+``b15ff4b`` (tenth make     1         final      +0.132   0.00       +0.065   0     0, DRC and   3,807,857
+signoff, mended RTL)                                                 (ff)           LVS clean
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -162,3 +168,7 @@ Records:
 - ``rtl_freeze.rst`` also has the second RTL change after the freeze (commit ``b15ff4b``, the register
   port after a dropped request and the solver on a host-owned channel) and the testbench runs that fail
   before it; ``release.rst`` the ninth full run, lost with its machine, and the tenth, on that RTL.
+- ``final.png`` and ``place.png`` now hold the final and placed layouts of the tenth full run (the RTL
+  of ``b15ff4b``), drawn by ``scripts/layout_picture.py`` from its ``build/flow/final.def`` and
+  ``build/flow/place.odb``; ``release.rst`` has that run to its end and ``eco.rst`` the late change's
+  trials on its base (``eco_t1`` to ``eco_t14``). The final row's figures are the sign-off command's.

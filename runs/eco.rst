@@ -303,7 +303,7 @@ option stays off, and the late change's electrical row stays in ``signoff/pendin
 pins are the base's.
 
 A level of mid buffers under the ready tree's root (trial ``eco_g1``)
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 ``ECO_READY_MID_PARTS`` (``eco/eco_place.tcl``, off by default) puts a level of ``buf_16`` between
 the rebuilt ready tree's root and its group buffers: the group buffers are split by place into that
@@ -328,3 +328,68 @@ Frozen, equivalence, routing, antennas, DRC (0), LVS, clocks and slack pass: set
 hold +0.097 ns at ff, ``evt_ready`` +0.327 ns at ss in sign-off (+0.440 ns in the stage's own report,
 +0.228 ns on the ``flow_d1`` base), with 484 changed cells against 1,200. Electrical: 65 slew pins at
 ss and 2 at tt, the base's 35 and 2 and 30 more at ss, on the rebuilt ready tree's root net as before.
+
+On the tenth full run's base
+----------------------------
+
+The tenth full run (``runs/release.rst``) placed the mended RTL anew, so its synthesis and repair named
+the ready logic's cells otherwise, and its ready logic has another shape: below the first inverter and
+its buffer (``_098540_``, ``place61700``), an ``a21oi_4`` (``_098541_``) drives a tree of 4 buffers, 3
+deep, to 27 loads; one of those loads, an inverter (``_098552_``), drives a tree of 13 buffers, 5 deep,
+to 145 loads; and a ``nor4_4`` (``_142435_``) drives a chain of 4 buffers to ``fifo_full``. The run's
+``make eco``, with ``eco/eco_place.tcl`` as at commit ``16d17c0``, rebuilt all three trees and read
+``evt_ready`` at ss -1.582 ns on 82 endpoints in the placement stage's interface report (parasitics
+estimated from global routes) and -2.365 ns on 82 endpoints routed (``reports/final_interface_timing.rpt``),
+with 952 changed cells. The worst path ran through the ``a21oi_4`` driving four ``buf_8`` 300 to 400 um
+away (0.157 pF, 1.35 ns), a group buffer (0.95 ns on that slew) to ``_098552_``, and a second group
+buffer to a ``nor3_4`` that feeds ``fifo_empty``. Its sign-off step was stopped after 167 s, since its
+``[frozen]`` exceptions named the earlier bases' cells.
+
+Trials, each ``make FLOW_BUILD=<the run's build/flow> ECO_DIR=/var/cache/eco_tN`` on the run's
+``final.odb`` with the scripts of commit ``313bce3`` or the working copy before it, which differed only
+in the options' defaults; figures are ``evt_ready`` setup at ss from ``reports/eco_place_timing.rpt``
+(global-route estimate) unless marked routed::
+
+    eco_t2   logic sinks that drive a deep tree of their own kept on the root   -1.517 ns, 82 endpoints
+    eco_t3   a buf_16 behind each root that is no inverter                     -0.580 ns, 1 endpoint
+    eco_t1   both                                                              -0.034 ns, 1 endpoint
+    eco_t4   both, and the 1 logic sink of least slack kept on the root        -0.043 ns
+    eco_t5   the same with 2                                                   -0.049 ns
+    eco_t6   the same with 4                                                   +0.241 ns
+    eco_t7   both, and the 1 logic sink of earliest required time             +0.267 ns
+    eco_t8   the same with 2                                                   +0.276 ns
+    eco_t10  eco_t8 with the buf_16 only behind roots of several loads         +0.033 ns
+    eco_t11  eco_t8 as committed, make eco                                     +0.276 ns; routed -0.344 ns, 1 endpoint
+    eco_t12  eco_t11 and a setup repair of the ready logic to 0.8 ns            +0.218 ns; routed +0.269 ns, 0 endpoints
+    eco_t13  the same to 0.5 ns                                                +0.230 ns
+    eco_t14  the same to 1.2 ns                                                +0.121 ns; detailed route stopped
+
+Ranking by slack picks the sinks that the old tree reached last, not those nearest their registers;
+arrival plus slack (the required time at the pin) leaves the old tree's depth out, and with it the
+``nor3_4`` on the ``fifo_empty`` path came first. In ``eco_t10`` the ``nor4_4`` root without its
+``buf_16`` drove one ``buf_8`` 430 um away in 1.876 ns, so every root that is no inverter keeps one.
+
+The global-route estimate left 0.62 ns out on ``eco_t11`` (+0.276 against -0.344 ns routed), most of it
+on unchanged logic behind the trees (``nand4_1``, ``a21oi_1``, a ``clkbuf_2``, a ``nor2_8`` whose
+0.052 pF routed net the estimate read as 0.002 pF, a ``buf_2`` and an ``inv_1`` before ``fifo_empty``),
+and 0.1 ns on the clock arrivals. Parasitics estimated from placement for every net read that path at
+-0.292 ns on the same database (an OpenSTA probe, not kept). The setup repair therefore reads placement
+parasitics and runs with every cell and net outside the ready logic's cone (234 cells up to the
+registers) held by don't-touch, with no buffer removal, pin swap or gate cloning, since the nets of
+unchanged cells keep their routes. At 0.8 ns (``eco_t12``) it added 14 buffers and sized up 12 cells,
+five of them base cells (``_100318_``, ``_100439_``, ``_100456_``, ``_142426_``, ``place44198``),
+and the routed change read ``evt_ready`` +0.269 ns at ss with no failing endpoint
+(``reports/final_interface_timing.rpt``), setup +0.138 ns at ss and hold +0.100 ns at ff in the stage's
+own final report, and 976 changed cells with the diodes (``scripts/eco_cell_count.tcl``). At 1.2 ns (``eco_t14``) it changed 134 cells, the estimate
+fell to +0.121 ns, and the detailed route of ``eco/eco_route.tcl`` stopped with a segmentation fault;
+that was not traced. Commit ``313bce3`` made ``eco_t11``'s options and the 0.8 ns repair the defaults
+(``ECO_READY_DIRECT``, ``ECO_READY_ROOT_BUFFER``, ``ECO_READY_CRITICAL=2``,
+``ECO_READY_REPAIR_MARGIN=0.8``) and named this base's changed cells in ``[frozen]``.
+
+The tenth run's own ``make eco`` at ``313bce3`` repeated ``eco_t12``'s figures, and its sign-off at
+``5834b73`` (``runs/release.rst``) ended ``SIGNOFF OPEN eulytite_dpp_eco (not signed off): 28 passed;
+open: electrical``: frozen, equivalence, gate simulation, routing, antennas, DRC, LVS, clocks and slack
+pass (setup +0.130 ns at ss, hold +0.065 ns at ff), with 532 changed cells in the sign-off's count
+(diodes aside), and the timer's max-slew report at ss lists the same violating pins as the base's. The
+frozen check first failed on ``_100456_`` and ``place44198``: the repair sized them in their places,
+which that check counts as no change, so a listed name matched nothing; ``5834b73`` leaves them out.

@@ -1,6 +1,29 @@
 Hand-off views of both levels
 =============================
 
+The tenth full run (``runs/release.rst``, the RTL of ``b15ff4b``) built the views of its base and of
+its late change with ``make handoff`` at commit ``313bce3`` in 1,028 s, and ``scripts/check_handoff.py``
+found every view present for both levels. Its tool lines, base first, then the late change::
+
+    handoff: 60 pins on the west edge, 96 on the south, 71 on the east, 0 on the north
+    handoff: func ss_100C_1v60 setup worst slack 0.140 ns, hold 0.269 ns, 0 failing endpoints
+    handoff: func ff_n40C_1v95 setup worst slack 2.147 ns, hold 0.100 ns, 0 failing endpoints
+    handoff: scan_shift ss_100C_1v60 setup 8.625 ns, hold 0.269 ns; ff_n40C_1v95 setup 11.836 ns, hold 0.100 ns
+    handoff: 340.1 mW at tt_025C_1v80, the SRAMs 100.3 mW of it
+    handoff: VPWR worst drop 26.92 mV (1.496%), VGND 27.37 mV (1.521%) at g_memory[0].u_hist_ram.u_macro
+
+    handoff: 60 pins on the west edge, 96 on the south, 5 on the east, 66 on the north
+    handoff: func ss_100C_1v60 setup worst slack 0.138 ns, hold 0.268 ns, 0 failing endpoints
+    handoff: func ff_n40C_1v95 setup worst slack 2.145 ns, hold 0.100 ns, 0 failing endpoints
+    handoff: scan_shift ss_100C_1v60 setup 8.625 ns, hold 0.268 ns; ff_n40C_1v95 setup 11.836 ns, hold 0.100 ns
+    handoff: 340.9 mW at tt_025C_1v80, the SRAMs 100.3 mW of it
+    handoff: VPWR worst drop 26.93 mV (1.496%), VGND 27.37 mV (1.521%) at g_memory[0].u_hist_ram.u_macro
+
+The lines are joined two or three to a line here; each stands alone in the log. The power and drop
+come from the views' own estimate (``flow/handoff_ir.tcl``: an input activity of 0.1 at a duty of
+0.5, and each SRAM at its typical view plus the specification's 6 mW), not from the sign-off command's
+workload (156.4 mW and 0.73% there).
+
 The release run (``runs/release.rst``: ``make signoff`` on a clean clone of commit ``5a86e2f``) built
 the same views in 952 s, and ``scripts/check_handoff.py`` found every view present for both levels
 (``handoff: every view present``). The record below is of the earlier run on ``build/flow_b``.

@@ -79,4 +79,7 @@ synthesized netlist (``signoff run ... --only equiv,gatesim,crossings``, before 
 database), gate simulation passed all 48 runs of the synthesized netlist (the twelve runs from three
 random starts and from all ones, 12 of 13 items); its item on the final netlist, equivalence and the
 crossing check ended in errors, since they need the final database, which that run had not written
-yet.
+yet. The tenth full run's sign-off of its final database (``runs/release.rst``) then passed them:
+gate simulation 24 of 24 items on the synthesized and final netlists, equivalence of the final
+netlist with the synthesized one and with the RTL (102 outputs, 10,350 registers' next states, with
+``scan_en`` at 0), and crossings (79, no unlisted one).

@@ -10,81 +10,69 @@ on a copy of the routed base.
 
 ![Final layout: macros hatched, cell density in orange, the notch at the northeast](runs/final.png)
 
-**Neither level is signed off, and no layout of the current RTL has ended yet.** Commit `b15ff4b`
-changed the register port (a request dropped before its acknowledge can no longer have its acknowledge
-answer the next access) and the solver (no weight write and no swap for a channel that the host owns,
-a weight pass under way included), as `runs/rtl_freeze.rst` records; the testbench's `cfg_reset` and
-`solver` runs fail on the RTL before it and pass on it. `make test` passes at commit `75cb8e7` (bench
-16 of 16 items, coverage 99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 in
-control logic). The tenth full run, `make signoff` on a clean clone of `b15ff4b` started at 08:07 on
-2026-12-25, had routed in detail with no violation, passed its antenna stage and was in its repair stage
-after routing when this was written; it has no verdict here (`runs/release.rst`). Its global route stage alone took 3 h 45 min
-(1 h 45 min in the ninth run), for a second fifty-round route of 2 h 21 min. Both levels still have to be laid out and signed off on this RTL.
+**Neither level is signed off.** Both are laid out on the current RTL, commit `b15ff4b` (the
+register port after a dropped request and the solver on a host-owned channel, `runs/rtl_freeze.rst`),
+by the tenth full run: `make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=12 FLOW_THREADS=12` on a
+clean clone of `b15ff4b`, brought to `75cb8e7` (testbench and records) during its global route and to
+`16d17c0` (records and the parallel sign-off steps) before its timing ECO, with its late change and the
+late change's sign-off run again at `313bce3` and `5834b73` (`runs/release.rst`, "A tenth full run";
+`runs/signoff.csv`). It did not run in one go: it went on across two sessions of the machine, and its
+late change was stopped, mended and run again. All figures in this file come from that run unless a
+row or sentence names another.
 
-Every layout figure below is of the RTL before `b15ff4b`. The last full run on it that ended is the
-seventh: one `make signoff` on a clean clone of commit `de8a56f`, at eight threads, with `--record`
-(`runs/release.rst`, "The seventh full run"; `runs/signoff.csv`). It ends `SIGNOFF OPEN` on both
-levels with one group open each, electrical, listed in `signoff/pending`: `eulytite_dpp` passes 27
-groups, clocks and slack (setup +0.049 ns at ss, hold +0.088 ns at ff) among them, with DRC and LVS
-clean; `eulytite_dpp_eco` passes 28. Slew is over on 562 pins at ss on the base, 478 of them on the
-clock's upper nets; one SRAM output is over its capacitance limit. The project's clock report fails
-(insertion 4.594 ns, skew 0.819 ns at ss); the four-state check and the scan flush pass.
+The base ends `SIGNOFF OPEN eulytite_dpp (not signed off): 27 passed; open: electrical`. Setup (+0.132
+ns at ss) and hold (+0.065 ns at ff) pass in both modes at every corner, and so do clocks (clock slew
+149.006 ps at tt, port registers 0.340 ns from the mean), DRC (0), LVS, routing, antennas, equivalence
+of the final netlist with the RTL, gate simulation of the final netlist, crossings and IR drop (0.73%).
+Slew is over the 0.5 ns limit on 94 pins at ss, 5 at tt and 1 at ff, and one SRAM output is over its
+capacitance limit. The late change ends `SIGNOFF OPEN eulytite_dpp_eco (not signed off): 28 passed; open: electrical`: its frozen check, equivalence with the base's synthesized netlist and with the RTL, setup (+0.130 ns at ss) and hold (+0.065 ns at ff), clocks, DRC, LVS and the goal of at most 1,200 changed cells (532) pass; `evt_ready` meets its late budget by 0.269 ns at ss in the flow's interface report; its electrical misses are exactly the base's. The project's clock report fails
+(`clk` insertion 4.640 ns and skew 0.718 ns at ss, against 3.5 and 0.6 ns); the four-state check and
+the scan flush pass. `make test` passes at commit `5834b73` (bench 16 of 16 items, coverage
+99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 in control logic).
 
-The flow's defaults have changed since, each from a trial on the fifth run's placement, signed off
-(`runs/closure.rst`): `CTS_NET_SLEW=0.35` (commit `fd303a3`) splits the clock nets whose slew misses
-0.35 ns on the tree's global routes; `ROUTE_ECO_ROUNDS=3` with `ROUTE_ECO_LAST_SETUP_MARGIN=0.15`
-(commit `e661e05`) adds a third timing-ECO round with its own setup margin. With them, the trial
-`flow_g2` ends `SIGNOFF OPEN eulytite_dpp: 28 passed; open: electrical`: setup +0.166 ns at ss, hold
-+0.098 ns at ff, clocks (144.96 ps at tt), DRC and LVS pass, and slew is over on 35 pins at ss and 2
-at tt, none on the clock's upper nets, with no capacitance miss; its clock report reads 4.367 /
-0.773 ns. The late change on that base (trial `eco_g2`) ends `SIGNOFF OPEN eulytite_dpp_eco: 29
-passed; open: electrical`, with setup +0.167 ns, `evt_ready` +0.327 ns, hold +0.097 ns, 484 changed
-cells, and 65 slew pins at ss (30 beyond the base's, on its rebuilt ready tree's root net). No full run
-with these defaults has ended: the eighth (commit `fd303a3`) was stopped in its repair stage, the
-ninth (`35b522f`) was lost with the machine that ran it after its first ECO round, and the tenth is
-the run on the new RTL above.
+The last full run on the RTL before `b15ff4b` was the seventh (commit `de8a56f`, `runs/release.rst`),
+which ended `SIGNOFF OPEN` on both levels with electrical open (562 slew pins at ss on the base); the
+trial `flow_g2` on the fifth run's placement, with the flow's present defaults, left 35 slew pins at ss
+and no capacitance miss (`runs/closure.rst`). The tenth run is the first full run with those defaults
+(`CTS_NET_SLEW=0.35`, three timing-ECO rounds with a last-round setup margin of 0.15 ns) to end.
 
 ## Targets and results
 
-All columns are of the RTL before `b15ff4b`; on the current RTL only the testbench, coverage and mutant figures have been measured (above). Figures that rest on the SRAMs' typical-only view are estimates. "Seventh run": `make signoff` on a
-clean clone of `de8a56f` (`/var/cache/eulytite-rel17`, database `build/flow/final.odb`, sign-off
-`build/signoff/full` and `build/signoff/eco` there), whose figures equal those of the trial `flow_d1`
-(the flow of `884598d` from the fifth run's placement); "fifth run": `make signoff` on a clean clone
-of `b675a16`; "late change": the seventh run's `make eco` and its sign-off; `evt_ready`'s figures are
-the trial `eco_d1`'s, which the run repeated in its cell count and electrical figures. "Trial
-`flow_g2`": the flow's stages from the tree on, at six threads, on the fifth run's placement, with the
-defaults of commit `e661e05` (its first two ECO rounds are the trial `flow_f1`'s), and its full `signoff
-run` (`runs/closure.rst`); the project's own checks were not run on it.
+"Base": the tenth full run's base (`build/flow/final.odb` of the clone `/var/cache/eulytite-rel20`,
+sign-off `build/signoff/full`); "late change": its `make eco` at `313bce3` and sign-off at `5834b73`
+(`build/eco`, `build/signoff/eco`). Figures that rest on the SRAMs' typical-only view are estimates.
 
-| Target (specification) | Limit | Base, seventh run `de8a56f` (= trial `flow_d1`) | Base, trial `flow_g2` (defaults of `e661e05`) | Late change, seventh run `de8a56f` | Run |
-|---|---|---|---|---|---|
-| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass, 16 of 16 items | same netlist | `make bench-check`, sign-off `bench` |
-| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | 9 | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
-| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | 33,306 | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | pass, 2 of 2 items | sign-off `mutants` |
-| Coverage, lines / branches | 90% / 90% | 99.4% / 97.5% | 99.4% / 97.5% | | sign-off `coverage` |
-| No control output unknown after reset (four-state) | pass | pass | not run on the trial | | `make fourstate` |
-| Scan shift flushes every chain | pass | pass, eight chains, 10,311 of 10,311 scan flops | not run on the trial | | `make scan-flush` |
-| Planned size | about 38,000 cells | 78,918 cells, buffers and ties aside (sign-off `size`) | 78,918 cells | | `runs/trial_synthesis.rst` |
-| Starting utilization over the L, scan flops and taps in | 46% | 45.90% at RTL freeze; 50.82% in the final layout | not run on the trial | | `make ci-flow`, `make project-checks` |
-| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | same | sign-off `size` |
-| Cells added, removed, resized or moved by the late change | at most 1,200 | | | 484 (sign-off's count, diodes aside); 912 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
-| Routing, antennas | clean | **clean** | **clean**; **clean** | **clean**; **clean** | sign-off `routing`, `antenna` |
-| DRC, LVS | clean | **clean** (0); **clean** | **clean** (0); **clean** | **clean**; **clean** | sign-off `drc`, `lvs` |
-| Setup, routed and extracted, both modes | no negative slack | **+0.049 ns** at ss, none failing | **+0.166 ns** at ss, none failing | **+0.046 ns** at ss, none failing; `evt_ready` +0.191 ns | sign-off `slack` |
-| Hold, routed and extracted | no negative slack | **+0.088 ns** at ff, none failing at any corner | **+0.098 ns** at ff, none failing | **+0.086 ns** at ff, none failing | sign-off `slack` |
-| Late budget: `evt_ready` at 6.7 ns | no negative slack | | | **+0.228 ns** at ss (flow's interface report; -1.171 ns on the base under the late budgets) | `make eco` |
-| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.594** / **0.819 ns** routed (the final stage's report) | **4.367** / **0.773 ns** (the final stage's report) | frozen tree | `scripts/clock_report.tcl` |
-| Clock slew at register clock pins, tt | 150 ps | **145.72 ps**, none of 10,311 pins over | **144.96 ps**, none of 10,311 pins over | passes (the frozen tree) | sign-off `clocks` |
-| Port registers from the mean clock arrival | 0.5 ns | **0.368 ns** at ss, none over at any corner | **0.330 ns** at ss | passes | sign-off `clocks` |
-| Slew / capacitance at ss | Liberty and SDC limits | **562** / **1** pins (478 of the slew pins on the clock's upper nets) | **35** / **0** pins (2 at tt; none on the clock's upper nets) | 596 / 1 | sign-off `electrical` |
-| Static IR drop per rail | 3% | 0.72% worst rail (13.0 mV) at 153.2 mW, typical corner (estimate) | 0.73% (13.1 mV) at 154.3 mW | | sign-off `ir` |
+| Target (specification) | Limit | Base, tenth run (RTL `b15ff4b`) | Late change, tenth run | Run |
+|---|---|---|---|---|
+| Testbench, twelve runs against the reference model | pass | pass, 16 of 16 items | pass, 16 of 16 items | `make bench-check`, sign-off `bench` |
+| Fast trigger latency, pin to pin | at most 9 cycles | 9 cycles | held by equivalence | `FIGURE trigger_latency`, `+test=workload` |
+| Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants` |
+| Coverage, lines / branches | 90% / 90% | 99.4% / 97.7% | | sign-off `coverage` |
+| Gate simulation of the synthesized and final netlists | pass | pass, 24 of 24 items | pass, 24 of 24 items | sign-off `gatesim` |
+| Equivalence of the final netlist with the RTL | pass | pass, 10,350 registers, 102 outputs | pass, 10,350 registers; with the base's synthesized netlist 110 outputs, 10,313 registers | sign-off `rtl`, `equiv` |
+| No control output unknown after reset (four-state) | pass | pass | | `make fourstate` |
+| Scan shift flushes every chain | pass | pass, eight chains, 10,313 of 10,313 scan flops | | `make scan-flush` |
+| Planned size | about 38,000 cells | 78,770 cells, buffers and ties aside (sign-off `size`) | | `runs/trial_synthesis.rst` |
+| Starting utilization over the L, scan flops and taps in | 46% | 46.04% after scan stitching (`make ci-flow` in the local `.ci/run` of `16d17c0`, the same RTL); 50.83% in the final layout | | `make ci-flow`, `make project-checks` |
+| Outline (die bounding box) | 3,562.24 by 2,399.04 um | 3,562.24 by 2,399.04 um | same | sign-off `size` |
+| Cells added, removed, resized or moved by the late change | at most 1,200 | | **532** (sign-off's count, diodes aside); 976 with diodes (`scripts/eco_cell_count.tcl`) | sign-off `goals` |
+| Routing, antennas | clean | **clean**; **clean** | **clean**; **clean** | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | **clean** (0); **clean** | **clean** (0); **clean** | sign-off `drc`, `lvs` |
+| Setup, routed and extracted, both modes | no negative slack | **+0.132 ns** at ss, none failing | **+0.130 ns** at ss, none failing | sign-off `slack` |
+| Hold, routed and extracted | no negative slack | **+0.065 ns** at ff, none failing at any corner | **+0.065 ns** at ff, none failing | sign-off `slack` |
+| Late budget: `evt_ready` at 6.7 ns | no negative slack | +0.275 ns at ss with the pin at its base place (the flow's interface report) | **+0.269 ns** at ss (the flow's interface report) | `make eco` |
+| Clock insertion delay / skew, `clk`, ss | 3.5 ns / 0.6 ns | **4.640** / **0.718 ns** (the final database) | frozen tree | `scripts/clock_report.tcl` |
+| Clock slew at register clock pins, tt | 150 ps | **149.006 ps**, none over | **148.93 ps**, none over | sign-off `clocks` |
+| Port registers from the mean clock arrival | 0.5 ns | **0.340 ns** at ss, none over | **0.344 ns** at ss, none over | sign-off `clocks` |
+| Slew / capacitance at ss | Liberty and SDC limits | **94** / **1** pins (5 / 1 at tt, 1 / 1 at ff) | **94** / **1** pins, the base's pins | sign-off `electrical` |
+| Static IR drop per rail | 3% | 0.73% worst rail (13.2 mV) at 156.4 mW, typical corner (estimate) | 0.73% (13.2 mV) at 156.4 mW (estimate) | sign-off `ir` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the
 implementation plan (`doc/implementation.rst`), the design review table (`doc/design_review.rst`), the
-full-size RTL (frozen, with two changes after the freeze, the second not yet laid out: `runs/rtl_freeze.rst`), the bit-exact reference model, which now counts the queue slots that decided
+full-size RTL (frozen, with two changes after the freeze, both laid out in the tenth run: `runs/rtl_freeze.rst`), the bit-exact reference model, which now counts the queue slots that decided
 pulses hold while they wait for the energy engine, the self-checking testbench with its generated
 cases (the hold-off run compares every record one for one with the model), mutants and coverage in CI,
 the four-state reset check, the scan shift flush, the SDC of both modes, the flow from synthesis to GDS,
@@ -92,48 +80,47 @@ the late change as a scripted stage on a copy of the routed base with its cell c
 check of extracted parasitics (`scripts/spef_opens.py`, self-test in CI), the hand-off
 views of both levels (`make handoff`), and the integration guide (`doc/integration.rst`).
 
-On the base, the sign-off command passes routing, antennas, DRC, LVS, parasitics, equivalence with the
-synthesized netlist and the RTL, gate simulation, crossings, placement, macros, the power grid, IR drop,
-corners, the SDC audit, constrained paths and exceptions, and in the fifth run setup and hold in both
-modes at every corner, whose check failed there only on its stale pending row. In the seventh run and the trial `flow_d1`
-(the flow of commit `884598d`) it passes these and clocks in full as well: clock slew at tt 145.72 ps at
-worst, none of 10,311 register clock pins over 150 ps, port registers within 0.368 ns at ss. The
-trial `flow_g2` (the defaults of commit `e661e05`) passes all of them too, with setup +0.166 ns and
-hold +0.098 ns; electrical is its only open group. The detailed route converges to no violation and no
-open.
+On the base, the tenth run's sign-off passes routing, antennas, DRC, LVS, parasitics, equivalence
+with the synthesized netlist and the RTL, gate simulation of both netlists, crossings, placement,
+macros, the power grid, IR drop, corners, the SDC audit, constrained paths and exceptions, setup and
+hold in both modes at every corner, and clocks (clock slew 149.006 ps at tt, none of the register clock
+pins over 150 ps, port registers within 0.340 ns at ss). The detailed route converges to no violation
+and no open. The late change's sign-off passes the same groups and its frozen check (ports, logic, the clock tree, placement, pins, pin order, outline and the met5 straps, with the listed exceptions), with 532 changed cells against 1,200.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open: the first three items are the rows of `signoff/pending`, with their figures and causes; the rest are
+weaknesses and limits found by runs or by reasoning.
 
-- The clock tree's insertion delay and skew: 4.367 ns and 0.773 ns at ss in the trial `flow_g2`
-  (4.594 and 0.819 ns in the seventh run, 4.683 and 0.932 ns in the fifth), against 3.5 and 0.6 ns,
+- Slew over the 0.5 ns limit on 94 pins at ss, 5 at tt and 1 at ff, and one SRAM output
+  (`g_memory[1].u_hist_ram` `dout0[24]`, 55.16 fF against 27.56 fF at ss) over its capacitance
+  limit. Of the 93 pins at ss in the timer's report, 40 lie on 8 upper clock nets and 53 (35 of them
+  antenna diodes) on 27 signal nets, most of them nets of repair and detour buffers routed around the
+  congestion north of the histogram SRAMs (`scripts/slew_categories.py`, `runs/release.rst`). The same
+  flow left 35 pins at ss and no capacitance miss on the fifth run's placement of the earlier RTL
+  (trial `flow_g2`), so the count follows the placement. Each ECO round's detour step
+  (`flow/detour_buffers.tcl`) buffers along the path through the rows and leaves nets shorter than its
+  400 um pitch; `ROUTE_ECO_ROUTED_DETOURS` buffers along the routed wire instead, and in the trial
+  `flow_g3` took the pins from 35 to 22 but missed setup by 0.176 ns, so it stays off; keeping the
+  detour buffers 25 um off the macros and sizing up the drivers (`ROUTE_ECO_DETOUR_HALO`,
+  `ROUTE_ECO_UPSIZE`, trial `flow_h1`) left 47 pins and a setup miss of 0.126 ns; both stay off
+  (`runs/closure.rst`). The congestion itself needs a placement change and a whole run, and a whole run
+  took more than one session of the machine here (the tenth run's global route stage alone took 3 h 45
+  min).
+- The clock tree's insertion delay and skew: 4.640 ns and 0.718 ns at ss in the tenth run (4.367 and
+  0.773 ns in the trial `flow_g2`, 4.594 and 0.819 ns in the seventh run), against 3.5 and 0.6 ns,
   after seven trees (`runs/cts_trunk.rst`), the clock trial's settings and `CTS_NET_SLEW`. The skew
   grows through the antenna stage and the reroute of all upper clock nets, which each detailed route
   leaves partly open without counting a violation (`runs/closure.rst`). Clock slew and the port
-  registers pass.
-- Slew on 35 pins at ss and 2 at tt in the trial `flow_g2` (562 pins and one capacitance miss in the
-  seventh run, 478 of those pins on the clock's upper nets, which `CTS_NET_SLEW` now splits). The pins
-  left lie on 25 signal nets of 100 to 400 um between their pins that are routed 1.1 to 1.7 mm around
-  congestion north of the histogram SRAMs, or that reach those SRAMs' top-edge met4 inputs along the
-  SRAM's edge, and on one gated-clock root net at 0.505 ns. Each ECO round's detour step
-  (`flow/detour_buffers.tcl`) buffers along the path through the rows and leaves nets shorter than its
-  400 um pitch; `ROUTE_ECO_ROUTED_DETOURS` buffers along the routed wire instead, and in the trial
-  `flow_g3` took the pins to 22 but missed setup by 0.176 ns on a path through its buffers, so it stays
-  off (`runs/closure.rst`). Keeping the detour buffers 25 um off the macros and sizing up the drivers
-  that `repair_design` leaves (`ROUTE_ECO_DETOUR_HALO`, `ROUTE_ECO_UPSIZE`, trial `flow_h1`) left the
-  detours as they were, 47 pins at ss, and a setup miss of 0.126 ns on a `buf_1` that the last round's
-  setup repair put on an unrouted 722 um net; both stay off. Routing the detoured nets again alone
-  through the incremental global router did not work in a probe (their guides came back unchanged).
-  The congestion itself needs a placement change and a whole run.
-- The late change: on the trial `flow_d1`'s base its own ready tree's root net (an `inv_16` driving
-  16 `buf_8` over about 1.3 mm) added 31 slew pins at ss, up to 0.756 ns, to the base's; the rest of
-  its misses are the base's. Shared roots (`eco_f1`, `eco_f2`) and a level of mid buffers (`eco_g1`)
-  cost `evt_ready` more margin than it has (`runs/eco.rst`). On the fifth run's base (commit `df59f35`) it missed setup by 0.013 ns on a base path;
-  on the trial's base setup passes at +0.046 ns.
-- The late change's `[frozen]` exceptions name the base cells that it moves, sizes or deletes. They
-  come from the placement and repair stages, which the trial shares with the fifth run, so the list
-  held on both bases; a base placed anew, as the current RTL's will be, may name them otherwise.
-- No layout of the RTL of `b15ff4b` has ended, so neither level is laid out or signed off on the
-  current RTL.
+  registers pass, clock slew with 1 ps to spare at tt.
+- The late change: its electrical misses are the base's, pin for pin in the timer's max-slew reports at ss; the rebuilt ready trees add none.
+- The late change's ready-logic rebuild (`eco/eco_place.tcl`) follows the base's ready logic, whose
+  shape changes with each placement: on the tenth run's base its rules as they stood at `16d17c0` left
+  `evt_ready` 2.365 ns short, and the rules of `313bce3` were found by trials on that base
+  (`runs/eco.rst`). Its `[frozen]` exceptions name that base's cells, so a base placed anew needs both
+  looked at again; the frozen check fails until the list matches. The placement stage's interface
+  report, which estimates the parasitics from global routes, read `evt_ready` 0.6 to 0.8 ns better than
+  the routed result on that base; the setup repair of the ready logic reads placement parasitics for
+  that reason. With a 1.2 ns margin (`eco_t14`) its detailed route stopped with a segmentation fault
+  that was not traced.
 - The hand load of weights (interface description, Registers) reads `BANK_SELECT` no sooner than 2 us
   after `HOST_OWN` is acknowledged, because a swap that the solver requested before then can still wait
   for a running energy job of its class. No testbench run sends pulses of that class during a hand
@@ -148,7 +135,10 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Power-up requires `rst_n` to stay low until `cfg_rst_n` has acted (interface description, Resets).
 - The event output has one clock gate per FIFO row (16 beyond the plan's list), because the flow keeps
   enable flops out of synthesis.
-- Timing-driven global placement is on by default since commit `7fbb6fd` (16 minutes in the fourth run); CI's short flow places plainly.
+- Timing-driven global placement is on by default since commit `7fbb6fd` (16 minutes in the tenth
+  run); CI's short flow places plainly.
+- The release clone lies outside the project's folder, so the sign-off runs there found no locked
+  limits to compare (`lock` not applicable); `make test` compares them at every landing.
 
 
 ## After the release
@@ -180,9 +170,13 @@ sign-off passed clocks and cut the slew misses from 2,436 to 562, and the sevent
 `de8a56f`) repeated that. `CTS_NET_SLEW=0.35` (splitting the clock nets whose slew misses it on the
 tree's global routes) is the default since commit `fd303a3`, and `ROUTE_ECO_ROUNDS=3` with
 `ROUTE_ECO_LAST_SETUP_MARGIN=0.15` since commit `e661e05`; the trials `flow_f1` and `flow_g2` used them
-(above). `ROUTE_ECO_ROUTED_DETOURS` (off) and the late change's `ECO_READY_ROOT_LOADS` and
-`ECO_READY_MID_PARTS` (off) are options whose trials are recorded in `runs/closure.rst` and
-`runs/eco.rst`.
+(above), and the tenth full run used them. `ROUTE_ECO_ROUTED_DETOURS` (off) and the late change's
+`ECO_READY_ROOT_LOADS` and `ECO_READY_MID_PARTS` (off) are options whose trials are recorded in
+`runs/closure.rst` and `runs/eco.rst`. The late change's `ECO_READY_DIRECT`, `ECO_READY_ROOT_BUFFER`,
+`ECO_READY_CRITICAL=2` and `ECO_READY_REPAIR_MARGIN=0.8` (a `buf_16` behind each logic root of a
+rebuilt ready tree, the sinks that lead on to the next tree kept on the root, and a setup repair of the
+ready logic alone) are the defaults since commit `313bce3`, from the trials on the tenth run's base
+(`runs/eco.rst`).
 
 The project's own open-net check, `scripts/spef_opens.py`, guards the repair stage and the ECO's clock
 reroute: it found the upper clock nets that detailed routing leaves open without a router violation.
@@ -203,24 +197,20 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 
-`make test` is the test command that CI runs. At commit `75cb8e7` it took 8.6 minutes on this
-machine's 15 cores from a fresh clone, beside a layout run, with exit 0.
+`make test` is the test command that CI runs. At commit `5834b73` it took 7.7 minutes on this
+machine's 15 cores from a fresh clone, with exit 0.
 
-The fifth full run (`runs/release.rst`) took 3 hours 23 minutes for the flow from synthesis to GDS,
-with two ECO rounds, while a six-thread trial shared the machine, 44 minutes for the base's `signoff
-run`, 5 minutes for the four-state check, scan flush, project checks and what-if, and 13 minutes for
-the late change, at eight threads. The fourth full run took 2 hours 13 minutes for the flow from the repair stage to
-GDS (its first clone had placed and built the trees in 24 minutes), 36 minutes for the base's `signoff
-run`, 12 minutes for the late change and 38 minutes for its `signoff run`, at eight threads.
-`make signoff` ran whole in one go at commit `5a86e2f` (`runs/release.rst`), at eight threads, in
-4 hours 2 minutes on a machine that trial runs shared, and at commit `5018818` in 3 hours 45 minutes:
-2 hours 30 minutes for the flow to GDS (5 minutes to placement, 12 for the trees and repair, 42 of
-global and 33 of detailed routing, 25 for the antenna stage, 29 for the repair stage after routing, 2
-for fill and extraction), 35 minutes for the base's `signoff run`, 4 minutes for the four-state
-check, scan flush, project checks and what-if, 14 minutes for the late change, and 16 minutes for the
-hand-off views; its late change's `signoff run` was killed for want of memory after 5 minutes while
-two trial runs shared the machine, and was run again alone. It exits with an error, since the clock
-report fails and the sign-off is not PASS.
+The tenth full run (`runs/release.rst`), at twelve threads: 16 minutes from synthesis to timing-driven
+placement, 20 for the trees and repair, 3 hours 45 minutes for the global route stage (two fifty-round
+routes), 18 for detailed routing, 13 for the antenna stage, 20 for the repair after routing, and 1 hour
+42 minutes for three timing-ECO rounds with their clock reroutes, fill and GDS; 41 minutes for the
+base's `signoff run` (12 jobs), 6 minutes for the four-state check, scan flush, project checks and
+what-if, 12 minutes for the late change, 37 minutes for its `signoff run` and 17 minutes for the
+hand-off views. A whole `make signoff` thus takes about eight hours on this machine and does not fit
+in one session of it; it resumes from the last finished stage. The fifth full run took 3 hours 23
+minutes for the flow, its global route 42 minutes on the fifth run's placement. `make signoff` ran
+whole in one go at commits `5a86e2f` and `5018818`, at eight threads, in about 4 hours. It exits with
+an error, since the clock report fails and the sign-off is not PASS.
 
 `build/` is kept out of the repository. Point it at a cache folder by hand if you want results to
 survive a fresh checkout.
