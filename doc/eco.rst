@@ -43,10 +43,15 @@ signal to the east edge are deleted. ``evt_ready``'s port buffer moves under the
 first inverter of the ready path through repeaters down the corridor. That inverter, which the base
 places at the old pin on the east edge, moves with a buffer that it drives alone to the gates that they
 drive. Every buffer tree in the ready path that is more than two buffers deep is replaced by one level
-of ``buf_8`` cells, each beside a group of at most 12 of its loads, and an inverter that drives such a
-tree is sized to ``inv_16``. Because the base's repair names its buffers anew in each run, the frozen
-check's exceptions must name the base cells that the change moves, sizes or deletes (the log line
-``eco: base cells deleted``). A ``diode_2`` sits beside every input that a
+of ``buf_8`` cells, each beside a group of at most 12 of its loads. The logic sinks that drive such a
+tree of their own, and the two with the earliest required time, stay on the tree's root. An inverter
+root is sized to ``inv_16``; any other root drives a ``buf_16`` beside it, which drives the tree.
+Then a setup repair of the ready logic alone (every other cell and net held) sizes and buffers its
+paths to 0.8 ns of slack at ss on parasitics estimated from placement, since the estimate from global
+routes leaves out the routed wires of the unchanged logic. Because the base's synthesis and repair
+name their cells anew in each run, the frozen check's exceptions must name the base cells that the
+change moves or deletes (``reports/cell_count.rpt``; cells sized in their places count as no change
+there). A ``diode_2`` sits beside every input that a
 changed net reaches over more than 100 um, so that the long new wires keep to the antenna rule. The changed cells are legalized
 with every other cell locked, and only the changed nets are routed again. The clock tree, the macros,
 the power grid, every other pin and every register stay as they are, so each interface keeps its cycle
@@ -57,7 +62,7 @@ Running it
 
 ``make eco`` builds the late change from ``$(FLOW_BUILD)/final.odb`` into ``build/eco`` (set
 ``ECO_DIR`` for another folder). It never writes the base's folder. The base is copied there as
-``base.odb`` and ``base.spef``, and copied again only when the base is another file or has changed.
+``base.odb``, ``base_slow.spef`` and ``base_fast.spef``, and copied again only when the base is another file or has changed.
 The stages are:
 
 ==================== ================================ =============================================
@@ -71,7 +76,7 @@ GDS                  KLayout                          ``final.gds``
 cell count           ``scripts/eco_cell_count.tcl``   ``reports/cell_count.rpt``
 ==================== ================================ =============================================
 
-The stages run OpenROAD on four threads. ``eco/eco_timing.tcl`` reports the changed interfaces in
+The stages run OpenROAD on eight threads. ``eco/eco_timing.tcl`` reports the changed interfaces in
 ``reports/``: on global routes after the first stage, extracted after finishing, and on the base at its
 own budgets and at the late ones (``base_timing.rpt``, ``base_late_budgets_timing.rpt``).
 
