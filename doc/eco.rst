@@ -71,7 +71,7 @@ Stage                Script                           Writes
 pins and buffering   ``eco/eco_place.tcl``            ``eco_place.odb``, ``eco_nets.txt``
 detailed routing     ``eco/eco_route.tcl``            ``eco_route.odb``
 finishing            ``eco/eco_finish.tcl``           ``final.odb``, ``final.def``, ``final.v``,
-                                                      ``final.spef``
+                                                      ``final_slow.spef``, ``final_fast.spef``
 GDS                  KLayout                          ``final.gds``
 cell count           ``scripts/eco_cell_count.tcl``   ``reports/cell_count.rpt``
 ==================== ================================ =============================================
