@@ -424,7 +424,7 @@ The global route stage ended at 12:28, after 3 h 45 min, most of it in the secon
 the detailed route ended at 12:46 and the antenna stage at 12:59. The repair stage after routing wrote
 its database at 13:19: setup -0.121 ns at ss on 11 endpoints, hold -0.054 ns at ss and -0.102 ns at ff
 on 85 endpoints, and 2,541 slew, capacitance and fanout misses at ss. The first timing-ECO round had
-begun when the machine's session ended, and was lost with its processes.
+begun when the machine ended the run's processes, and was lost.
 
 At 13:31 the clone was brought to commit ``16d17c0`` (records, README, and the base's sign-off beside
 the late change, ``89283c0``), and the same ``make signoff`` command went on from the repair stage's
@@ -437,7 +437,7 @@ database, which make found current. Its steps (``build/signoff/times.txt``)::
     project-checks    72 s   failed: the clock report
     whatif            57 s
     eco              849 s   the late change with the ready logic's rebuild of 16d17c0
-    eco-signoff      167 s   stopped by hand (below)
+    eco-signoff      167 s   stopped (below)
 
 The ECO rounds, from the stage logs and ``reports/*_summary.rpt``::
 
@@ -493,5 +493,5 @@ LVS, clocks (clock slew 148.93 ps at tt, port registers 0.344 ns), slack in both
 violating pins in both sign-offs. ``runs/signoff.csv`` holds both levels' recorded figures from these
 two sign-off runs.
 
-The run did not go in one go: it went on across two sessions of the machine, and its late change was
+The run did not go in one go: the machine ended its processes once and it was resumed, and its late change was
 stopped, mended and run again at another commit.

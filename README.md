@@ -16,8 +16,8 @@ by the tenth full run: `make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=12 FLO
 clean clone of `b15ff4b`, brought to `75cb8e7` (testbench and records) during its global route and to
 `16d17c0` (records and the parallel sign-off steps) before its timing ECO, with its late change and the
 late change's sign-off run again at `313bce3` and `5834b73` (`runs/release.rst`, "A tenth full run";
-`runs/signoff.csv`). It did not run in one go: it went on across two sessions of the machine, and its
-late change was stopped, mended and run again. All figures in this file come from that run unless a
+`runs/signoff.csv`). It did not run in one go: the machine ended its processes once, in its first timing-ECO round,
+and it was resumed from its last finished stage; its late change was stopped, mended and run again. All figures in this file come from that run unless a
 row or sentence names another.
 
 The base ends `SIGNOFF OPEN eulytite_dpp (not signed off): 27 passed; open: electrical`. Setup (+0.132
@@ -103,8 +103,7 @@ weaknesses and limits found by runs or by reasoning.
   detour buffers 25 um off the macros and sizing up the drivers (`ROUTE_ECO_DETOUR_HALO`,
   `ROUTE_ECO_UPSIZE`, trial `flow_h1`) left 47 pins and a setup miss of 0.126 ns; both stay off
   (`runs/closure.rst`). The congestion itself needs a placement change and a whole run, and a whole run
-  took more than one session of the machine here (the tenth run's global route stage alone took 3 h 45
-  min).
+  took about eight hours here (the tenth run's global route stage alone took 3 h 45 min).
 - The clock tree's insertion delay and skew: 4.640 ns and 0.718 ns at ss in the tenth run (4.367 and
   0.773 ns in the trial `flow_g2`, 4.594 and 0.819 ns in the seventh run), against 3.5 and 0.6 ns,
   after seven trees (`runs/cts_trunk.rst`), the clock trial's settings and `CTS_NET_SLEW`. The skew
@@ -206,8 +205,8 @@ routes), 18 for detailed routing, 13 for the antenna stage, 20 for the repair af
 42 minutes for three timing-ECO rounds with their clock reroutes, fill and GDS; 41 minutes for the
 base's `signoff run` (12 jobs), 6 minutes for the four-state check, scan flush, project checks and
 what-if, 12 minutes for the late change, 37 minutes for its `signoff run` and 17 minutes for the
-hand-off views. A whole `make signoff` thus takes about eight hours on this machine and does not fit
-in one session of it; it resumes from the last finished stage. The fifth full run took 3 hours 23
+hand-off views. A whole `make signoff` thus takes about eight hours on this machine; it resumes from
+the last finished stage. The fifth full run took 3 hours 23
 minutes for the flow, its global route 42 minutes on the fifth run's placement. `make signoff` ran
 whole in one go at commits `5a86e2f` and `5018818`, at eight threads, in about 4 hours. It exits with
 an error, since the clock report fails and the sign-off is not PASS.
