@@ -103,6 +103,7 @@ holds every interface's cycle latency.
 
 The ``[frozen]`` table holds the ports, the logic, the clock tree, every cell's place, the outline,
 every other pin and the met5 supply straps against the base database. Its exceptions are the stream
-pins, the stream's port buffers (``input*``, ``output*``) and the base's repair buffers that are
-deleted (``wire*``, ``load_slew*``). A goal holds the sign-off command's own count of added, removed,
+pins, the stream's port buffers (``output*``), the base's repair buffers on the stream's old routes
+(``wire*``), and the base cells of the ready logic that the change moves, sizes out of their places or
+deletes, each by name. A goal holds the sign-off command's own count of added, removed,
 resized and moved cells, which leaves antenna diodes out, to 1,200.
