@@ -92,7 +92,8 @@ weaknesses and limits found by runs or by reasoning.
 
 - Slew over the 0.5 ns limit on 94 pins at ss, 5 at tt and 1 at ff, and one SRAM output
   (`g_memory[1].u_hist_ram` `dout0[24]`, 55.16 fF against 27.56 fF at ss) over its capacitance
-  limit. Of the 93 pins at ss in the timer's report, 40 lie on 8 upper clock nets and 53 (35 of them
+  limit, on a 256 um route to one `nand2_1` placed 34 um above the SRAM's north edge (an odb probe of
+  the final database, not kept). Of the 93 pins at ss in the timer's report, 40 lie on 8 upper clock nets and 53 (35 of them
   antenna diodes) on 27 signal nets, most of them nets of repair and detour buffers routed around the
   congestion north of the histogram SRAMs (`scripts/slew_categories.py`, `runs/release.rst`). The same
   flow left 35 pins at ss and no capacitance miss on the fifth run's placement of the earlier RTL
