@@ -8,7 +8,8 @@ SIGNOFF_JOBS ?= 8
 .PHONY: test model-test script-test cases bench-check signoff project-checks clean
 
 # Run the checks that every landing must pass
-test: model-test script-test bench-check fourstate ci-flow
+test: model-test script-test bench-check fourstate
+	$(MAKE) --no-print-directory ci-flow LAYOUT_RTL_COMMIT=
 
 # Self-test of the reference model
 model-test:
@@ -17,6 +18,7 @@ model-test:
 # Self-tests of the flow's own checks
 script-test:
 	python3 tests/spef_opens/test_spef_opens.py
+	python3 tests/register_names/test_register_names.py
 
 # Regenerate the testbench cases from the reference model
 cases:

@@ -73,7 +73,9 @@ the phase of the two clocks, because the request and the acknowledge each cross 
 drop ``cfg_req`` in the cycle after ``cfg_ack`` rises, ``cfg_ack`` falls 12 or 13 cycles after ``cfg_req``
 rose. A memory-window access can take longer, because it waits for a free cycle on the memory's port. A
 ``SOLVE`` write while an earlier command still waits for the solver is acknowledged only once the solver
-has taken the earlier one.
+has taken the earlier one. A ``CTRL`` write that leaves a channel's ``HOST_OWN`` bit set is acknowledged
+only once no swap of that channel waits for a running job of its class or is being requested by the
+solver, up to 136 ``clk`` cycles later than usual with one lane.
 
 Inside, the ``cfg_clk`` side registers the pins, holds address and data, and raises an internal request
 only while the synchronized acknowledge is low. The ``clk`` side acts only on a rising synchronized
@@ -153,11 +155,11 @@ channel runs. A changed configuration takes effect at an unspecified cycle.
 To load weights by hand, set the channel's ``HOST_OWN`` bit, read ``BANK_SELECT``, write the class's words
 into its inactive bank through ``MEM_ADDR`` and ``MEM_DATA``, then write ``SWAP`` with the channel and
 class. From the moment ``HOST_OWN`` is set, the solver writes no weight and requests no swap for the
-channel, a weight pass already under way included, so your set is the active one after the swap. A swap
-that the solver requested before then can still wait for a running job of its class, up to 136 ``clk``
-cycles (specification, Bank select), so read ``BANK_SELECT`` no sooner than 2 us after the ``HOST_OWN``
-write is acknowledged. To let the solver refresh a channel, clear ``HOST_OWN`` and set ``SOLVER_AUTO``, or
-write ``SOLVE``.
+channel, a weight pass already under way included. A swap that the solver requested before then and
+that still waits for a running job of its class is carried out before the ``HOST_OWN`` write is
+acknowledged, so ``BANK_SELECT`` read at any time after the acknowledge shows the select that stands
+until your ``SWAP``, and your set is the active one after it. To let the solver refresh a channel, clear
+``HOST_OWN`` and set ``SOLVER_AUTO``, or write ``SOLVE``.
 
 Where requests meet
 -------------------
@@ -178,6 +180,8 @@ Host weight write while the solver writes weights   Cannot happen. The solver wr
 Host weight write to the active bank                Ignored, so a set is never changed under use.
 Swap in the cycle a job of its class starts         The job uses the new bank.
 Swap request during an energy of the same class     Waits until that energy ends.
+``HOST_OWN`` set while a swap of the channel waits  The swap applies when its energy ends, and the
+                                                    ``CTRL`` write is acknowledged after it.
 Two swap requests of one class before it applies    The select bit flips once.
 ``SOLVE`` while the solver is busy                  Waits until the solver is idle. Ignored if the host
                                                     owns the channel when the solver takes it.

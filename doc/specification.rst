@@ -201,6 +201,12 @@ has ended, so a set is never swapped under a running sum, and several requests t
 flip the bit once. A swap in the cycle in which a job of its class starts applies to that job. Swaps come
 from the solver, or from the host through ``SWAP`` while the channel is owned by the host.
 
+A swap of the solver's that still waits for a job when the host takes the channel is carried out, not
+dropped. The ``CTRL`` write that leaves a channel's ``HOST_OWN`` bit set is acknowledged only once no
+swap of that channel waits or is being requested, so the select bits that the host reads after the
+acknowledge change only by the host's own ``SWAP``. The wait lasts at most one job, up to 136 cycles
+with one lane.
+
 A channel that is stopped keeps its select and loaded bits, and its decided pulses still become records.
 Its pulses with ``W < P + 66`` at the stop never become records and are not counted as lost.
 Restarting a channel empties its queue and drops its running job and held result without counting them as
@@ -292,7 +298,8 @@ one channel. It holds the channel's autocorrelation while its class runs, as a r
 waits while the solver is busy and is ignored if the host owns the channel when the solver takes it. Each
 class ends with a swap request for its class unless it is abandoned or the host owned the channel at
 any time during it. A round ends after its current class when ``SOLVER_AUTO`` is cleared or the host takes
-the channel. ``FLOOR_SHIFT`` is sampled when a class starts and the inactive bank when its weight pass
+the channel. A swap that the class requested before the host took the channel still applies, and the
+host's ``CTRL`` write waits for it (Bank select). ``FLOOR_SHIFT`` is sampled when a class starts and the inactive bank when its weight pass
 starts. A 128-sample class must finish within 50,000 cycles from solver start to swap, and the design
 aims at 40,000. ``SOLVE_CYCLES`` counts from the class's start (the accepted command, the round's start,
 or the end of the previous class of the round) to the end of its weight pass, where its swap request

@@ -6,20 +6,26 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set start [clock seconds]
 
-read_stage eco_place
+# The late change's stages by default; the base's HOST_OWN write mend names its own (flow/backend.mk)
+set input_stage [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "eco_place"}]
+set output_stage [expr {[info exists ::env(ECO_ROUTE_OUTPUT)] ? $::env(ECO_ROUTE_OUTPUT) : "eco_route"}]
+set nets_file [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : "eco_nets.txt"}]
+read_stage $input_stage
 suppress_message STA 1010
 set ::clock_tree_built 1
 read_sdc $func_sdc
-read_sdc $::env(ECO_SDC)
+if {$::env(ECO_SDC) ne ""} {
+  read_sdc $::env(ECO_SDC)
+}
 source $platform/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Read the nets that the change ripped up
-set handle [open $flow_dir/eco_nets.txt]
+set handle [open $flow_dir/$nets_file]
 set changed_nets [split [string trim [read $handle]] "\n"]
 close $handle
 if {![llength $changed_nets]} {
-  error "eco_route: eco_nets.txt lists no nets"
+  error "eco_route: $nets_file lists no nets"
 }
 puts "eco_route: [llength $changed_nets] changed nets to route"
 
@@ -47,7 +53,7 @@ if {[keep_clock_guides]} {
 # The clock's double-width rule is on for the detailed routes and off for the antenna repair's
 # incremental global routes (flow/clock_rule.tcl).
 clock_rule_on $block
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 puts "eco_route: detailed route ended with [detailed_route_num_drvs] violations"
 
 # Count antenna violations, and those on the changed nets
@@ -76,7 +82,7 @@ proc changed_violations {names} {
   return $found
 }
 
-set violating [antenna_nets $report_dir/eco_route_antennas.rpt]
+set violating [antenna_nets $report_dir/${output_stage}_antennas.rpt]
 set changed_violating [changed_violations $violating]
 puts "eco_route: [llength $violating] nets over the antenna ratio, [llength $changed_violating] of them changed"
 
@@ -96,13 +102,13 @@ for {set round 1} {$round <= 3 && [llength $violating]} {incr round} {
   if {[keep_clock_guides]} {
     clock_guides_restore $block $flow_dir/clock_guides.tcl
   }
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $report_dir/${output_stage}_drc.rpt -droute_end_iter 20 -verbose 1
   puts "eco_route: detailed route after antenna round $round ended with [detailed_route_num_drvs] violations"
-  set violating [antenna_nets $report_dir/eco_route_antennas.rpt]
+  set violating [antenna_nets $report_dir/${output_stage}_antennas.rpt]
   set changed_violating [changed_violations $violating]
   puts "eco_route: after round $round [llength $violating] nets over the antenna ratio, [llength $changed_violating] of them changed"
 }
 
 global_connect
-write_stage eco_route
+write_stage $output_stage
 puts "eco_route: done in [expr {[clock seconds] - $start}] s"

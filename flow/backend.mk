@@ -92,7 +92,21 @@ $(FLOW_BUILD)/route_eco3_clocks.odb: flow/route_repair.tcl flow/clock_rule.tcl s
 
 # Fill, final database, DEF and netlist
 ECO_LAST = $(if $(filter 3,$(ROUTE_ECO_ROUNDS)),route_eco3_clocks,$(if $(filter 2,$(ROUTE_ECO_ROUNDS)),route_eco2_clocks,route_eco_clocks))
-FINISH_INPUT = $(if $(filter 1,$(ROUTE_ECO)),$(ECO_LAST),route_repair)
+ROUTED = $(if $(filter 1,$(ROUTE_ECO)),$(ECO_LAST),route_repair)
+FINISH_INPUT = $(if $(LAYOUT_RTL_COMMIT),mend,$(ROUTED))
+
+# HOST_OWN write mend on the routed database of LAYOUT_RTL_COMMIT's RTL
+# The registers that synthesis leaves unnamed take the names of rtl/'s netlist, the new cells are
+# placed and buffered, and the changed nets are routed as in the late change (eco/eco_route.tcl).
+$(FLOW_BUILD)/mend_names.txt: scripts/register_names.py $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
+	python3 scripts/register_names.py $(LAYOUT_NETLIST) $(SYNTH_NETLIST) --out $@
+
+$(FLOW_BUILD)/mend_place.odb: flow/mend_place.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/$(ROUTED).odb $(FLOW_BUILD)/mend_names.txt
+	MEND_INPUT=$(ROUTED) MEND_NAMES=$(FLOW_BUILD)/mend_names.txt $(OPENROAD) -log $(FLOW_BUILD)/mend_place.log flow/mend_place.tcl
+
+$(FLOW_BUILD)/mend.odb: eco/eco_route.tcl flow/clock_rule.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/mend_place.odb
+	ECO_ROUTE_INPUT=mend_place ECO_ROUTE_OUTPUT=mend ECO_ROUTE_NETS=mend_nets.txt ECO_SDC= \
+	  $(OPENROAD) -log $(FLOW_BUILD)/mend_route.log eco/eco_route.tcl
 flow-final: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: flow/finish.tcl $(BACKEND_SETUP) $(FLOW_BUILD)/$(FINISH_INPUT).odb
 	FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/finish.tcl

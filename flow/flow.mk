@@ -114,6 +114,13 @@ ROUTE_ECO_UPSIZE ?= 0
 # placement is timing-driven since; CI's short flow stays plain.
 PLACE_TIMING_DRIVEN ?= 1
 
+# The RTL that the layout is built from
+# The routed database carries the mend of the HOST_OWN write as a functional ECO on the layout of
+# commit b15ff4b's RTL (flow/mend_place.tcl), so the layout's synthesis reads that commit's rtl/ from
+# git. Sign-off compares the layout with the synthesized netlist of rtl/ itself. Empty lays out rtl/
+# and leaves the mend out.
+LAYOUT_RTL_COMMIT ?= b15ff4b
+
 # Tools and views
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -153,11 +160,37 @@ flow-synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): flow/synth.tcl $(RTL_FILES) $(FLOW_VIEWS) $(SYNTH_STAMP)
 	yosys -q -c flow/synth.tcl -l $(SYNTH_DIR)/synth.log
 
+# The layout's own synthesis, of the RTL at LAYOUT_RTL_COMMIT
+# git archive gives the files the commit's time, so that a checkout laid anew keeps the stages.
+ifneq ($(LAYOUT_RTL_COMMIT),)
+LAYOUT_RTL_DIR = $(FLOW_BUILD)/layout_rtl
+LAYOUT_RTL_FILES = $(addprefix $(LAYOUT_RTL_DIR)/,$(notdir $(RTL_FILES)))
+LAYOUT_SYNTH_DIR = $(FLOW_BUILD)/layout_synth
+LAYOUT_SYNTH_STAMP = $(LAYOUT_SYNTH_DIR)/lanes_$(LANES).stamp
+LAYOUT_NETLIST = $(LAYOUT_SYNTH_DIR)/eulytite_dpp.synth.v
+
+$(LAYOUT_RTL_FILES) &:
+	rm -rf $(LAYOUT_RTL_DIR)
+	mkdir -p $(LAYOUT_RTL_DIR)
+	git archive $(LAYOUT_RTL_COMMIT) rtl | tar -x -C $(LAYOUT_RTL_DIR) --strip-components=1
+	for file in $(LAYOUT_RTL_FILES); do test -s $$file; done
+
+$(LAYOUT_SYNTH_STAMP):
+	mkdir -p $(LAYOUT_SYNTH_DIR)
+	rm -f $(LAYOUT_SYNTH_DIR)/lanes_*.stamp
+	touch $@
+
+$(LAYOUT_NETLIST): flow/synth.tcl $(LAYOUT_RTL_FILES) $(FLOW_VIEWS) $(LAYOUT_SYNTH_STAMP)
+	SYNTH_DIR=$(LAYOUT_SYNTH_DIR) RTL_FILES="$(LAYOUT_RTL_FILES)" yosys -q -c flow/synth.tcl -l $(LAYOUT_SYNTH_DIR)/synth.log
+else
+LAYOUT_NETLIST = $(SYNTH_NETLIST)
+endif
+
 # Physical stages, each from the previous stage's database
 flow-floorplan: $(FLOW_BUILD)/floorplan.odb
-$(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(SYNTH_NETLIST) $(FLOW_SETUP)
+$(FLOW_BUILD)/floorplan.odb: flow/floorplan.tcl $(LAYOUT_NETLIST) $(FLOW_SETUP)
 	mkdir -p $(FLOW_BUILD)
-	$(OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
+	SYNTH_NETLIST=$(LAYOUT_NETLIST) $(OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
 
 flow-pdn: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/floorplan.odb
@@ -176,7 +209,8 @@ $(FLOW_BUILD)/place.odb: flow/place.tcl flow/timing_report.tcl $(FLOW_BUILD)/sca
 	$(OPENROAD) -log $(FLOW_BUILD)/place.log flow/place.tcl
 
 # CI: the flow through global placement and scan, held to its constraints, floorplan and scan targets
-# Global placement runs without timing-driven iterations here to keep CI short.
+# Global placement runs without timing-driven iterations here to keep CI short. make test runs it with
+# LAYOUT_RTL_COMMIT empty, so that it lays out rtl/ itself.
 ci-flow: PLACE_TIMING_DRIVEN = 0
 ci-flow: $(FLOW_BUILD)/scan.odb
 	CHECK_DB=$(FLOW_BUILD)/scan.odb CHECK_SDC=constraints/eulytite_dpp.func.sdc \
@@ -188,4 +222,4 @@ ci-flow: $(FLOW_BUILD)/scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/scan.odb
 
 flow-clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log $(FLOW_BUILD)/reports
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)/layout_rtl $(FLOW_BUILD)/layout_synth $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log $(FLOW_BUILD)/reports

@@ -29,6 +29,7 @@ module dpp_energy
   output logic [7:0]                 bank_select,
   output logic [7:0]                 bank_loaded,
   output logic                       busy,
+  output logic                       swap_waiting,
   output logic                       result_valid,
   input  logic                       result_ready,
   output logic [63:0]                result_data,
@@ -118,6 +119,10 @@ module dpp_energy
       bank_loaded <= bank_loaded | swap_apply;
     end
   end
+
+  // A swap waits for a running job of its class; the register file holds the
+  // acknowledge of a HOST_OWN write until none waits
+  assign swap_waiting = |swap_pending;
 
   // Fix the bank and the weighting at job start
   logic bank;

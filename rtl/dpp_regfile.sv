@@ -37,6 +37,7 @@ module dpp_regfile
   output logic                 host_swap_valid,
   output logic [1:0]           host_swap_channel,
   output logic [2:0]           host_swap_class,
+  input  logic [3:0]           swap_busy,
   input  logic [3:0]           queue_lost,
   input  logic [3:0]           stale_lost,
   input  logic [7:0]           bank_select [4],
@@ -126,6 +127,7 @@ module dpp_regfile
   logic       window_access;
   logic       window_issue;
   logic       solve_wait;
+  logic       own_wait;
   logic       register_cycle;
   logic       register_write;
   logic       register_done;
@@ -135,9 +137,15 @@ module dpp_regfile
 
   assign window_access = access_addr == ADDR_MEM_DATA;
   assign solve_wait = access_we & (access_addr == ADDR_SOLVE) & solve_cmd_valid & ~solve_cmd_accept;
+  // A CTRL write that leaves HOST_OWN set for a channel waits in the register
+  // cycle while a swap for that channel is being requested or waits for a
+  // running job of its class, so that BANK_SELECT changes after the
+  // acknowledge only by the host's own SWAP. The write repeats each cycle with
+  // the same value, and from its first cycle on the solver requests no swap.
+  assign own_wait = register_cycle & access_we & (access_addr == ADDR_CTRL) & (|(access_wdata[11:8] & swap_busy));
   assign register_cycle = access_state == ACCESS_REGISTER;
   assign register_write = register_cycle & access_we;
-  assign register_done = register_cycle & ~(window_access & window_issue) & ~solve_wait;
+  assign register_done = register_cycle & ~(window_access & window_issue) & ~solve_wait & ~own_wait;
   assign write_done = (access_state == ACCESS_GRANT) & mem_grant & access_we;
   assign read_done = (access_state == ACCESS_READ) & mem_rdata_valid;
   assign access_done = register_done | write_done | read_done;
@@ -168,7 +176,7 @@ module dpp_regfile
         ACCESS_REGISTER: begin
           if (window_access & window_issue) begin
             access_state <= ACCESS_GRANT;
-          end else if (!solve_wait) begin
+          end else if (!solve_wait && !own_wait) begin
             access_state <= ACCESS_IDLE;
           end
         end

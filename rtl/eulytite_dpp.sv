@@ -175,6 +175,7 @@ module eulytite_dpp #(
   logic [7:0]  bank_select [4];
   logic [7:0]  bank_loaded [4];
   logic [3:0]  energy_busy;
+  logic [3:0]  swap_waiting;
 
   // History and weight memory ports
   logic [3:0]  hist_p0_en;
@@ -243,6 +244,12 @@ module eulytite_dpp #(
   logic        sol_busy;
   logic        sol_cmd_accept;
   logic [31:0] sol_last_cycles;
+
+  // Swaps of a channel under way: requested by the solver in this cycle, or
+  // waiting for a running job of their class
+  logic [3:0]  swap_busy;
+
+  assign swap_busy = swap_waiting | sol_swap_valid;
 
   // Clock gates
   logic [3:0] fe_clk;
@@ -390,6 +397,7 @@ module eulytite_dpp #(
       .bank_select     (bank_select[c]),
       .bank_loaded     (bank_loaded[c]),
       .busy            (energy_busy[c]),
+      .swap_waiting    (swap_waiting[c]),
       .result_valid    (result_valid[c]),
       .result_ready    (result_ready[c]),
       .result_data     (result_data[c]),
@@ -553,6 +561,7 @@ module eulytite_dpp #(
     .host_swap_valid   (host_swap_valid),
     .host_swap_channel (host_swap_channel),
     .host_swap_class   (host_swap_class),
+    .swap_busy         (swap_busy),
     .queue_lost        (queue_lost),
     .stale_lost        (stale_lost),
     .bank_select       (bank_select),
