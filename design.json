@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=classes",
+      "+test=classes,flags",
       "+test=ready",
       "+test=holdoff",
       "+test=clk_reset",
       "+test=cfg_reset",
       "+test=abandon",
-      "+test=flags",
       "+test=registers",
       "+test=noise",
       "+test=solver",
-      "+test=baseline"
+      "+test=baseline",
+      "+test=handload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -133,9 +133,13 @@ covers the fault, or says that none does yet.
      - high
      - A host-ownership bit per channel. While it is set the solver neither writes nor swaps that
        channel, even in a weight pass under way, and host weight writes land only in the inactive bank.
-       Without it, host writes are refused.
-     - ``+test=registers`` (ownership rules), and ``+test=solver`` (hand loads whose ``HOST_OWN`` write
-       lands 150 to 20 cycles before a class-7 solve would swap).
+       Without it, host writes are refused. A swap that the solver requested just before the bit was set
+       and that waits for a running job is carried out before the ``HOST_OWN`` write is acknowledged, so
+       the host never reads a select that changes under it.
+     - ``+test=registers`` (ownership rules), ``+test=solver`` (hand loads whose ``HOST_OWN`` write
+       lands 150 to 20 cycles before a class-7 solve would swap), and ``+test=handload`` (hand loads
+       whose ``HOST_OWN`` write lands in the first 150 cycles after the swap request, with class-7 jobs
+       running, ``BANK_SELECT`` read at once after the acknowledge).
    * - R14
      - The veto pin had a budget but no defined effect, so front end, scheduler, model and chip logic could
        each read it differently.

@@ -165,16 +165,17 @@ foreach line $renames {
 puts "mend: [llength $renames] unnamed registers renamed"
 
 # Find the registers whose next state changes
-# The register file's state register is one-hot (synthesis log): access_state[0] is the idle state
-# and register_cycle the register cycle. port_ack is the register file's acknowledge.
-set idle_reg [find_inst {u_regfile.access_state[0]_reg}]
-set register_reg [find_inst u_regfile.register_cycle_reg]
+# Only request_taken and port_ack change: each takes an AND with the inverted wait on top of its old
+# next state, which the RTL writes that way, so the patch equals the mended RTL in every state.
+# register_cycle holds the register file's one-hot state bit of the register cycle (synthesis log).
+set taken_reg [find_inst u_regfile.request_taken_reg]
 set ack_reg [find_inst port_ack_reg]
+set register_reg [find_inst u_regfile.register_cycle_reg]
 set fsm_place [location $register_reg]
-foreach reg [list $idle_reg $register_reg $ack_reg] {
+foreach reg [list $taken_reg $ack_reg] {
   set old_d($reg) [pin_net $reg D]
 }
-puts [format "mend: state and acknowledge registers near %.1f, %.1f um" {*}$fsm_place]
+puts [format "mend: register cycle, request and acknowledge registers near %.1f, %.1f um" {*}$fsm_place]
 
 # Swaps of each channel under way: one waiting for a running job, or one from the solver this cycle
 # swap_busy[c] = |swap_pending | (swap_request[c] & ~host_took & ~host_own[c]), then masked by the
@@ -209,7 +210,7 @@ set busy [add_cell or4_1 mend_swap_busy [list A [output_net [lindex $channel_bus
   B [output_net [lindex $channel_busy 1]] C [output_net [lindex $channel_busy 2]] \
   D [output_net [lindex $channel_busy 3]]] $fsm_place]
 
-# Decode a write of CTRL (address 0x01) in the register cycle, out of reset
+# Decode a write of CTRL (address 0x01) in the register cycle
 set address {}
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend address [register_output "u_regfile.access_addr\[$bit\]_reg" $fsm_place]
@@ -220,18 +221,16 @@ set low_zero [add_cell nor3_1 mend_address_low [list A [lindex $address 1] B [li
   C [lindex $address 3]] $fsm_place]
 set ctrl_write [add_cell and4_1 mend_ctrl_write [list A [output_net $high_zero] B [output_net $low_zero] \
   C [lindex $address 0] D [register_output mem_we_reg $fsm_place]] $fsm_place]
-set wait_n [add_cell nand4_1 mend_own_wait_n [list A [output_net $ctrl_write] \
-  B [[$register_reg findITerm Q] getNet] C [output_net $busy] \
-  D [register_output rst_n_sync_reg $fsm_place]] $fsm_place]
-set wait [add_cell inv_1 mend_own_wait [list A [output_net $wait_n]] $fsm_place]
+set wait_n [add_cell nand3_1 mend_own_wait_n [list A [output_net $ctrl_write] \
+  B [[$register_reg findITerm Q] getNet] C [output_net $busy]] $fsm_place]
 
-# Hold the register cycle and the acknowledge while the write waits
-# register_cycle: D | wait; idle: D & ~wait; port_ack: D & (port_ack | ~wait)
-set register_d [add_cell or2_1 mend_register_next [list A $old_d($register_reg) B [output_net $wait]] $fsm_place]
-set idle_d [add_cell and2_1 mend_idle_next [list A $old_d($idle_reg) B [output_net $wait_n]] $fsm_place]
+# Take the access again and hold the acknowledge while the write waits
+# request_taken: D & ~wait; port_ack: D & (port_ack | ~wait)
+set taken_d [add_cell and2_1 mend_taken_next [list A $old_d($taken_reg) B [output_net $wait_n]] \
+  [location $taken_reg]]
 set ack_d [add_cell o21a_1 mend_ack_next [list A1 [[$ack_reg findITerm Q] getNet] A2 [output_net $wait_n] \
   B1 $old_d($ack_reg)] [location $ack_reg]]
-foreach {reg cell} [list $register_reg $register_d $idle_reg $idle_d $ack_reg $ack_d] {
+foreach {reg cell} [list $taken_reg $taken_d $ack_reg $ack_d] {
   set d [$reg findITerm D]
   $d disconnect
   $d connect [output_net $cell]
@@ -374,8 +373,8 @@ write_stage mend_place
 
 # Time the changed paths on global routes
 estimate_parasitics -global_routing
-report_checks -path_delay max -through [get_pins mend_own_wait/Y] -format full_clock_expanded -digits 3
-report_checks -path_delay min -through [get_pins mend_own_wait/Y] -format full_clock_expanded -digits 3
+report_checks -path_delay max -through [get_pins mend_own_wait_n/Y] -format full_clock_expanded -digits 3
+report_checks -path_delay min -through [get_pins mend_own_wait_n/Y] -format full_clock_expanded -digits 3
 report_worst_slack -max
 report_worst_slack -min
 puts "mend: done in [expr {[clock seconds] - $start}] s"

@@ -396,12 +396,13 @@ def write_pointer(cycle, timing):
 class Engine:
     """One channel's pending-pulse queue and energy engine."""
 
-    def __init__(self, channel, events, j0, history, bank_set, end, timing):
+    def __init__(self, channel, events, j0, history, bank_set, end, timing, swaps=()):
         self.channel = channel
         self.events = events
         self.j0 = j0
         self.history = history
-        self.bank_set = bank_set
+        self.bank_set = {q: bank_set[q] for q in range(CLASSES)}
+        self.swaps = sorted(swaps, key=lambda swap: swap[0])
         self.end = end
         self.timing = timing
         self.next_event = 0
@@ -469,6 +470,12 @@ class Engine:
     def start_job(self, event, cycle):
         start = cycle + 1
         event["accept"] = cycle
+
+        # A swap in the cycle in which a job of its class starts applies to that job
+        while self.swaps and self.swaps[0][0] <= start:
+            _, q, state = self.swaps.pop(0)
+            self.bank_set[q] = state
+
         self.head_since = cycle + 1
         q = choose_class(event["gap_prev"], event["gap_next"])
         if q is not None:
@@ -493,10 +500,15 @@ class Engine:
         return min(times) if times else None
 
 
-def schedule(channels, end, ready=None, timing=None):
-    """Run the queues, engines, merge and output stage. channels maps c to (events, j0, history, banks)."""
+def schedule(channels, end, ready=None, timing=None, swaps=None):
+    """Run the queues, engines, merge and output stage. channels maps c to (events, j0, history, banks).
+
+    swaps maps c to (cycle, class, (select, loaded, tables)) entries, each of which sets the class's bank
+    state for the jobs that start in that cycle or later.
+    """
     timing = timing or Timing()
-    engines = {c: Engine(c, *channels[c], end, timing) for c in sorted(channels)}
+    swaps = swaps or {}
+    engines = {c: Engine(c, *channels[c], end, timing, swaps.get(c, ())) for c in sorted(channels)}
     fifo = 0
     out_valid = False
     last_served = CHANNELS - 1
@@ -726,7 +738,7 @@ class NoiseTracker:
 
 # Top level
 
-def simulate(config, starts, samples, overrange, veto, n_samples, banks, ready=None, timing=None):
+def simulate(config, starts, samples, overrange, veto, n_samples, banks, ready=None, timing=None, swaps=None):
     result = Result()
     for c in range(CHANNELS):
         result.records[c] = []
@@ -760,7 +772,7 @@ def simulate(config, starts, samples, overrange, veto, n_samples, banks, ready=N
         candidates.extend((kd, c, r) for kd, r in clean)
 
     # Run the queues and engines of all channels together, since they share the output FIFO
-    engines = schedule(channels, n_samples, ready, timing)
+    engines = schedule(channels, n_samples, ready, timing, swaps)
     for c, engine in engines.items():
         dropped = engine.queue_lost + engine.stale_lost
         result.records[c] = engine.records

@@ -137,15 +137,16 @@ module dpp_regfile
 
   assign window_access = access_addr == ADDR_MEM_DATA;
   assign solve_wait = access_we & (access_addr == ADDR_SOLVE) & solve_cmd_valid & ~solve_cmd_accept;
-  // A CTRL write that leaves HOST_OWN set for a channel waits in the register
-  // cycle while a swap for that channel is being requested or waits for a
-  // running job of its class, so that BANK_SELECT changes after the
-  // acknowledge only by the host's own SWAP. The write repeats each cycle with
-  // the same value, and from its first cycle on the solver requests no swap.
+  // A CTRL write that leaves HOST_OWN set for a channel is not acknowledged
+  // while a swap for that channel is being requested or waits for a running
+  // job of its class, so that BANK_SELECT changes after the acknowledge only by
+  // the host's own SWAP. The access is taken again, and the write lands again
+  // with the same value, until no swap is under way. From its first landing
+  // on, the solver requests no swap for the channel.
   assign own_wait = register_cycle & access_we & (access_addr == ADDR_CTRL) & (|(access_wdata[11:8] & swap_busy));
   assign register_cycle = access_state == ACCESS_REGISTER;
   assign register_write = register_cycle & access_we;
-  assign register_done = register_cycle & ~(window_access & window_issue) & ~solve_wait & ~own_wait;
+  assign register_done = register_cycle & ~(window_access & window_issue) & ~solve_wait;
   assign write_done = (access_state == ACCESS_GRANT) & mem_grant & access_we;
   assign read_done = (access_state == ACCESS_READ) & mem_rdata_valid;
   assign access_done = register_done | write_done | read_done;
@@ -176,7 +177,7 @@ module dpp_regfile
         ACCESS_REGISTER: begin
           if (window_access & window_issue) begin
             access_state <= ACCESS_GRANT;
-          end else if (!solve_wait && !own_wait) begin
+          end else if (!solve_wait) begin
             access_state <= ACCESS_IDLE;
           end
         end
@@ -191,8 +192,8 @@ module dpp_regfile
           end
         end
       endcase
-      request_taken <= request_sync & (request_taken | access_start);
-      port_ack <= request_sync & (port_ack | (access_done & request_taken));
+      request_taken <= request_sync & (request_taken | access_start) & ~own_wait;
+      port_ack <= request_sync & (port_ack | (access_done & request_taken & ~own_wait));
     end
   end
 

@@ -24,14 +24,19 @@ module eulytite_dpp_tb;
   localparam int OP_MEM_WATCH = 17;
   localparam int OP_ABORT = 18;
   localparam int OP_AFTER_SOLVE = 19;
+  localparam int OP_TAKE_CHANNEL = 20;
+  localparam int OP_HAND_LOAD = 21;
 
   // Record compare modes
   localparam int EXACT = 0;
   localparam int PREFIX = 1;
 
   // Registers that the host uses itself
+  localparam logic [7:0] CTRL = 8'h01;
   localparam logic [7:0] SOLVE = 8'h08;
   localparam logic [7:0] STATUS = 8'h09;
+  localparam logic [7:0] SWAP = 8'h0A;
+  localparam logic [7:0] BANK_SELECT = 8'h0B;
   localparam logic [7:0] SAMPLE_INDEX = 8'h0E;
   localparam logic [7:0] LOST = 8'h10;
   localparam logic [7:0] MEM_ADDR = 8'h18;
@@ -39,6 +44,8 @@ module eulytite_dpp_tb;
 
   localparam int TRIGGER_LATENCY = 9;
   localparam int MEMORY_WORDS = 16384;
+  localparam int WEIGHTS = 4;
+  localparam int SWAP_SETTLE = 300;
   localparam int ERROR_LIMIT = 20;
 
   // Fewest cfg_clk cycles from the edge after which cfg_req rises to the edge that registers cfg_ack
@@ -51,6 +58,9 @@ module eulytite_dpp_tb;
   localparam int FLUSH_CYCLES = 4;
   localparam int FALL_LATENCY_MIN = 12;
   localparam int FALL_LATENCY_MAX = 13;
+
+  // A CTRL write that sets HOST_OWN can wait for a swap of 136 clk cycles, 37 cfg_clk cycles rounded up
+  localparam int OWN_WAIT_CYCLES = 37;
 
   // Kinds of register access, for the latency figures
   localparam int ACCESS_PLAIN = 0;
@@ -567,6 +577,8 @@ module eulytite_dpp_tb;
     int         acks;
     int         kind;
     logic [7:0] address;
+    bit         held;
+    bit         host_own;
   } request_t;
 
   request_t request;
@@ -584,10 +596,14 @@ module eulytite_dpp_tb;
     cfg_edges++;
   end
 
-  function automatic void note_raise(input int kind, input logic [7:0] address);
+  // Window accesses, SOLVE and CTRL writes that set HOST_OWN can wait inside the block
+  function automatic void note_raise(input int kind, input bit write, input logic [7:0] address,
+                                     input logic [31:0] data);
+    bit host_own;
+    host_own = write && address == CTRL && data[11:8] != 4'h0;
     previous = request;
     request = '{tracked: 1'b1, raised: cfg_edges, dropped: -1, acknowledged: -1, acks: 0, kind: kind,
-                address: address};
+                address: address, held: address == MEM_DATA || address == SOLVE || host_own, host_own: host_own};
   endfunction
 
   function automatic void note_drop();
@@ -637,11 +653,8 @@ module eulytite_dpp_tb;
     request.acks++;
     request.acknowledged = cfg_edges;
 
-    // Keep window and SOLVE accesses out of the figures, since they can wait inside
-    kind = request.kind;
-    if (request.address == MEM_DATA || request.address == SOLVE) begin
-      kind = ACCESS_OTHER;
-    end
+    // Keep accesses that can wait inside out of the figures
+    kind = request.held ? ACCESS_OTHER : request.kind;
     note_figure(rise_count[kind], rise_min[kind], rise_max[kind], latency);
 
     // Hold register accesses to their stated times
@@ -653,6 +666,11 @@ module eulytite_dpp_tb;
       fail($sformatf("cfg_ack rose %0d cycles after the request to %02h raised at once after a drop, later than %0d",
                      latency, request.address, ACK_LATENCY_MAX + FLUSH_CYCLES));
     end
+    if (clk_rated() && request.host_own
+        && latency > ACK_LATENCY_MAX + OWN_WAIT_CYCLES + (request.kind == ACCESS_AFTER_DROP ? FLUSH_CYCLES : 0)) begin
+      fail($sformatf("cfg_ack rose %0d cycles after a CTRL write that sets HOST_OWN, later than %0d", latency,
+                     ACK_LATENCY_MAX + OWN_WAIT_CYCLES));
+    end
   endfunction
 
   // Note the fall after a plain register access dropped in the cycle of its acknowledge or the next
@@ -662,8 +680,7 @@ module eulytite_dpp_tb;
     int latency;
     done = cfg_edges <= request.raised ? previous : request;
     gap = int'(done.dropped - done.acknowledged);
-    if (!done.tracked || done.kind != ACCESS_PLAIN || done.acks != 1 || done.dropped < 0 || gap > 1
-        || done.address == MEM_DATA || done.address == SOLVE) begin
+    if (!done.tracked || done.kind != ACCESS_PLAIN || done.acks != 1 || done.dropped < 0 || gap > 1 || done.held) begin
       return;
     end
     latency = int'(cfg_edges - done.raised);
@@ -742,7 +759,7 @@ module eulytite_dpp_tb;
     cfg_we <= write;
     cfg_addr <= address;
     cfg_wdata <= data;
-    note_raise(next_access_kind, address);
+    note_raise(next_access_kind, write, address, data);
     next_access_kind = ACCESS_PLAIN;
     raise_sample = sample_now;
     if (write && address == SOLVE) begin
@@ -925,7 +942,7 @@ module eulytite_dpp_tb;
     cfg_we <= write;
     cfg_addr <= address;
     cfg_wdata <= data;
-    note_raise(ACCESS_PLAIN, address);
+    note_raise(ACCESS_PLAIN, write, address, data);
 
     // Watch every cycle and drop the request after the last
     answered = 1'b0;
@@ -972,6 +989,86 @@ module eulytite_dpp_tb;
       @(negedge cfg_clk);
     end
     $display("bench: %0d clk cycles after SOLVE, at sample %0d", clk_edges - solve_clk, sample_now);
+  endtask
+
+  // BANK_SELECT as read just after the host took a channel
+  logic [31:0] taken_select;
+
+  // Take a channel with a CTRL write that sets HOST_OWN, and read BANK_SELECT as soon as it is acknowledged
+  // A least above 0 is the fewest cycles after which the write may be acknowledged.
+  task automatic take_channel(input logic [31:0] data, input int least, input logic [31:0] want);
+    int latency;
+    write_register(CTRL, data);
+    latency = int'(request.acknowledged - request.raised);
+    $display("bench: CTRL write of %08h acknowledged after %0d cycles, at sample %0d", data, latency, ack_sample);
+    if (latency < least) begin
+      fail($sformatf("CTRL write of %08h acknowledged after %0d cycles, expected at least %0d", data, latency,
+                     least));
+    end
+    read_register(BANK_SELECT, taken_select);
+    if (taken_select !== want) begin
+      fail($sformatf("BANK_SELECT reads %08h just after HOST_OWN is set, expected %08h", taken_select, want));
+    end
+  endtask
+
+  // Load a class by hand into the bank that BANK_SELECT showed as inactive, swap it in at a chosen sample,
+  // and read the select and the active set back once the swap has had time to wait for a running job
+  task automatic hand_load(input int channel, input int window_class, input int first_word, input int swap_sample,
+                           input logic [31:0] want, input int count, input int words_at);
+    int bank;
+    int active;
+    int wrong;
+    int first_wrong;
+    longint swapped;
+    logic [31:0] data;
+    logic [31:0] select;
+    logic [31:0] wrong_data;
+
+    bank = taken_select[8 * channel + window_class] ? 0 : 1;
+    set_window(WEIGHTS + channel, 256 * bank + first_word);
+    for (int i = 0; i < count; i++) begin
+      write_register(MEM_DATA, script_mem[words_at + i]);
+    end
+    wait_sample(segment, swap_sample);
+    write_register(SWAP, channel | (window_class << 2));
+    swapped = clk_edges;
+    $display("bench: channel %0d class %0d loaded into bank %0d and swapped at sample %0d", channel, window_class,
+             bank, ack_sample);
+
+    while (clk_edges < swapped + SWAP_SETTLE) begin
+      @(negedge cfg_clk);
+    end
+    read_register(BANK_SELECT, select);
+    if (select !== want) begin
+      fail($sformatf("BANK_SELECT reads %08h after the hand load, expected %08h", select, want));
+    end
+    active = int'(select[8 * channel + window_class]);
+    if (active != bank) begin
+      fail($sformatf("channel %0d class %0d: bank %0d is active after SWAP, not the loaded bank %0d", channel,
+                     window_class, active, bank));
+    end
+
+    // Report the first wrong word and the count, so that a lost set is one mismatch
+    wrong = 0;
+    set_window(WEIGHTS + channel, 256 * active + first_word);
+    for (int i = 0; i < count; i++) begin
+      read_register(MEM_DATA, data);
+      if (data !== script_mem[words_at + i]) begin
+        if (wrong == 0) begin
+          first_wrong = i;
+          wrong_data = data;
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("channel %0d class %0d: %0d words of bank %0d are not the host's, word %0d reads %08h, not %08h",
+                     channel, window_class, wrong, active, first_word + first_wrong, wrong_data,
+                     script_mem[words_at + first_wrong]));
+    end else begin
+      $display("bench: channel %0d class %0d: bank %0d active with the host's %0d words", channel, window_class,
+               active, count);
+    end
   endtask
 
   // Window write that must be ignored (0) or land (1)
@@ -1213,6 +1310,15 @@ module eulytite_dpp_tb;
           after_solve(int'(script_mem[pc + 1]));
           pc += 2;
         end
+        OP_TAKE_CHANNEL: begin
+          take_channel(script_mem[pc + 1], int'(script_mem[pc + 2]), script_mem[pc + 3]);
+          pc += 4;
+        end
+        OP_HAND_LOAD: begin
+          hand_load(int'(script_mem[pc + 1]), int'(script_mem[pc + 2]), int'(script_mem[pc + 3]),
+                    int'(script_mem[pc + 4]), script_mem[pc + 5], int'(script_mem[pc + 6]), pc + 7);
+          pc += 7 + int'(script_mem[pc + 6]);
+        end
         OP_MARK: begin
           if (script_mem[pc + 1] == 2) begin
             $display("FIGURE busy_from_ns %0d", longint'($realtime));
@@ -1250,23 +1356,12 @@ module eulytite_dpp_tb;
 
   // Main sequence
   int total_samples;
+  int case_samples;
+  int test_count;
 
-  initial begin
-    string folder;
-    errors = 0;
-    records_total = 0;
-    cfg_rst_n = 1'b0;
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    cfg_in_reset = 1'b1;
-    cfg_edges = 0;
-    cfg_reset_edge = 0;
-    cfg_ack_before = 1'b0;
-    cfg_req_before = 1'b0;
+  task automatic clear_port_figures();
     request = '{tracked: 1'b0, raised: -1, dropped: -1, acknowledged: -1, acks: 0, kind: ACCESS_OTHER,
-                address: '0};
+                address: '0, held: 1'b0, host_own: 1'b0};
     previous = request;
     next_access_kind = ACCESS_PLAIN;
     solve_clk = 0;
@@ -1286,18 +1381,13 @@ module eulytite_dpp_tb;
     deadline_segment = -1;
     deadline_sample = 0;
     access_limit = 4000;
-    was_stalled = 1'b0;
-    latency_done = 1'b0;
-    for (int c = 0; c < 4; c++) begin
-      record_index[c] = 0;
-      records_seen[c] = 0;
-      detect_index[c] = 0;
-    end
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    folder = {"tests/cases/", test_name, "/"};
+  // Read a run's case files and give its sample count
+  function automatic int load_case(input string name);
+    string folder;
+    int samples;
+    folder = {"tests/cases/", name, "/"};
     for (int i = 0; i < MEMORY_WORDS; i++) begin
       stim_mem[i] = '0;
       script_mem[i] = '0;
@@ -1308,34 +1398,112 @@ module eulytite_dpp_tb;
     $readmemh({folder, "expect.mem"}, expected_mem);
     segment_count = int'(stim_mem[0]);
     if (segment_count < 1 || segment_count != int'(expected_mem[0])) begin
-      $display("bench: case files of %s are missing or do not agree", test_name);
+      $display("bench: case files of %s are missing or do not agree", name);
       $display("BENCH FAIL");
       $finish;
     end
-    total_samples = 0;
+    samples = 0;
     for (int s = 0; s < segment_count; s++) begin
-      total_samples += stim(stim(1 + s));
+      samples += stim(stim(1 + s));
     end
-    $display("bench: test %s, %0d segments, %0d samples, clk period %0.3f ns", test_name, segment_count,
-             total_samples, period_ns);
+    return samples;
+  endfunction
 
-    // Release the cfg_clk reset; the clk reset is released by the clk process
+  // Reset both domains between two runs of one entry, and read the next run's files during the clk reset
+  // The clk reset is held past the cfg_clk reset, as at power-up.
+  task automatic restart(input string name);
+    @(posedge cfg_clk);
+    cfg_rst_n <= 1'b0;
+    cfg_reset_edge = cfg_edges;
+    cfg_in_reset = 1'b1;
+    clk_reset_hold = 40;
+    clk_reset_request = 1'b1;
+    wait (clk_in_reset);
+    case_samples = load_case(name);
+    segment = -1;
+    clear_port_figures();
     repeat (4) @(posedge cfg_clk);
     cfg_rst_n <= 1'b1;
     cfg_in_reset = 1'b0;
-    wait (sampling);
-    repeat (2) @(posedge cfg_clk);
+  endtask
 
-    run_script();
+  initial begin
+    string test_list;
+    string test_names [$];
+    int first;
+    int errors_before;
+    int records_before;
 
-    // Final counts
-    drain();
-    report_port();
+    errors = 0;
+    records_total = 0;
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    cfg_in_reset = 1'b1;
+    cfg_edges = 0;
+    cfg_reset_edge = 0;
+    cfg_ack_before = 1'b0;
+    cfg_req_before = 1'b0;
+    clear_port_figures();
+    was_stalled = 1'b0;
+    latency_done = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      record_index[c] = 0;
+      records_seen[c] = 0;
+      detect_index[c] = 0;
+    end
+
+    // Split the entry into its runs
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    test_count = test_names.size();
+    total_samples = 0;
+    foreach (test_names[t]) begin
+      total_samples += load_case(test_names[t]);
+    end
+    case_samples = load_case(test_names[0]);
+
+    for (int t = 0; t < test_count; t++) begin
+      test_name = test_names[t];
+      errors_before = errors;
+      records_before = records_total;
+      if (t > 0) begin
+        restart(test_name);
+      end else begin
+        // Release the cfg_clk reset; the clk reset is released by the clk process
+        repeat (4) @(posedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+        cfg_in_reset = 1'b0;
+      end
+      $display("bench: test %s, %0d segments, %0d samples, clk period %0.3f ns", test_name, segment_count,
+               case_samples, period_ns);
+      wait (sampling);
+      repeat (2) @(posedge cfg_clk);
+
+      run_script();
+
+      // Final counts
+      drain();
+      report_port();
+      if (errors == errors_before) begin
+        $display("bench: %s passed, %0d records compared", test_name, records_total - records_before);
+      end else begin
+        $display("bench: %s failed with %0d mismatches", test_name, errors - errors_before);
+      end
+    end
     if (errors == 0) begin
-      $display("bench: %s passed, %0d records compared", test_name, records_total);
       $display("BENCH PASS");
     end else begin
-      $display("bench: %s failed with %0d mismatches", test_name, errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -1345,7 +1513,7 @@ module eulytite_dpp_tb;
   initial begin
     #1;
     wait (total_samples > 0);
-    #((total_samples + 150000) * period_ns);
+    #((total_samples + 150000 * test_count) * period_ns);
     $display("bench: watchdog expired at segment %0d sample %0d", segment, sample_now);
     $display("BENCH FAIL");
     $finish;

@@ -64,6 +64,8 @@ OP_MARK = 16
 OP_MEM_WATCH = 17
 OP_ABORT = 18
 OP_AFTER_SOLVE = 19
+OP_TAKE_CHANNEL = 20
+OP_HAND_LOAD = 21
 
 FIGURES = {"solve_cycles": 1, "busy_from_ns": 2, "busy_to_ns": 3}
 
@@ -194,6 +196,7 @@ class Segment:
         self.registers = {}
         self.starts = {}
         self.banks = None
+        self.swaps = {}
         self.mode = EXACT
         self.latency = None
         self.result = None
@@ -218,7 +221,7 @@ class Segment:
         config = model.Config.from_registers(self.registers)
         banks = self.banks or empty_banks()
         return model.simulate(config, dict(self.starts), self.samples, self.flags, veto, self.length, banks,
-                              self.ready(), timing)
+                              self.ready(), timing, self.swaps)
 
     def ready(self):
         """evt_ready for each sample as the testbench drives it, and for a drain after the last one."""
@@ -261,6 +264,14 @@ class Run:
 
     def write(self, address, data):
         self.op(OP_WRITE, address, data)
+
+    def take_channel(self, ctrl, least, select):
+        """Set HOST_OWN, acknowledged no sooner than least cycles (0 for any), then read BANK_SELECT."""
+        self.op(OP_TAKE_CHANNEL, ctrl, least, select)
+
+    def hand_load(self, channel, q, first, swap_sample, select, words):
+        """Load the bank that the last BANK_SELECT read showed as inactive, swap it in and read it back."""
+        self.op(OP_HAND_LOAD, channel, q, first, swap_sample, select, len(words), *words)
 
     def read(self, address, expected, mask=MASK32):
         self.op(OP_READ, address, mask, expected & mask)
@@ -396,6 +407,10 @@ def access_count(ops):
         kind = op[0]
         if kind in (OP_WRITE, OP_READ, OP_POLL, OP_FIGURE, OP_INDEX, OP_LOST, OP_ABORT):
             count += 1
+        elif kind == OP_TAKE_CHANNEL:
+            count += 2
+        elif kind == OP_HAND_LOAD:
+            count += 4 + 2 * op[6]
         elif kind in (OP_MEM_WRITE, OP_MEM_CHECK):
             count += 1 + op[3]
         elif kind == OP_PROBE:
@@ -1344,6 +1359,165 @@ def check_active(run, model, banks, channel, q):
     run.mem_check(WEIGHTS + channel, 256 * bank + model.class_offset(q), model.weight_words(tables[bank]))
 
 
+# Delays measured on the RTL, in clk cycles
+# They only place the stimulus, since every expected result keeps a margin around them.
+WAIT_TO_RAISE = 3  # from the sample that a wait names to the raise of the next access
+SOLVE_TO_SWAP = 33317  # from the raise of a class-7 SOLVE to the solver's swap request
+WRITE_LANDING = 8  # from the raise of a register write to the cycle that takes it
+JOB_SKEW = 1  # from a model job's start to the RTL job's
+
+# Channel and clk cycles after the solver's swap request at which each HOST_OWN write lands
+HAND_LOADS = ((0, 6), (1, 106), (2, 54), (3, 146), (0, 30), (1, 74))
+
+# Hand-load timing, in clk cycles
+JOB_LEAD = 12  # the running job starts this long before the solver's swap request
+SWAP_MARGIN = 40  # no job starts this close to the host's SWAP
+SWAP_SETTLE = 300  # the testbench reads the set back this long after the SWAP
+ACCESS_CYCLES = 46  # one register access
+
+# A swap that waits 30 clk cycles or more holds the HOST_OWN write's acknowledge by at least eight cfg_clk
+# cycles at any phase, so that write must take longer than the 6 cycles of a plain access
+HELD_WAIT = 30
+HELD_LATENCY = 7
+
+
+def run_handload(model):
+    q = 7
+    n = model.class_length(q)
+    job_cycles = n // model.LANES + model.JOB_OVERHEAD
+    floor_shift = (RESET_VALUES[NOISE] >> 8) & 0xF
+    ratios = ((3, 5), (3, 4), (7, 8), (15, 16))
+    lags = [noise_lags(2_000_000, 4_000_000, num, den) for num, den in ratios]
+    solved = []
+    for c in range(4):
+        verdict, weights = model.solve(lags[c], n, floor_shift)
+        if verdict != "ok":
+            raise ValueError(f"handload: the lags of channel {c} are abandoned at order {weights}")
+        solved.append(weights)
+
+    # Class-7 traffic on every channel, placed past any length that the loads can need
+    k0 = 7 * BLOCK
+    seg = Segment(k0 + 36000 * len(HAND_LOADS) + 16 * BLOCK)
+    run = Run("handload", seg)
+    rng = Random(131)
+    for c, channel in enumerate(seg.channels):
+        channel.decay1 = 8
+        channel.decay2 = 10
+        t = k0 + 700 + 37 * c
+        while t < seg.length - 2500:
+            channel.pulse(t, rng.between(300, 4000), rng.below(4))
+            t += rng.between(270, 330)
+    regs = {FILTER: filter_word(s1=8, s2=10), SETTLE: 200}
+    seg.registers = {**regs, CTRL: ctrl_word(enable=0xF)}
+    seg.starts = {c: k0 for c in range(4)}
+    seg.compute(model)
+    jobs = {c: [event["accept"] + 1 for event in seg.result.events[c]
+                if event["fate"] == "record" and event["class"] == q] for c in range(4)}
+
+    # Write channel 0's lags and start the channels
+    run.configure(0, regs)
+    run.mem_write(AUTOCORR, 0, lags[0])
+    run.start(0, ctrl_word(enable=0xF), k0)
+    host = k0 - 700 + ACCESS_CYCLES
+    banks = empty_banks()
+    written = {0}
+    solver_free = 0
+    previous = None
+    leads = []
+    plan = []
+    for i, (c, offset) in enumerate(HAND_LOADS):
+
+        # Raise SOLVE so that the swap request comes JOB_LEAD cycles after a class-7 job of the channel starts
+        earliest = max(host, solver_free) + 200
+        job = next(start for start in jobs[c]
+                   if start + JOB_SKEW + JOB_LEAD - SOLVE_TO_SWAP - WAIT_TO_RAISE >= earliest)
+        swap = job + JOB_SKEW + JOB_LEAD
+        solve_at = swap - SOLVE_TO_SWAP - WAIT_TO_RAISE
+        run.wait(0, solve_at)
+        run.write(SOLVE, c | (q << 2))
+        host = solve_at + ACCESS_CYCLES
+
+        # Finish the last load and write the next channel's lags while the solver runs
+        if previous is not None:
+            host = finish_hand_load(run, model, seg, banks, jobs, *previous, host)
+        following = HAND_LOADS[i + 1][0] if i + 1 < len(HAND_LOADS) else None
+        if following is not None and following not in written:
+            run.mem_write(AUTOCORR, 128 * following, lags[following])
+            written.add(following)
+            host += ACCESS_CYCLES * (1 + n)
+
+        # Set HOST_OWN offset cycles after the swap request, and read BANK_SELECT as soon as it is acknowledged
+        after = SOLVE_TO_SWAP + offset - WRITE_LANDING - 2
+        if host + 200 > solve_at + WAIT_TO_RAISE + after:
+            raise ValueError(f"handload: load {i} needs the host until sample {host}")
+        run.op(OP_AFTER_SOLVE, after)
+        select, _, tables = banks[c][q]
+        tables = dict(tables)
+        tables[1 - select] = solved[c]
+        banks[c][q] = (1 - select, 1, tables)
+        seg.swaps.setdefault(c, []).append((swap - JOB_SKEW, q, banks[c][q]))
+        leads.append((c, job))
+        waits = max(job + JOB_SKEW + job_cycles - swap - offset, 0)
+        run.take_channel(ctrl_word(enable=0xF, own=1 << c), HELD_LATENCY if waits >= HELD_WAIT else 0,
+                         select_bits(banks)[0])
+        host = swap + offset + waits + 2 * ACCESS_CYCLES
+        solver_free = swap + 100
+        previous = (c, i)
+        ending = f"{waits} cycles before the running job ends" if waits else "after the running job has ended"
+        plan.append(f"load {i}: channel {c}, HOST_OWN lands {offset} cycles after the swap request and {ending}")
+    host = finish_hand_load(run, model, seg, banks, jobs, *previous, host)
+
+    # Cut the traffic after the last load and drain
+    seg.length = (host + 3000 + BLOCK - 1) // BLOCK * BLOCK
+    for channel in seg.channels:
+        channel.pulses = [pulse for pulse in channel.pulses if pulse[0] < seg.length - 2500]
+    run.wait(0, seg.length - 300)
+    run.op(OP_DRAIN)
+    for c in range(4):
+        run.op(OP_LOST, c)
+    seg.compute(model)
+
+    # Check that no class-7 job starts near a swap, and that each solver swap still meets its job
+    for c in range(4):
+        starts = [event["accept"] + 1 for event in seg.result.events[c]
+                  if event["fate"] == "record" and event["class"] == q]
+        for cycle, _, _ in seg.swaps.get(c, []):
+            nearest = min(abs(start - cycle) for start in starts)
+            if nearest < JOB_LEAD - 4:
+                raise ValueError(f"handload: a class-7 job of channel {c} starts {nearest} cycles from a swap")
+    for c, job in leads:
+        if not any(event["accept"] + 1 == job and event["class"] == q for event in seg.result.events[c]):
+            raise ValueError(f"handload: the class-7 job of channel {c} at {job} moved once the traffic was cut")
+    classes = [event["class"] for c in range(4) for event in seg.result.events[c] if event["fate"] == "record"]
+    run.notes.extend(plan)
+    run.notes.append(f"{classes.count(q)} of {len(classes)} records are class 7")
+    return run
+
+
+def finish_hand_load(run, model, seg, banks, jobs, c, i, host):
+    """Load the host's set into the inactive bank, swap it in between two jobs, and read it back."""
+    q = 7
+    bank = 1 - banks[c][q][0]
+    weights = test_weights(model, 1300 + 37 * i, model.class_length(q))
+    words = model.weight_words(weights)
+    host += ACCESS_CYCLES * (1 + len(words))
+
+    # Land SWAP away from any job start, so that the next job is the first to use the set
+    swap_at = host + 200
+    while any(abs(swap_at + WAIT_TO_RAISE + WRITE_LANDING - JOB_SKEW - start) < SWAP_MARGIN for start in jobs[c]):
+        swap_at += 10
+    tables = dict(banks[c][q][2])
+    tables[bank] = weights
+    banks[c][q] = (bank, 1, tables)
+    seg.swaps[c].append((swap_at + WAIT_TO_RAISE + WRITE_LANDING - JOB_SKEW, q, banks[c][q]))
+    run.hand_load(c, q, model.class_offset(q), swap_at, select_bits(banks)[0], words)
+
+    # Give the channel back once its set is checked
+    run.read(BANK_LOADED, select_bits(banks)[1])
+    run.write(CTRL, ctrl_word(enable=0xF))
+    return swap_at + SWAP_SETTLE + ACCESS_CYCLES * (5 + len(words))
+
+
 def run_baseline(model):
     length = 26 * BLOCK
     seg = Segment(length)
@@ -1377,7 +1551,7 @@ def run_baseline(model):
 
 
 RUNS = [run_workload, run_classes, run_ready, run_holdoff, run_clk_reset, run_cfg_reset, run_abandon, run_flags,
-        run_registers, run_noise, run_solver, run_baseline]
+        run_registers, run_noise, run_solver, run_baseline, run_handload]
 
 
 # Pipeline delays that the specification leaves open, and the shifts that no case may depend on
