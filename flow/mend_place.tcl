@@ -58,13 +58,19 @@ proc is_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
-# Take a register's output from the copy nearest to where it is used
+# Take a register's output from the copy driven nearest to where it is used
 # Repair and the timing ECO rounds have buffered the long nets, and every buffer's output carries
-# the same value, so a new load joins the copy with a pin nearest to it. Further than 150 um from
-# that pin, a buf_4 beside the pin drives a net of its own, which the repair below may buffer, since
-# the copies' nets keep their routes and buffers.
+# the same value. A buf_4 beside the driver of the copy whose driver lies nearest takes the value and
+# drives a net of its own, which the repair below may buffer, so the copy's net gains one pin beside its
+# driver and keeps its length when it is routed again. A weak register output that had to reach a new
+# cell 40 um away missed the slew limit at ss (0.75 ns from an sdfxtp_1 over 157 um), and a repair
+# buffer's net that gained a pin at its far end, 0.53 ns.
 set tap_count 0
+set taps_of [dict create]
 proc register_output {name near} {
+  if {[dict exists $::taps_of $name]} {
+    return [dict get $::taps_of $name]
+  }
   set net [[[find_inst $name] findITerm Q] getNet]
   set best_net $net
   set best_distance 1e9
@@ -80,7 +86,7 @@ proc register_output {name near} {
           continue
         }
         set place [location $inst]
-        if {[distance $place $near] < $best_distance} {
+        if {[$iterm isOutputSignal] && [distance $place $near] < $best_distance} {
           set best_distance [distance $place $near]
           set best_net $copy
           set best_place $place
@@ -96,12 +102,10 @@ proc register_output {name near} {
     }
     set frontier $next
   }
-  if {$best_distance <= 150.0} {
-    return $best_net
-  }
   incr ::tap_count
   set tap [add_cell buf_4 "mend_tap_$::tap_count" [list A $best_net] $best_place]
   dict set ::taps [$tap getName] 1
+  dict set ::taps_of $name [[$tap findITerm X] getNet]
   return [[$tap findITerm X] getNet]
 }
 
@@ -187,8 +191,9 @@ for {set c 0} {$c < 4} {incr c} {
   set sum_x 0.0
   set sum_y 0.0
   for {set q 0} {$q < 8} {incr q} {
-    set reg [find_inst "g_channel\[$c\].u_energy.swap_pending\[$q\]_reg"]
-    lappend pending [[$reg findITerm Q] getNet]
+    set name "g_channel\[$c\].u_energy.swap_pending\[$q\]_reg"
+    set reg [find_inst $name]
+    lappend pending [register_output $name [location $reg]]
     lassign [location $reg] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
@@ -222,20 +227,20 @@ set low_zero [add_cell nor3_1 mend_address_low [list A [lindex $address 1] B [li
 set ctrl_write [add_cell and4_1 mend_ctrl_write [list A [output_net $high_zero] B [output_net $low_zero] \
   C [lindex $address 0] D [register_output mem_we_reg $fsm_place]] $fsm_place]
 set wait_n [add_cell nand3_1 mend_own_wait_n [list A [output_net $ctrl_write] \
-  B [[$register_reg findITerm Q] getNet] C [output_net $busy]] $fsm_place]
+  B [register_output u_regfile.register_cycle_reg $fsm_place] C [output_net $busy]] $fsm_place]
 
 # Take the access again and hold the acknowledge while the write waits
 # request_taken: D & ~wait; port_ack: D & (port_ack | ~wait)
 set taken_d [add_cell and2_1 mend_taken_next [list A $old_d($taken_reg) B [output_net $wait_n]] \
   [location $taken_reg]]
-set ack_d [add_cell o21a_1 mend_ack_next [list A1 [[$ack_reg findITerm Q] getNet] A2 [output_net $wait_n] \
+set ack_d [add_cell o21a_1 mend_ack_next [list A1 [register_output port_ack_reg [location $ack_reg]] A2 [output_net $wait_n] \
   B1 $old_d($ack_reg)] [location $ack_reg]]
 foreach {reg cell} [list $taken_reg $taken_d $ack_reg $ack_d] {
   set d [$reg findITerm D]
   $d disconnect
   $d connect [output_net $cell]
 }
-puts "mend: [llength $new_cells] cells added, $tap_count of them taps of distant register outputs"
+puts "mend: [llength $new_cells] cells added, $tap_count of them taps of register outputs"
 
 # Place each new cell at the centre of the cells that it connects to
 # On a net that the cell only joins as a load, only the net's driver counts. A tap stays beside
@@ -298,7 +303,10 @@ foreach inst $new_cells {
 }
 
 # Repair slew, capacitance and wire length on the new nets alone
-# Every other cell and net is kept as routed; the buffers that repair adds join the new cells.
+# Every other cell and net is kept as routed; the buffers that repair adds join the new cells. The
+# new nets run through the crowded band north of the histogram SRAMs, where one of 256 um between its
+# pins was routed over 528 um from a nand2_1 and missed the slew limit, so no new net is left longer
+# than 200 um.
 set kept {}
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -319,7 +327,7 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 200
 foreach object $kept {
   $object setDoNotTouch 0
 }
