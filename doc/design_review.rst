@@ -37,8 +37,9 @@ covers the fault, or says that none does yet.
        constrained at 4.7 ns in the functional SDC. The what-if on the routed base with the pins moved
        north and 6.7 ns budgets (``runs/whatif.rst``) shows ``evt_ready`` 2.3 ns short over 2.4 mm of
        unbuffered wire, so the late change buffers that route and rebuilds the ready logic's buffer
-       trees; on the tenth full run's base ``evt_ready`` then meets 6.7 ns by 0.269 ns at ss, routed
-       (``runs/eco.rst``).
+       trees; on the tenth full run's base with the ``HOST_OWN`` write mend ``evt_ready`` then meets
+       6.7 ns by 0.273 ns at ss, routed (``runs/release.rst``), and by 0.269 ns on that base before the
+       mend (``runs/eco.rst``).
    * - R3
      - One multiplier needs about 9,400 cycles for 128 lags of a record, but the ring overwrites the
        record 3,584 cycles after it ends, so newer samples, possibly pulses, enter the noise estimate.
@@ -98,7 +99,8 @@ covers the fault, or says that none does yet.
        corridor, and ``scripts/check_floorplan.tcl`` holds positions, keep-outs and the corridor in CI.
        The what-if of the late change on the routed base moved the stream pins above the corridor
        (``runs/whatif.rst``), and the late change does so (``eco/eco_place.tcl``); on the tenth full
-       run's base its sign-off passes routing, DRC, LVS and slack (``runs/release.rst``).
+       run's base, before and after the ``HOST_OWN`` write mend, its sign-off passes routing, DRC, LVS
+       and slack (``runs/release.rst``).
    * - R9
      - The unit estimates summed to 40,900 cells with two lanes and 35,700 with one, and the outline was
        sized for neither.

@@ -137,6 +137,22 @@ setup and hold, routes the changed nets again and repairs their antennas. No sta
 after extracting in the same session, since the extraction rewrites the wires
 (``runs/closure.rst``).
 
+The routed database is laid out from the RTL of commit ``b15ff4b`` and carries the later mend of the
+``HOST_OWN`` write as a functional ECO (``LAYOUT_RTL_COMMIT`` in ``flow/flow.mk``). The mend changes the
+next state of two registers of the register file, ``request_taken`` and ``port_ack``, each by an AND with
+the inverted wait on top of its old next state, so ``flow/mend_place.tcl`` adds that logic in front of
+their inputs on the timing ECO's last database and leaves every other cell in place. The wait is
+decoded from the access registers, the written ``HOST_OWN`` bits, each channel's waiting swaps and the
+solver's swap request. Each register output is taken by a ``buf_4`` beside the driver of its nearest
+copy, so that the nets of the routed database gain only a pin beside their drivers. Repair buffers the
+new nets alone to at most 200 um, and the changed nets are routed as in the late change
+(``eco/eco_route.tcl``). Synthesis
+leaves 47 registers unnamed and numbers them in order, so the mended RTL's netlist names most of them
+differently. ``scripts/register_names.py`` pairs them by clock, fan-in and fan-out, and the stage gives
+the layout's registers the new names, so that sign-off compares the layout register by register with the
+synthesized netlist of the RTL as it is. With ``LAYOUT_RTL_COMMIT`` empty the flow lays out ``rtl/``
+itself and the stage is left out, as in CI.
+
 Port budgets count from the mean clock arrival at the block's registers, because the chip balances the
 block's insertion delay of at most 3.5 ns. The skew limit is 0.6 ns. On global routes the tree meets
 the skew limit and misses the insertion delay at the slow corner; routed, it misses both at the slow

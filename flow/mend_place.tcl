@@ -62,9 +62,8 @@ proc is_buffer {inst} {
 # Repair and the timing ECO rounds have buffered the long nets, and every buffer's output carries
 # the same value. A buf_4 beside the driver of the copy whose driver lies nearest takes the value and
 # drives a net of its own, which the repair below may buffer, so the copy's net gains one pin beside its
-# driver and keeps its length when it is routed again. A weak register output that had to reach a new
-# cell 40 um away missed the slew limit at ss (0.75 ns from an sdfxtp_1 over 157 um), and a repair
-# buffer's net that gained a pin at its far end, 0.53 ns.
+# driver and keeps its length when it is routed again. An sdfxtp_1 output routed again to a new cell
+# 40 um away, or a repair buffer's net with a new pin at its far end, misses the slew limit at ss.
 set tap_count 0
 set taps_of [dict create]
 proc register_output {name near} {
@@ -304,9 +303,8 @@ foreach inst $new_cells {
 
 # Repair slew, capacitance and wire length on the new nets alone
 # Every other cell and net is kept as routed; the buffers that repair adds join the new cells. The
-# new nets run through the crowded band north of the histogram SRAMs, where one of 256 um between its
-# pins was routed over 528 um from a nand2_1 and missed the slew limit, so no new net is left longer
-# than 200 um.
+# new nets run through the crowded band north of the histogram SRAMs, where routes detour to twice
+# the distance between their pins, so no new net is left longer than 200 um.
 set kept {}
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -108,6 +108,12 @@ signoff, mended RTL)                  round
                                       route
 ``b15ff4b`` (tenth make     1         final      +0.132   0.00       +0.065   0     0, DRC and   3,807,857
 signoff, mended RTL)                                                 (ff)           LVS clean
+``592440a`` (tenth run's    1         final      +0.152   0.00       +0.074   0     0, DRC and   3,808,684
+database, HOST_OWN                                                   (ff)           LVS clean
+write mend, first taps)
+``29c0aa4`` (tenth run's    1         final      +0.135   0.00       +0.066   0     0, DRC and   3,809,153
+database, HOST_OWN                                                   (ff)           LVS clean
+write mend)
 =========================== ========= ========== ======== ========== ======== ===== ============ =======================
 
 Records:
@@ -172,3 +178,8 @@ Records:
   of ``b15ff4b``), drawn by ``scripts/layout_picture.py`` from its ``build/flow/final.def`` and
   ``build/flow/place.odb``; ``release.rst`` has that run to its end and ``eco.rst`` the late change's
   trials on its base (``eco_t1`` to ``eco_t14``). The final row's figures are the sign-off command's.
+- ``rtl_freeze.rst`` also has the third RTL change after the freeze (commits ``53bacf7`` and
+  ``592440a``, the ``HOST_OWN`` write that waits for the channel's swaps) and the testbench run that
+  fails before it; ``release.rst`` the mend's two layouts on the tenth run's database (``592440a`` and
+  ``29c0aa4``). ``final.png`` now holds the final layout at ``29c0aa4``. The last two rows' figures are
+  the sign-off command's.

@@ -1,7 +1,25 @@
 Hand-off views of both levels
 =============================
 
-The tenth full run (``runs/release.rst``, the RTL of ``b15ff4b``) built the views of its base and of
+The tenth full run's database with the ``HOST_OWN`` write mend (``runs/release.rst``) had its views of
+both levels built by ``make signoff`` at commit ``29c0aa4`` in 890 s, and ``scripts/check_handoff.py``
+found every view present for both levels. Its tool lines, base first, then the late change::
+
+    handoff: 60 pins on the west edge, 96 on the south, 71 on the east, 0 on the north
+    handoff: func ss_100C_1v60 setup worst slack 0.142 ns, hold 0.269 ns, 0 failing endpoints
+    handoff: func ff_n40C_1v95 setup worst slack 2.148 ns, hold 0.101 ns, 0 failing endpoints
+    handoff: scan_shift ss_100C_1v60 setup 8.625 ns, hold 0.269 ns; ff_n40C_1v95 setup 11.836 ns, hold 0.101 ns
+    handoff: 340.2 mW at tt_025C_1v80, the SRAMs 100.3 mW of it
+    handoff: VPWR worst drop 26.93 mV (1.496%), VGND 27.38 mV (1.521%) at g_memory[0].u_hist_ram.u_macro
+
+    handoff: 60 pins on the west edge, 96 on the south, 5 on the east, 66 on the north
+    handoff: func ss_100C_1v60 setup worst slack 0.145 ns, hold 0.272 ns, 0 failing endpoints
+    handoff: func ff_n40C_1v95 setup worst slack 2.146 ns, hold 0.100 ns, 0 failing endpoints
+    handoff: scan_shift ss_100C_1v60 setup 8.625 ns, hold 0.272 ns; ff_n40C_1v95 setup 11.836 ns, hold 0.100 ns
+    handoff: 341.1 mW at tt_025C_1v80, the SRAMs 100.3 mW of it
+    handoff: VPWR worst drop 26.93 mV (1.496%), VGND 27.38 mV (1.521%) at g_memory[0].u_hist_ram.u_macro
+
+Before the mend, the tenth full run (``runs/release.rst``, the RTL of ``b15ff4b``) built the views of its base and of
 its late change with ``make handoff`` at commit ``313bce3`` in 1,028 s, and ``scripts/check_handoff.py``
 found every view present for both levels. Its tool lines, base first, then the late change::
 

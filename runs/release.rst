@@ -56,7 +56,7 @@ build/signoff/full --record``). Its last line::
 Routing (6 of 6 items), antenna, DRC (3 of 3) and LVS (11 of 11) pass with no waiver, as do
 parasitics, equivalence, gate simulation (24 of 24), IR, power, grid, macros, placement, crossings,
 corners, the SDC audit, constrained paths and exceptions. ``lock`` is not applicable in the clone,
-which has no locked limits beside it (``there is no ../shared/lock, so nothing was compared``); the
+which has no locked limits beside it, so the command compared nothing; the
 same check passes in the working tree (``make bench-check``).
 
 The open checks and their figures (at ss_100C_1v60 unless named):
@@ -495,3 +495,98 @@ two sign-off runs.
 
 The run did not go in one go: the machine ended its processes once and it was resumed, and its late change was
 stopped, mended and run again at another commit.
+
+The HOST_OWN write mend on the tenth run's database
+---------------------------------------------------
+
+The mend of the ``HOST_OWN`` write (``runs/rtl_freeze.rst``) goes onto the tenth run's routed database as
+a functional ECO stage (``doc/implementation.rst``): ``LAYOUT_RTL_COMMIT`` keeps the layout's synthesis
+on the RTL of ``b15ff4b``, ``flow/mend_place.tcl`` adds the mend's logic in front of ``request_taken``
+and ``port_ack`` on the third timing-ECO round's database (``route_eco3_clocks.odb``) and renames the 47
+registers that synthesis leaves unnamed, and ``eco/eco_route.tcl`` routes the changed nets. In the
+clone ``/var/cache/eulytite-rel20``, ``build/flow/synth`` was moved to ``build/flow/layout_synth``
+(the same netlist), ``build/flow/layout_rtl`` was taken from git, and ``flow/flow.mk``'s date was set
+back to the clone's checkout, since its change adds only the layout RTL's variables and the stages'
+inputs kept their content. ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=12 FLOW_THREADS=8`` then
+synthesized ``rtl/``, ran the new stage and everything after it, and left the stages before it alone.
+
+A trial of the mend's first form (``53bacf7``, the register cycle held in the one-hot state register)
+on a copy of ``route_eco3_clocks.odb`` routed with 0 violations, but ``signoff run ... --only equiv``
+found 34 registers' next states different from the mended RTL's synthesis: the idle state bit,
+``port_ack`` and the 32 read-data registers, which the patch on their inputs matched only in the states
+that the register file reaches. The form of ``592440a`` changes only ``request_taken`` and ``port_ack``,
+and ``equiv`` passed 6 of 6 on its placed trial.
+
+The first whole run, at ``592440a``::
+
+    flow-backend    1432 s   synthesis of rtl/, the mend (33 cells, 96 with repair buffers, 154 nets
+                             routed again, two antenna rounds), fill, GDS, pictures
+    flow-signoff    2295 s   SIGNOFF OPEN eulytite_dpp (not signed off): 27 passed; open: electrical
+    fourstate          7 s   pass
+    scan-flush       162 s   pass
+    project-checks    63 s   failed: the clock report (insertion 4.640 ns, skew 0.707 ns at ss)
+    whatif            60 s
+    eco              808 s   the late change on the mended base
+    eco-signoff     2184 s   SIGNOFF OPEN eulytite_dpp_eco (not signed off): 28 passed; open: electrical
+    handoff          931 s
+
+Equivalence with the mended RTL's synthesis (10,313 registers) and with the RTL (10,350), gate
+simulation (24 of 24), slack (setup +0.152 ns at ss, hold +0.074 ns at ff) and clocks passed on the
+base, and the late change passed its frozen check, slack (+0.137 / +0.065 ns) and its goal (532 changed
+cells). But the slew misses at ss rose from 94 to 153 on the base and 154 on the late change. The new
+misses lay on the nets that the mend had routed again: the ``swap_pending`` outputs of channels 1 and 2
+(an ``sdfxtp_1`` over 157 um where it had 59, 0.75 ns), ``host_took`` (``sdfxtp_2``, 100 um for 28,
+0.54 ns), a repair buffer's copy of ``mem_we`` and one new net from a ``nand2_1`` routed over 528 um
+for 256 um between its pins. Commit ``29c0aa4`` takes every new load of a register output through a
+``buf_4`` beside the driver of its nearest copy, so that the copy's net keeps its length, and lets no
+new net stay longer than 200 um. On a trial with the taps at the copies' nearest pins instead, the
+timer's count of slew misses at ss (``report_check_types -max_slew`` on the extracted trial, not the
+sign-off command) was 98 against 92 on the tenth run's final database, the six left on that ``mem_we``
+copy, which had gained its pin at its far end.
+
+The second whole run, at ``29c0aa4``, went on from the same database (``build/signoff/times.txt``)::
+
+    flow-backend     914 s   synthesis of rtl/, the mend (83 cells with 56 taps, 156 with repair
+                             buffers, 214 nets routed again, one antenna round), fill, GDS, pictures
+    eco              769 s   the late change on the mended base
+    eco-signoff     1168 s   stopped: the machine's out-of-memory killer ended one of its processes
+                             (13.7 GB) while the base's sign-off ran beside it
+    flow-signoff    2118 s   SIGNOFF OPEN eulytite_dpp (not signed off): 27 passed; open: electrical
+    fourstate          8 s   pass
+    scan-flush       152 s   pass
+    project-checks    54 s   failed: the clock report (insertion 4.645 ns, skew 0.718 ns at ss)
+    whatif            52 s
+    handoff          890 s   every view present for both levels (runs/handoff.rst)
+
+The late change's sign-off then ran again alone, with ``make eco-signoff SIGNOFF_RECORD=--record
+SIGNOFF_JOBS=8`` on the same databases, in 2,234 s: ``SIGNOFF OPEN eulytite_dpp_eco (not signed off): 28
+passed; open: electrical``. It passed frozen (10 of 10), equivalence with the base's synthesized netlist
+(110 outputs, 10,313 registers) and with the RTL, gate simulation (24 of 24), routing, antennas, DRC (0),
+LVS, clocks (clock slew 148.93 ps at tt, port registers 0.339 ns), slack (setup +0.138 ns at ss, hold
++0.067 ns at ff), IR drop and the goals (532 changed cells against 1,200). Its slew misses at ss are the
+base's 94 and ``scr_p0_rdata[21]_reg/SCD`` at 0.5036 ns, the scan input at the end of a 905 um net from a
+``buf_8`` near the north edge that neither level changed; on the base it stays under the limit.
+
+The base's sign-off passed setup in both modes at every corner (+0.135 ns at ss) and hold (+0.066 ns at
+ff), clocks (clock slew 148.93 ps at tt, port registers 0.337 ns from the mean at ss), DRC (0), LVS,
+routing, antennas, parasitics, equivalence with the mended RTL's synthesis (10,313 registers, with the
+47 renamed ones) and with the RTL (10,350), gate simulation (24 of 24 items, ``+test=handload`` on
+both netlists among them), crossings, placement, macros, the grid and IR drop (0.73%, 13.2 mV, at
+156.4 mW). Electrical is open with the tenth run's misses: 94 slew pins at ss, 5 at tt and 1 at ff, and
+``g_memory[1].u_hist_ram.u_macro/dout0[24]`` at 55.16 fF against 27.56 fF. The timer's max-slew report
+at ss on the extracted final database (``report_check_types``, 92 pins once the SRAM address pins are
+left out) lists exactly the pins that it lists on the tenth run's final database. The late change read
+``evt_ready`` +0.273 ns at ss in the flow's interface report, against +0.269 ns on the base before the
+mend, with 976 changed cells in ``scripts/eco_cell_count.tcl``'s count (803 added, 96 removed, 9
+resized, 68 moved), as before.
+
+======================================= ================== ================== ==================
+Base                                    tenth run          mend, ``592440a``  mend, ``29c0aa4``
+======================================= ================== ================== ==================
+setup at ss / hold at ff (ns)           +0.132 / +0.065    +0.152 / +0.074    +0.135 / +0.066
+slew pins at ss / tt / ff               94 / 5 / 1         153 / 5 / 1        94 / 5 / 1
+SRAM output over its capacitance        1 (55.16 fF)       1 (54.67 fF)       1 (55.16 fF)
+clock slew at tt / port registers       149.006 ps / 0.340 148.93 ps / 0.329  148.93 ps / 0.337
+clk insertion / skew at ss (ns)         4.640 / 0.718      4.640 / 0.707      4.645 / 0.718
+design area (um²)                       3,807,857          3,808,684          3,809,153
+======================================= ================== ================== ==================

@@ -2,9 +2,9 @@ RTL freeze
 ==========
 
 The RTL of ``eulytite_dpp`` was frozen at commit ``c3589d5`` ("Set LANES to 1 after trial synthesis").
-Every run in this folder from the first placement on used that RTL, with ``LANES`` = 1, until the two
+Every run in this folder from the first placement on used that RTL, with ``LANES`` = 1, until the three
 changes after the freeze that the sections below give; the tenth full run (``runs/release.rst``) is
-the first on the second.
+the first on the second, and the third goes onto that run's routed database as a functional ECO.
 
 The first full pass through the clock trees, routing and sign-off called for no RTL change: the
 misses it found lie in the clock tree, the layout and the flow, and are listed in the sign-off
@@ -83,3 +83,57 @@ yet. The tenth full run's sign-off of its final database (``runs/release.rst``) 
 gate simulation 24 of 24 items on the synthesized and final netlists, equivalence of the final
 netlist with the synthesized one and with the RTL (102 outputs, 10,350 registers' next states, with
 ``scan_en`` at 0), and crossings (79, no unlisted one).
+
+A swap that waits when the host takes a channel
+-----------------------------------------------
+
+After ``b15ff4b`` the solver requests no swap once a channel's ``HOST_OWN`` bit is set, but a swap that
+it had requested just before could still be waiting in the energy engine (``swap_pending``) for a
+running job of its class, and applied after the host had read ``BANK_SELECT``. The host then wrote its
+words into what had become the active bank, where they are ignored, and its own ``SWAP`` flipped the
+class back to the set from before the solve. Nothing flagged it. The interface description told the host
+to wait 2 us before reading ``BANK_SELECT``, which is no repair.
+
+Commit ``53bacf7`` made the ``CTRL`` write wait in the register cycle, and ``592440a`` gives the mend its
+present form: a ``CTRL`` write that leaves ``HOST_OWN`` set for a channel while a swap of that channel
+waits for a job, or is requested by the solver in that cycle, clears ``request_taken`` and holds
+``port_ack``, so the register file takes the access again, and the write lands again with the same
+value, until no swap is under way (``rtl/dpp_regfile.sv``, ``own_wait``; ``rtl/eulytite_dpp.sv``,
+``swap_busy``). No swap is dropped, so a host swap that still waits when the host sets the bit again is
+carried out too. The wait lasts at most one job, up to 136 ``clk`` cycles. The state register stays as
+it was, and ``request_taken`` and ``port_ack`` each take an AND with the inverted wait on top of their
+old next state, so the same logic in front of the two registers of the routed database equals the
+mended RTL in every state (``doc/implementation.rst``). In the form of ``53bacf7`` the one-hot state
+register's idle bit, ``port_ack`` and the 32 read-data registers changed instead, and the patch on their
+inputs differed from the new synthesis in states that the register file never reaches: the sign-off
+command's ``equiv`` failed on 34 registers there, and passes on the present form (below).
+
+The testbench run ``+test=handload`` (``tests/README.rst``) makes six class-7 hand loads over the four
+channels while pulses keep every energy engine busy with class-7 jobs. Each ``HOST_OWN`` write lands 4
+to 147 ``clk`` cycles after the solver's swap request, ``BANK_SELECT`` is read at once after the
+acknowledge, and the host's set must be the active one after its ``SWAP``, in ``BANK_SELECT``, in the
+words read back and in the records. Since the sign-off command takes twelve bench entries at most,
+``+test=classes`` and ``+test=flags`` now share one entry (``+test=classes,flags``), which the testbench
+runs in turn with a reset of both domains between them.
+
+============================================ =========================================================
+RTL                                          ``+test=handload``
+============================================ =========================================================
+before ``53bacf7``                           fails: stops in load 0 at the bench's limit of 20
+                                             mismatches; with the limit raised in a copy of the
+                                             bench, 4 of 6 loads fail (those whose swap still waits when
+                                             ``BANK_SELECT`` is read): ``BANK_SELECT reads 00000000
+                                             just after HOST_OWN is set, expected 00000080``, then
+                                             ``bank 0 is active after SWAP, not the loaded bank 1``
+                                             and the words and records of the wrong set
+``53bacf7``                                  passes
+``592440a``                                  passes
+============================================ =========================================================
+
+On ``592440a``, ``signoff run ... --only lock,design,bench,coverage,mutants`` passed: bench 16 of 16,
+coverage 99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 in control logic. The
+other runs pass before and after the mend, so only ``+test=handload`` sees the fault. It does not reach a
+``HOST_OWN`` write in the very cycle of the swap request (the solver term of ``swap_busy``), a write that
+clears the bit or sets it for another channel while a swap waits, or a write that keeps the bit set
+while a host ``SWAP`` waits; the longest wait it reaches is 119 ``clk`` cycles.
+
