@@ -135,5 +135,7 @@ coverage 99.39% of lines and 97.69% of branches, mutants 30 of 30 and 19 of 20 i
 other runs pass before and after the mend, so only ``+test=handload`` sees the fault. It does not reach a
 ``HOST_OWN`` write in the very cycle of the swap request (the solver term of ``swap_busy``), a write that
 clears the bit or sets it for another channel while a swap waits, or a write that keeps the bit set
-while a host ``SWAP`` waits; the longest wait it reaches is 119 ``clk`` cycles.
+while a host ``SWAP`` waits; the longest wait it reaches is 119 ``clk`` cycles. The testbench starts
+``cfg_clk`` at one fixed phase; a copy of it with that phase swept over twelve steps of one ``clk``
+period passed the run on the mended RTL of ``53bacf7`` and failed the same four loads before it, once.
 

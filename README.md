@@ -143,7 +143,10 @@ weaknesses and limits found by runs or by reasoning.
 - `+test=handload` lands the `HOST_OWN` write 4 to 147 `clk` cycles after the solver's swap request. It
   does not reach a write in the very cycle of the request, a write that clears the bit or sets it for
   another channel while a swap waits, or one that keeps the bit set while a host `SWAP` waits, and the
-  longest wait it sees is 119 of the 136 cycles that the interface description allows.
+  longest wait it sees is 119 of the 136 cycles that the interface description allows. The testbench
+  starts `cfg_clk` at one fixed phase; a copy of it with the phase swept over twelve steps of one `clk`
+  period passed the run on the mended RTL and failed the same four loads before the mend, once, outside
+  CI.
 - The sign-off command takes twelve bench entries at most, so `+test=classes` and `+test=flags` share
   one entry (`+test=classes,flags`), run in turn with a reset between them.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
