@@ -147,6 +147,9 @@ weaknesses and limits found by runs or by reasoning.
   starts `cfg_clk` at one fixed phase; a copy of it with the phase swept over twelve steps of one `clk`
   period passed the run on the mended RTL and failed the same four loads before the mend, once, outside
   CI.
+- `make signoff` runs the base's sign-off and the late change's side by side. At `29c0aa4` the
+  machine's out-of-memory killer stopped the late change's (one process at 13.7 GB), which then ran
+  again alone; on this 47 GB machine the two can exceed the memory.
 - The sign-off command takes twelve bench entries at most, so `+test=classes` and `+test=flags` share
   one entry (`+test=classes,flags`), run in turn with a reset between them.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
