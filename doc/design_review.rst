@@ -47,7 +47,8 @@ covers the fault, or says that none does yet.
      - One band of 16 lags from each 255-sample pulse-free record, bands rotating over eight records,
        2,560 cycles a record, and a record that would be overwritten first is dropped.
      - ``+test=noise`` compares the autocorrelation memory with the model, with a pulse right after a
-       pulse-free record.
+       pulse-free record, and again after one channel has averaged each band over two or three
+       records.
    * - R4
      - Unknown or constant autocorrelation at start-up makes the solver divide by zero or by a negative
        error and swap in meaningless weights.
@@ -55,9 +56,11 @@ covers the fault, or says that none does yet.
      - Record counts per band in flip-flops, the first record of a band written rather than averaged, a
        minimum count before a solve, the error-floor and reflection checks with abandon, and energy 0
        for unweighted records.
-     - ``+test=abandon`` (constant-code channel, abandoned solve) and ``+test=solver`` (each abandon
-       check). The sign-off command's gate simulation passes all twelve runs on the synthesized and the
-       final netlist from three random starts and from all ones (``runs/signoff.rst``).
+     - ``+test=abandon`` (constant-code channel, abandoned solve), ``+test=solver`` (each abandon
+       check) and ``+test=noise`` (each band's first record written, the later ones averaged). The
+       sign-off command's gate simulation passes all twelve runs on the synthesized netlist of the
+       current RTL from three random starts and from all ones; on the final netlist it passed them at
+       commit ``29c0aa4``, before ``+test=noise`` took its second segment (``runs/release.rst``).
    * - R5
      - A clock gate whose enable resets to off keeps the flops behind it from seeing the synchronous
        reset, so ``evt_valid`` and ``fast_trig`` can stay unknown.

@@ -1104,8 +1104,8 @@ def run_registers(model):
 
 def run_noise(model):
     length = 34 * BLOCK
-    seg = Segment(length)
-    run = Run("noise", seg)
+    run = Run("noise", Segment(length), Segment(AVERAGE_LENGTH))
+    seg = run.segments[0]
     k0 = 1 * BLOCK
     regs = {FILTER: filter_word(s1=10), SETTLE: 256, FREEZE: 300, NOISE: noise_word(2, 1, 10)}
     for c, channel in enumerate(seg.channels):
@@ -1154,8 +1154,61 @@ def run_noise(model):
     late = [r for r in processed if r[3] + 2560 > train_end]
     if late:
         raise ValueError(f"noise: records still running when the channels stop: {late}")
-    run.notes.append(f"{len(processed)} noise records")
+    run.notes.append(f"segment 0: {len(processed)} noise records")
+    average_lags(run, model)
     return run
+
+
+# The second segment of the noise run: channel 2 alone, so that every band takes two or three records
+AVERAGE_LENGTH = 66 * BLOCK
+AVERAGE_CHANNEL = 2
+
+
+def average_lags(run, model):
+    """After a clk reset, one channel's records average every band with the lags that it stored before."""
+    run.op(OP_CLK_RESET, 2, 40)
+    run.wait(1, 200)
+    seg = run.segments[1]
+    length = seg.length
+    k0 = 2 * BLOCK
+    regs = {FILTER: filter_word(s1=10), SETTLE: 256, FREEZE: 300, NOISE: noise_word(1, 1, 10)}
+    channel = seg.channels[AVERAGE_CHANNEL]
+    channel.base = 5000
+    channel.white_gain = 6
+    channel.lp_gain = 150
+    channel.lp_shift = 2
+
+    # End with pulses, so that the tracker runs dry before the channel stops
+    train_end = length - 1250
+    t = length - 4 * BLOCK
+    while t < train_end:
+        channel.pulse(t, 900, 1)
+        t += 200
+    run.configure(1, regs)
+    run.start(1, ctrl_word(enable=1 << AVERAGE_CHANNEL, noise=1), k0)
+    run.wait(1, length - 800)
+    run.deadline(1, length - 1)
+    run.write(CTRL, ctrl_word(noise=1))
+    run.deadline(1, 0)
+    run.op(OP_DRAIN)
+    for c in range(4):
+        run.op(OP_LOST, c)
+    run.poll(STATUS, 0x20, 0, limit=20)
+    seg.compute(model)
+
+    c = AVERAGE_CHANNEL
+    rounds = seg.result.band_counts[c]
+    if min(rounds) < 2:
+        raise ValueError(f"noise: segment 1 leaves a band of channel {c} with fewer than two records: {rounds}")
+    run.read(BAND_COUNT + c, sum(v << (4 * b) for b, v in enumerate(rounds)))
+    for band in range(8):
+        first = 128 * c + 16 * band
+        run.mem_check(AUTOCORR, first, [seg.result.autocorr[first + i] & MASK32 for i in range(16)])
+    processed = seg.result.nt_records
+    late = [r for r in processed if r[3] + 2560 > train_end]
+    if late:
+        raise ValueError(f"noise: segment 1 has records still running when the channel stops: {late}")
+    run.notes.append(f"segment 1: {len(processed)} noise records on channel {c}, band counts {rounds}")
 
 
 def run_solver(model):
