@@ -33,8 +33,11 @@ the RTL, setup (+0.138 ns at ss) and hold (+0.067 ns at ff), clocks, DRC, LVS an
 interface report; its slew misses are the base's and one more, a scan input 3.6 ps over the limit at
 the end of a net that neither level changed. The project's clock report fails (`clk` insertion
 4.645 ns and skew 0.718 ns at ss, against 3.5 and 0.6 ns); the four-state check and the scan flush
-pass. `make test` passes at commit `592440a` (bench 16 of 16 items, coverage 99.39% of lines and 97.69%
-of branches, mutants 30 of 30 and 19 of 20 in control logic) and at `29c0aa4`.
+pass. `make test` passes at commit `5d805fc` (bench 16 of 16 items, coverage 99.39% of lines and 97.69%
+of branches, mutants 30 of 30 and 19 of 20 in control logic), as it did at `592440a` and `29c0aa4`.
+Commit `5d805fc` gave `+test=noise` a second segment, in which one channel averages every band over two
+or three records; the sign-off's gate simulation has run it on the synthesized netlist of the current
+RTL (12 of 12 items), not on the final netlist.
 
 No full run has laid out the current RTL from synthesis: with `LAYOUT_RTL_COMMIT` empty the flow would
 do so, and the mend stage would be left out. No ECO script or metal patch became unneeded with the mend,
@@ -56,7 +59,7 @@ typical-only view are estimates.
 | Solver refresh of a 128-sample class | at most 50,000 cycles | 33,306 cycles | held by equivalence | `FIGURE solve_cycles`, `+test=workload` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% / 90% | 99.4% / 97.7% | | sign-off `coverage` |
-| Gate simulation of the synthesized and final netlists | pass | pass, 24 of 24 items | pass, 24 of 24 items | sign-off `gatesim` |
+| Gate simulation of the synthesized and final netlists | pass | pass, 24 of 24 items; with the noise run of `5d805fc`, 12 of 12 on the synthesized netlist (`signoff run ... --only gatesim`), the final netlist not run | pass, 24 of 24 items | sign-off `gatesim` |
 | Equivalence of the final netlist with the RTL | pass | pass, 10,350 registers, 102 outputs | pass, 10,350 registers; with the base's synthesized netlist 110 outputs, 10,313 registers | sign-off `rtl`, `equiv` |
 | No control output unknown after reset (four-state) | pass | pass | | `make fourstate` |
 | Scan shift flushes every chain | pass | pass, eight chains, 10,313 of 10,313 scan flops | | `make scan-flush` |
@@ -150,6 +153,10 @@ weaknesses and limits found by runs or by reasoning.
 - `make signoff` runs the base's sign-off and the late change's side by side. At `29c0aa4` the
   machine's out-of-memory killer stopped the late change's (one process at 13.7 GB), which then ran
   again alone; on this 47 GB machine the two can exceed the memory.
+- The noise run's second segment (`5d805fc`) has not been simulated on the final netlist of either
+  level: this machine holds no final database, and a layout takes about eight hours. Its gate
+  simulation on the synthesized netlist of the current RTL passed from three random starts and from all
+  ones; the final netlists passed the runs as they stood at `29c0aa4`.
 - The sign-off command takes twelve bench entries at most, so `+test=classes` and `+test=flags` share
   one entry (`+test=classes,flags`), run in turn with a reset between them.
 - The cell count is about twice the plan's 38,000, while the area is close to the plan
@@ -224,7 +231,7 @@ project's sign-off. The kit is sky130A under `$PDK_ROOT`.
 | `make eco` / `make eco-signoff` | the late change on a copy of the routed base, and its sign-off |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 
-`make test` is the test command that CI runs. At commit `592440a` it took about 10 minutes on this
+`make test` is the test command that CI runs. At commit `5d805fc` it took about 10 minutes on this
 machine's 15 cores from a fresh clone, with exit 0.
 
 The tenth full run (`runs/release.rst`), at twelve threads: 16 minutes from synthesis to timing-driven
